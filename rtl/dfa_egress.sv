@@ -1,0 +1,74 @@
+module dfa_egress (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        push_valid,
+  input  logic [63:0] push_data,
+  input  logic [6:0]  push_size,
+  output logic        push_room,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [63:0] out_data,
+
+  output logic        release_valid,
+  output logic [6:0]  release_size
+);
+
+  // out_ready is the one port input used in its own cycle, because the head
+  // entry drives out_valid and out_data. It only selects the head's next value.
+  logic [6:0]  head_size;
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic [6:0]  spare_size;
+  logic        take;
+  logic        head_free;
+
+  assign take = out_valid && out_ready;
+  assign head_free = take || !out_valid;
+  assign push_room = !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (head_free) begin
+        out_valid <= spare_valid || push_valid;
+      end
+      if (spare_valid) begin
+        spare_valid <= !head_free;
+      end else begin
+        spare_valid <= push_valid && !head_free;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free && spare_valid) begin
+      out_data <= spare_data;
+      head_size <= spare_size;
+    end else if (head_free && push_valid) begin
+      out_data <= push_data;
+      head_size <= push_size;
+    end
+    if (push_valid && !spare_valid) begin
+      spare_data <= push_data;
+      spare_size <= push_size;
+    end
+  end
+
+  // buffer space returns one cycle after the result is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_size <= head_size;
+  end
+
+endmodule
