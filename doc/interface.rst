@@ -28,7 +28,9 @@ Ports of dfa_engine
 -------------------
 
 Every input is registered at the pin, and every output comes from a
-register, except the scan ports, which are stitched after synthesis.
+register, except the scan ports, which are stitched after synthesis, and
+``out_ready``. ``out_ready`` only selects the next value of the egress output
+register, because a registered copy would let one result be taken twice.
 
 =====================  =====  =====  ===========  ==========================================
 port                   dir    width  clock        function
@@ -93,13 +95,14 @@ after a core reset                                every beat is discarded, witho
                                                  next descriptor
 ===============================================  ======================================================
 
-Ingress stops at a packet boundary while the enable is clear. ``in_ready``
-stays high until the last data beat of a packet whose descriptor was
-taken, and then falls before the next descriptor. Beats that are
-discarded are still taken (``in_ready`` high) while the engine is enabled.
-``in_ready`` is also low while the buffer or the packet queue has no room
-for another packet (backpressure), and while ``rst_n`` or its synchronized
-copy is active.
+``in_ready`` can fall at any beat, inside a packet too, while the buffer,
+the packet queue or the bank port is busy. Clearing the enable stops ingress
+at a packet boundary. The data beats of a packet whose descriptor was taken
+are still taken, and no further descriptor is taken until the enable is set
+again. Beats that are discarded are taken like any other. ``in_ready`` is
+low from the first edge at which ``rst_n`` is low until the engine has left
+reset, at most 10 ``clk`` cycles after ``rst_n`` rises. The first beat with
+``in_valid`` high in the cycle in which ``in_ready`` rises is taken.
 
 Egress
 ------
@@ -195,8 +198,15 @@ Rules for every node:
   and otherwise ignored.
 * A header always ends an unfinished frame, which then has no effect.
 * After either reset a node ignores words until the next header.
-* A valid word that arrives while ``ring_rst_n`` is active is lost, and
-  ``ring_out_valid`` is 0 during the reset.
+* A valid word that arrives while ``ring_rst_n`` is low is lost, and
+  ``ring_out_valid`` is 0 during the reset. The reset reaches the last
+  cluster three ``ring_clk`` edges after the entry stage, so a word is taken
+  everywhere only from the fourth ``ring_clk`` edge after ``ring_rst_n``
+  rises, counting the first edge that samples it high. Earlier words may be
+  lost in some nodes and passed on by others.
+* A ring reset while a table row frame is on the ring can leave the row
+  written in some clusters and not in others. The host reloads the tables
+  after a ring reset that met a table load.
 
 **Refusal.** Table rows and the GUESS register can change only while the
 engine is stopped. The decision is taken once for each frame, where it enters
@@ -204,9 +214,10 @@ the engine, before cluster 0. A transition row, class row or GUESS write is
 refused there, and its refused bit set, unless the STATUS stopped bit (as
 seen in ``ring_clk``) is 1, the last CTRL write that passed the entry left
 the enable clear, and at least 16 ``ring_clk`` cycles have passed since the
-enable was last cleared by a frame at the entry. A refused frame changes
-nothing in any node, and sets STATUS.refused. A frame that arrives with its
-refused bit already set is treated as refused.
+last CTRL write passed the entry. A refused frame changes nothing in any
+node, and sets STATUS.refused. A write frame that arrives with its refused
+bit already set is treated as refused. Read frames are never refused, and
+leave with their header unchanged.
 
 **Row spacing.** A cluster holds a table row in ``ring_clk`` registers until
 the ``clk`` side has written it to every lane, through a request and
@@ -214,8 +225,10 @@ acknowledge handshake with two-flop synchronizers on both sides. The header
 of a table row frame must follow the last data word of the previous table
 row frame by at least 10 ``ring_clk`` cycles. A cluster that receives a
 table row header while its previous row is still in its handshake sets the
-frame's dropped bit as it passes and ignores the frame. Any frame with the
-dropped bit set that reaches the register node sets STATUS.overrun.
+frame's dropped bit as it passes and ignores the frame. A later cluster that
+is free still takes the row. Any frame with the dropped bit set that reaches
+the register node sets STATUS.overrun, and the host must then reload the
+tables.
 
 Registers
 ---------
@@ -230,8 +243,10 @@ addr     name        access  fields
 0x01     CTRL        RW      0 enable; 1 clear errors (write 1, reads 0)
 0x02     STATUS      RO      0 stopped; 1 overrun; 2 refused
 0x03     GUESS       RW      6:0 guess state G
-0x04     PACKETS     RO      results returned since the last core reset, low 16 bits
-0x05     ERRORS      RO      results with status 1 or 2, and discarded beats, since
+0x04     PACKETS     RO      packets judged since the last core reset, their results
+                             included, low 16 bits
+0x05     ERRORS      RO      results with status 1 or 2, and beats discarded outside a
+                             packet (extra beats, beats with no packet open), since
                              the last core reset, low 16 bits
 =======  ==========  ======  ========================================================
 
@@ -261,8 +276,9 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released on their clock, through
-a two-flop synchronizer at the top. The clusters receive each reset one
-register stage later.
+a two-flop synchronizer at the top. The clusters receive each reset two
+register stages later, through the top's output register and the cluster's
+input register.
 
 ===============  ==========  ===================================================================
 reset            minimum     effect of this reset alone
@@ -271,7 +287,7 @@ reset            minimum     effect of this reset alone
                  cycles      the buffer is emptied; the sequence number, PACKETS and ERRORS are
                              cleared; ingress discards beats until the next descriptor;
                              ``in_ready`` and ``out_valid`` are 0 from the first edge of the reset
-                             until 3 cycles after its release; the ``clk`` side of each row
+                             until at most 10 cycles after its release; the ``clk`` side of each row
                              handshake returns to idle, and a row held by the ring side is then
                              written again, which rewrites the same row; tables, GUESS and CTRL
                              keep their values, and the enable takes effect again as above
@@ -380,12 +396,13 @@ register (3), the top's order register (4), the cluster's order register (5),
 and the lane taking the order (6).
 
 The rescan overhead R is fixed so that the bench can measure the verdict
-path at the ports. A rescan order taken in cycle t that converges at the
-end of segment k loads the lane's final state register in cycle
-t + R + 4(k + 1), and its report then takes the same path as a first-pass
-report. So a packet in which one boundary is wrong and its rescan converges
-in segment 0 leaves the engine exactly 6 + R + 4 cycles later than the same
-packet with every boundary right.
+path at the ports. A rescan order taken in cycle t that converges at the end
+of segment k loads the lane's final state register in cycle t + R + 4(k + 1).
+A rescan that does not converge is compared at the end of its last segment,
+and loads its final state in cycle t + R + m for a chunk of m bytes. Its
+report then takes the same path as a first-pass report. So in a packet in
+which the rescans of lanes g to g + k - 1 do not converge, each further
+non-converging lane adds exactly 6 + R + C cycles to the packet's latency.
 
 Where requests meet
 -------------------

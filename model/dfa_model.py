@@ -210,6 +210,7 @@ def ingress(tables, guess, beats, lanes=4, after_reset=False):
     open_packet = None
     silent = after_reset
 
+    # data beats after an illegal length belong to that packet and are not counted
     for first, word in beats:
         if first:
             silent = False
@@ -221,6 +222,7 @@ def ingress(tables, guess, beats, lanes=4, after_reset=False):
             tag = (word >> 32) & 0xFFFFFFFF
             if length == 0 or length > MAX_LENGTH:
                 results.append((start, False, 0, STATUS_ILLEGAL_LENGTH, tag))
+                silent = True
             else:
                 open_packet = (start, tag, length, [])
             continue
@@ -353,9 +355,9 @@ def _check_framing(rng):
     data = bytes(rng.randrange(256) for _ in range(40))
     beats = [(1, descriptor(40, 1, 7))] + [(0, word) for word in data_beats(data)]
     beats += [(0, 5)]
-    beats += [(1, descriptor(0, 2, 8)), (0, 1)]
+    beats += [(1, descriptor(0, 2, 8)), (0, 1), (0, 2)]
     beats += [(1, descriptor(40, 0, 9)), (0, 1)]
-    beats += [(1, descriptor(16, 0, 10)), (0, 3)]
+    beats += [(1, descriptor(16, 0, 10)), (0, 3), (0, 4)]
     words, errors = ingress(tables, 0, beats)
     final, match, offset = sequential_scan(tables, 1, data)
     expected = [result_word(final, match, offset, 0, 0, 7),

@@ -89,7 +89,7 @@ module dfa_ring_regs
         overrun <= 1'b0;
       end
 
-      if (header && word_data[HDR_REFUSED]) begin
+      if (header && word_data[HDR_REFUSED] && op != OP_REG_READ) begin
         refused <= 1'b1;
       end else if (write && frame_address == 9'h001 && word_data[1]) begin
         refused <= 1'b0;
@@ -127,7 +127,7 @@ module dfa_ring_regs
 
   always_ff @(posedge ring_clk) begin
     ring_out_start <= word_start;
-    if (data_word && !frame_write && !frame_refused) begin
+    if (data_word && !frame_write) begin
       ring_out_data <= read_value;
     end else begin
       ring_out_data <= word_data;
