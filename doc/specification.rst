@@ -299,7 +299,7 @@ Power
 Clusters route and carry supply on M1 to M5, with supply pins on M5 straps
 that also cross the SRAMs' M4 supply stripes. The top routes signals on M1
 to M7 and carries its mesh on M8 and M9, with vias down to the clusters' M5
-straps and its own rows. The static IR drop limit of 3% per rail is shared
+straps and its own rows. The static IR drop limit of 3% per rail is split
 as 1.0% inside a cluster and 2.0% in the top up to the cluster pins. SRAM
 power for the drop analysis is 3 mW per 256 x 64 and 64 x 64 macro, 5 mW per
 256 x 128 and 1 mW per 64 x 28.

@@ -33,4 +33,4 @@ model = ["sim/fakeram7_64x28.sv"]
 name = "dfa_cluster"
 lef = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster.lef"
 gds = "build/dfa_cluster/results/asap7/dfa_cluster/base/6_final.gds"
-lib = { slow = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_slow.lib", fast = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_fast.lib" }
+lib = { slow = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_slow.lib", fast = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_fast.lib", typical = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_typ.lib" }

@@ -1,0 +1,106 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+RTL_DIR ?= rtl
+
+# The platform overwrites DONT_USE_CELLS in its own config, so it is given here. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+CLUSTER = $(ORFS) DESIGN_CONFIG=flow/dfa_cluster/config.mk WORK_HOME=build/dfa_cluster
+TOP = $(ORFS) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine
+CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/base
+TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/base
+
+LEVEL ?= dfa_cluster
+STAGE ?= 3_3_place_gp
+
+.PHONY: all synth-cluster floorplan-cluster place-cluster cluster abstract-cluster cluster-views
+.PHONY: synth-top floorplan-top place-top top ci-flow check-floorplan check-floorplan-negative images clean
+.PHONY: ci ci-model ci-engine ci-cluster ci-layout
+
+all: top
+
+# cluster
+synth-cluster:
+	$(CLUSTER) synth
+
+floorplan-cluster:
+	$(CLUSTER) floorplan
+
+place-cluster:
+	$(CLUSTER) $(CLUSTER_RESULTS)/3_3_place_gp.odb
+
+cluster:
+	$(CLUSTER) cts
+
+# cluster views for the top, one corner a session
+ABSTRACT_SOURCE ?= 4_cts
+CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluster_slow.lib \
+  $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
+
+abstract-cluster:
+	$(CLUSTER) $(CLUSTER_RESULTS)/$(ABSTRACT_SOURCE).odb
+	$(MAKE) --no-print-directory cluster-views
+
+cluster-views: $(CLUSTER_VIEWS)
+
+$(CLUSTER_VIEWS) &: $(CLUSTER_RESULTS)/$(ABSTRACT_SOURCE).odb flow/dfa_cluster/abstract.tcl constraints/dfa_cluster_func.sdc
+	$(CLUSTER) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(CLUSTER) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(CLUSTER) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
+
+# top
+synth-top: abstract-cluster
+	$(TOP) synth
+
+floorplan-top: synth-top
+	$(TOP) floorplan
+
+place-top: synth-top
+	$(TOP) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top: place-top
+
+# checks
+ci-flow: place-cluster
+	$(MAKE) --no-print-directory check-floorplan LEVEL=dfa_cluster
+
+check-floorplan:
+	CHECK_LEVEL=$(LEVEL) CHECK_ODB=build/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE).odb CHECK_CONFIG=flow/$(LEVEL)/config.mk \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# The check must fail on settings that route the cluster above M5.
+check-floorplan-negative:
+	sed 's/^export MAX_ROUTING_LAYER = M5/export MAX_ROUTING_LAYER = M7/' flow/dfa_cluster/config.mk > build/check_negative.mk
+	! CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_RESULTS)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# continuous integration: the function checks run beside the layout steps
+SIGNOFF_CI = build/signoff-ci
+
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-model ci-engine ci-cluster ci-layout
+
+ci-model:
+	python3 model/dfa_model.py selftest
+
+ci-engine:
+	signoff run signoff/dfa_engine.toml -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/dfa_engine
+
+ci-cluster:
+	signoff run signoff/dfa_cluster.toml -j 4 --only lock,design,bench --out $(SIGNOFF_CI)/dfa_cluster
+
+# The top is synthesized against cluster views from detailed placement, which is enough for its early check.
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory check-floorplan-negative
+	signoff run signoff/dfa_cluster.toml -j 4 --early $(CLUSTER_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_CI)/dfa_cluster.early
+	$(MAKE) --no-print-directory synth-top ABSTRACT_SOURCE=3_place
+	signoff run signoff/dfa_engine.toml -j 4 --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_CI)/dfa_engine.early
+
+# layout pictures
+images:
+	IMAGE_ODB=$(CLUSTER_RESULTS)/$(STAGE).odb IMAGE_PNG=build/dfa_cluster.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/image.tcl
+
+clean:
+	rm -rf build/dfa_cluster build/dfa_engine

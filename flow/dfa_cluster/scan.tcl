@@ -1,0 +1,5 @@
+source $::env(FLOW_LIB)/floorplan.tcl
+source $::env(FLOW_LIB)/scan.tcl
+
+# chains 0 to 14 take the clk flops and chain 15 the ring_clk flops, as the constraints expect
+scan_stitch {{clk 0 15} {ring_clk 15 1}} 500 5.0

@@ -1,0 +1,82 @@
+export DESIGN_NAME = dfa_engine
+export DESIGN_NICKNAME = dfa_engine
+export PLATFORM = asap7
+
+# The cluster enters as its abstract, so its own sources stay out.
+RTL_DIR ?= rtl
+CLUSTER_SOURCES = $(wildcard $(RTL_DIR)/dfa_cluster*.sv $(RTL_DIR)/dfa_lane*.sv) $(RTL_DIR)/dfa_trans_bank.sv $(RTL_DIR)/dfa_class_map.sv
+export VERILOG_FILES = $(filter-out $(CLUSTER_SOURCES), $(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE = constraints/dfa_engine_func.sdc
+export DESIGN_SDC = $(SDC_FILE)
+export FLOW_LIB = flow/lib
+
+# cluster abstract, one Liberty view for each corner
+CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/base
+export CLUSTER_LEF = $(CLUSTER_RESULTS)/dfa_cluster.lef
+
+# libraries
+# Synthesis maps at the slow corner, and the rest of the flow repairs against both slow and fast.
+export CORNER = WC
+export CORNERS = slow fast
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(CLUSTER_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+  $(CLUSTER_RESULTS)/dfa_cluster_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CLUSTER_RESULTS)/dfa_cluster_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CLUSTER_RESULTS)/dfa_cluster_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/rc.tcl
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# floorplan
+# The die follows the cluster's outline, as its abstract gives it: a west column, two cluster columns with a channel,
+# and an east strip.
+CLUSTER_WIDTH = $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(CLUSTER_LEF) 2>/dev/null)
+CLUSTER_HEIGHT = $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(CLUSTER_LEF) 2>/dev/null)
+export WEST_COLUMN = 85
+export CHANNEL = 10
+export EAST_STRIP = 15
+export CORE_MARGIN = 0.54
+export TOP_WIDTH = $(shell awk 'BEGIN { print $(WEST_COLUMN) + 2 * $(CLUSTER_WIDTH) + $(CHANNEL) + $(EAST_STRIP) + 2 * $(CORE_MARGIN) }')
+# one row more than the clusters need, because the rows snap down to whole rows
+export TOP_HEIGHT = $(shell awk 'BEGIN { print 2 * $(CLUSTER_HEIGHT) + $(CHANNEL) + 3 * $(CORE_MARGIN) }')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
+  $(shell awk 'BEGIN { print $(TOP_WIDTH) - $(CORE_MARGIN), $(TOP_HEIGHT) - $(CORE_MARGIN) }')
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = flow/dfa_engine/setup.tcl
+export MACRO_PLACEMENT_TCL = flow/dfa_engine/floorplan.tcl
+export PDN_TCL = flow/dfa_engine/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = flow/dfa_engine/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/dfa_engine/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/dfa_engine/clock.tcl
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+# Signals use M1 to M7. M8 and M9 carry the mesh only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# power for IR analysis, in mW per macro: 5 for fakeram_256x128 and 3 for fakeregfile_64x64
+export SRAM_POWER_MW = fakeram_256x128 5.0 fakeregfile_64x64 3.0

@@ -1,0 +1,73 @@
+source $::env(FLOW_LIB)/floorplan.tcl
+
+# the rows, as snapped to the site grid, bound the macros
+set core_left 1e9
+set core_bottom 1e9
+set core_right 0
+set core_top 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set core_left [expr {min($core_left, [micron [$box xMin]])}]
+  set core_bottom [expr {min($core_bottom, [micron [$box yMin]])}]
+  set core_right [expr {max($core_right, [micron [$box xMax]])}]
+  set core_top [expr {max($core_top, [micron [$box yMax]])}]
+}
+
+# clusters
+# Cluster 0 is south-west, and the ring runs on north, east and south: 1 north-west, 2 north-east, 3 south-east.
+# All four stand unmirrored, so that one pin assignment serves them all.
+set clusters [macro_instances dfa_cluster {u_cluster[0-3]}]
+if {[llength $clusters] != 4} {
+  utl::error FLW 30 "expected four clusters, found [llength $clusters]"
+}
+set cluster_master [[lindex $clusters 0] getMaster]
+set cluster_width [micron [$cluster_master getWidth]]
+set cluster_height [micron [$cluster_master getHeight]]
+set column_left [list [expr {$core_left + $::env(WEST_COLUMN)}] [expr {$core_left + $::env(WEST_COLUMN) + $cluster_width + $::env(CHANNEL)}]]
+set row_bottom [list $core_bottom [expr {$core_bottom + $cluster_height + $::env(CHANNEL)}]]
+set places {0 {0 0} 1 {0 1} 2 {1 1} 3 {1 0}}
+
+foreach cluster $clusters {
+  lassign [dict get $places [instance_index $cluster u_cluster]] column row
+  place_macro_checked $cluster [lindex $column_left $column] [lindex $row_bottom $row] R0
+}
+
+# packet banks
+# Each bank stands at the height of its cluster. Banks 0 and 1 face east and banks 3 and 2 face west, both towards the logic between them.
+set bank_columns {0 {12.0 MY} 1 {12.0 MY} 2 {56.0 R0} 3 {56.0 R0}}
+foreach bank [macro_instances fakeram_256x128 {g_bank}] {
+  set index [instance_index $bank g_bank]
+  lassign [dict get $bank_columns $index] offset orientation
+  lassign [dict get $places $index] column row
+  set bank_height [micron [[$bank getMaster] getHeight]]
+  set bottom [expr {[lindex $row_bottom $row] + ($cluster_height - $bank_height) / 2.0}]
+  place_macro_checked $bank [expr {$core_left + $offset}] $bottom $orientation
+}
+
+# boundary records
+# The record memory sits in the middle of the logic column, between the two bank columns.
+set records [macro_instances fakeregfile_64x64 {u_records}]
+foreach record $records {
+  set width [micron [[$record getMaster] getWidth]]
+  set height [micron [[$record getMaster] getHeight]]
+  set left [expr {$core_left + 29.0 + (27.0 - $width) / 2.0}]
+  set bottom [expr {($core_bottom + $core_top - $height) / 2.0}]
+  place_macro_checked $record $left $bottom R0
+}
+
+# egress stage
+# The egress stage stands in the east strip beside the out_* pins, because out_ready reaches its registers through logic in the same cycle.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set strip_left [expr {round(([lindex $column_left 1] + $cluster_width + 1.0) * $units)}]
+set region [odb::dbRegion_create $block egress_strip]
+odb::dbBox_create $region $strip_left [expr {round($core_bottom * $units)}] [expr {round($core_right * $units)}] [expr {round($core_top * $units)}]
+set group [odb::dbGroup_create $region egress]
+set egress_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_egress.* [$inst getName]]} {
+    $group addInst $inst
+    incr egress_cells
+  }
+}
+puts "egress stage: $egress_cells cells in the east strip"

@@ -1,0 +1,2 @@
+read_db $::env(IMAGE_ODB)
+save_image -resolution 0.2 $::env(IMAGE_PNG)

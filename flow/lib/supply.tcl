@@ -1,0 +1,2 @@
+# buffers that placement and repair add join the supplies here
+global_connect
