@@ -29,6 +29,7 @@ floorplan-cluster:
 	$(CLUSTER) floorplan
 
 place-cluster:
+	$(CLUSTER) floorplan
 	$(CLUSTER) $(CLUSTER_RESULTS)/3_3_place_gp.odb
 
 cluster:
@@ -40,6 +41,7 @@ CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluste
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 
 abstract-cluster:
+	$(CLUSTER) floorplan
 	$(CLUSTER) $(CLUSTER_RESULTS)/$(ABSTRACT_SOURCE).odb
 	$(MAKE) --no-print-directory cluster-views
 
@@ -58,6 +60,7 @@ floorplan-top: synth-top
 	$(TOP) floorplan
 
 place-top: synth-top
+	$(TOP) floorplan
 	$(TOP) $(TOP_RESULTS)/3_3_place_gp.odb
 
 top: place-top
