@@ -25,10 +25,13 @@ all: top
 synth-cluster:
 	$(CLUSTER) synth
 
+# ORFS has no rule for 2_1_floorplan.sdc, which its floorplan target needs, so that step is made first
 floorplan-cluster:
+	$(CLUSTER) 2_1_floorplan
 	$(CLUSTER) floorplan
 
 place-cluster:
+	$(CLUSTER) 2_1_floorplan
 	$(CLUSTER) floorplan
 	$(CLUSTER) $(CLUSTER_RESULTS)/3_3_place_gp.odb
 
@@ -41,6 +44,7 @@ CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluste
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 
 abstract-cluster:
+	$(CLUSTER) 2_1_floorplan
 	$(CLUSTER) floorplan
 	$(CLUSTER) $(CLUSTER_RESULTS)/$(ABSTRACT_SOURCE).odb
 	$(MAKE) --no-print-directory cluster-views
@@ -57,9 +61,11 @@ synth-top: abstract-cluster
 	$(TOP) synth
 
 floorplan-top: synth-top
+	$(TOP) 2_1_floorplan
 	$(TOP) floorplan
 
 place-top: synth-top
+	$(TOP) 2_1_floorplan
 	$(TOP) floorplan
 	$(TOP) $(TOP_RESULTS)/3_3_place_gp.odb
 
