@@ -12,11 +12,39 @@ four placed instances of one hardened partition, `dfa_cluster`: about
 testbench and both levels' syntheses are in; layout stops at placement. See
 the table below and `runs/`.
 
-LAYOUT_PICTURE
+![dfa_engine after global placement: the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-placed.png)
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from commit 560f020 unless a row says otherwise. Placement
+figures use placement parasitics and ideal clocks, and the top's rest on a
+cluster abstract from before its clock tree, so both are estimates. No
+figure here is signed off.
+
+| target | limit | measured | where |
+|---|---|---|---|
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | cluster +102.8 ps, top +73.9 ps worst setup slack after global placement; cluster +46.2 ps setup, +5.4 ps hold after its clock tree | runs 002, 003 |
+| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 (RTL) | bench run `workload` |
+| lane step | 1 cycle per byte | 1.00 (RTL) | bench run `latency` |
+| final state to successor's verdict | at most 7 cycles | 6 (RTL) | bench run `latency` |
+| cluster utilization | 56% | 56.0% placed, 60.5% after the clock tree | runs 002, 003 |
+| channels between clusters | at most 10 um | 10 um | top floorplan |
+| SLVT share | at most 25% per level | cluster 9.8%, top 6.2% (placed) | run 002 |
+| routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | set in the flow; not routed yet | `scripts/check_floorplan.tcl` |
+| scan | 16 chains per level, none over 500 flops | 16 chains per level, stitched after placement | `scripts/check_floorplan.tcl` |
+| cells | cluster 22,000, top 14,000 | cluster 19,757, top 17,614 of its own | run 001 |
+| SRAMs | 53 | 53 | run 001 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | not run | |
+| timing with extracted parasitics, flat across levels | met | not run | |
+
+### Closed and open
+
+The specification, the RTL of both levels, the reference model and the
+testbench are in, and all 11 bench runs pass on the RTL with 90% line and
+branch coverage. Both levels are synthesized at full size and placed on
+their floorplans with positive slack. Open: the cluster's global route does
+not converge yet (run 004), and nothing has been routed, so no level has been
+through the full sign-off.
 
 ## Layout of the repository
 
