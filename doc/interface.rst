@@ -32,31 +32,31 @@ register, except the scan ports, which are stitched after synthesis, and
 ``out_ready``. ``out_ready`` only selects the next value of the egress output
 register, because a registered copy would let one result be taken twice.
 
-=====================  =====  =====  ===========  ==========================================
-port                   dir    width  clock        function
-=====================  =====  =====  ===========  ==========================================
-``clk``                in     1                   core clock, 1.0 GHz
-``rst_n``              in     1      async        core reset, active low
-``ring_clk``           in     1                   control ring clock, 200 MHz
-``ring_rst_n``         in     1      async        ring reset, active low
-``in_valid``           in     1      ``clk``      ingress beat valid
-``in_ready``           out    1      ``clk``      ingress beat accepted when both are high
-``in_first``           in     1      ``clk``      beat is a descriptor
-``in_data``            in     128    ``clk``      descriptor or 16 packet bytes
-``out_valid``          out    1      ``clk``      result valid
-``out_ready``          in     1      ``clk``      result taken when both are high
-``out_data``           out    64     ``clk``      result word
-``ring_in_valid``      in     1      ``ring_clk`` ring word valid
-``ring_in_start``      in     1      ``ring_clk`` ring word is a frame header
-``ring_in_data``       in     16     ``ring_clk`` ring word
-``ring_out_valid``     out    1      ``ring_clk`` ring word valid
-``ring_out_start``     out    1      ``ring_clk`` ring word is a frame header
-``ring_out_data``      out    16     ``ring_clk`` ring word
-``scan_in``            in     80     shift        chain inputs: top 0 to 15, cluster c 16c+16 to 16c+31
-``scan_out``           out    80     shift        chain outputs, same numbering
-``scan_en``            in     1      static       shift enable, 0 in function mode
-``test_mode``          in     1      static       reset synchronizer bypass, 0 in function mode
-=====================  =====  =====  ===========  ==========================================
+=====================  =====  =====  ============  ==========================================
+port                   dir    width  clock         function
+=====================  =====  =====  ============  ==========================================
+``clk``                in     1                    core clock, 1.0 GHz
+``rst_n``              in     1      async         core reset, active low
+``ring_clk``           in     1                    control ring clock, 200 MHz
+``ring_rst_n``         in     1      async         ring reset, active low
+``in_valid``           in     1      ``clk``       ingress beat valid
+``in_ready``           out    1      ``clk``       ingress beat accepted when both are high
+``in_first``           in     1      ``clk``       beat is a descriptor
+``in_data``            in     128    ``clk``       descriptor or 16 packet bytes
+``out_valid``          out    1      ``clk``       result valid
+``out_ready``          in     1      ``clk``       result taken when both are high
+``out_data``           out    64     ``clk``       result word
+``ring_in_valid``      in     1      ``ring_clk``  ring word valid
+``ring_in_start``      in     1      ``ring_clk``  ring word is a frame header
+``ring_in_data``       in     16     ``ring_clk``  ring word
+``ring_out_valid``     out    1      ``ring_clk``  ring word valid
+``ring_out_start``     out    1      ``ring_clk``  ring word is a frame header
+``ring_out_data``      out    16     ``ring_clk``  ring word
+``scan_in``            in     80     shift         chain inputs: top 0 to 15, cluster c 16c+16 to 16c+31
+``scan_out``           out    80     shift         chain outputs, same numbering
+``scan_en``            in     1      static        shift enable, 0 in function mode
+``test_mode``          in     1      static        reset synchronizer bypass, 0 in function mode
+=====================  =====  =====  ============  ==========================================
 
 Ingress
 -------
@@ -87,11 +87,11 @@ case                                             outcome
 ===============================================  ======================================================
 L = 0 or L > 4096                                no scan; the data beats up to the next descriptor are
                                                  discarded; result with status 1
-descriptor before ceil(L / 16) data beats         the incomplete packet is not scanned; result with
+descriptor before ceil(L / 16) data beats        the incomplete packet is not scanned; result with
                                                  status 2; the new descriptor starts the next packet
-more data beats than ceil(L / 16)                 the extra beats are discarded and counted in ERRORS
-data beat while no packet is open                 discarded and counted in ERRORS
-after a core reset                                every beat is discarded, without counting, until the
+more data beats than ceil(L / 16)                the extra beats are discarded and counted in ERRORS
+data beat while no packet is open                discarded and counted in ERRORS
+after a core reset                               every beat is discarded, without counting, until the
                                                  next descriptor
 ===============================================  ======================================================
 
@@ -291,8 +291,8 @@ reset            minimum     effect of this reset alone
                              handshake returns to idle, and a row held by the ring side is then
                              written again, which rewrites the same row; tables, GUESS and CTRL
                              keep their values, and the enable takes effect again as above
-``ring_rst_n``   4           every frame on the ring is lost; CTRL (so the enable), GUESS,
-                 ``ring_clk`` overrun and refused are cleared; packets in flight finish and their
+``ring_rst_n``   4 ring      every frame on the ring is lost; CTRL (so the enable), GUESS,
+                 clock       overrun and refused are cleared; packets in flight finish and their
                  cycles      results leave; no further descriptor is taken; a row whose handshake
                              was started is written, because the row registers are not reset
 ===============  ==========  ===================================================================

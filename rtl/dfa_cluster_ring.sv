@@ -101,8 +101,15 @@ module dfa_cluster_ring
       row_class_q <= out_data_q[15:12] == OP_CLASS_ROW;
       row_address_q <= out_data_q[8:0];
     end
+    // words go to fixed slices, because yosys writes an indexed part-select here as a select
+    // from a negative base, which verilator then reads without the shift
     if (data_taken) begin
-      row_data_q[{word_index_q, 4'b0000} +: 16] <= out_data_q;
+      case (word_index_q)
+        2'd0: row_data_q[15:0] <= out_data_q;
+        2'd1: row_data_q[31:16] <= out_data_q;
+        2'd2: row_data_q[47:32] <= out_data_q;
+        2'd3: row_data_q[63:48] <= out_data_q;
+      endcase
     end
   end
 
