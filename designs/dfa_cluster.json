@@ -64,7 +64,17 @@
     "instance": "dut.u_cluster0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=lengths +seed=3",
+      "+test=illegal +seed=4",
+      "+test=rounds +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=ring +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=ring_reset +seed=9",
+      "+test=sweep_ring +seed=10",
+      "+test=sweep_core +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
