@@ -46,6 +46,30 @@ their floorplans with positive slack. Open: the cluster's global route does
 not converge yet (run 004), and nothing has been routed, so no level has been
 through the full sign-off.
 
+## Verification
+
+The testbench (`tb/dfa_engine_tb.sv`) drives the engine's ports only, loads
+its tables over the control ring, and checks every result against its own
+sequential DFA reference. `signoff` runs it once per entry of
+`designs/dfa_engine.json`; the cluster is tested where it stands, in all four
+instances.
+
+| run | what it covers |
+|---|---|
+| `workload` | back-to-back 1,536-byte packets whose rescans converge within 16 bytes; the throughput figure and the activity for power |
+| `latency` | the step time, and the verdict path from chains of rescans that do not converge |
+| `lengths` | lengths 1, 16, 17, 255, 256, 4,096 and random ones, empty chunks, a match in the last bytes of a chunk, the stale-accept case |
+| `illegal` | lengths 0 and over 4,096, short packets, extra beats, beats with no packet open |
+| `rounds` | rescans that do not converge, several rounds on back-to-back packets |
+| `backpressure` | egress stalls and a full buffer |
+| `ring` | the register map, refused table and guess writes, a stop with packets in flight, an enable right after the last row, rows sent too close |
+| `core_reset` | core resets in mid-traffic and mid-packet at the minimum length, pairing by tag, the first beat after reset |
+| `ring_reset` | ring resets alone and with a core reset, the first frame after reset |
+| `sweep_ring`, `sweep_core` | a reset in each cycle of a table row's transfer between the clocks |
+
+The reference model (`model/dfa_model.py selftest`) checks the parallel scan
+against a sequential one on random tables, guesses and lengths.
+
 ## Layout of the repository
 
 | folder | contents |
