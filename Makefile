@@ -15,7 +15,8 @@ TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/base
 LEVEL ?= dfa_cluster
 STAGE ?= 3_3_place_gp
 
-.PHONY: all synth-cluster floorplan-cluster place-cluster cluster abstract-cluster cluster-views
+.PHONY: all synth-cluster floorplan-cluster place-cluster cluster route-cluster final-cluster signoff-cluster
+.PHONY: abstract-cluster cluster-views
 .PHONY: synth-top floorplan-top place-top top ci-flow check-floorplan check-floorplan-negative images clean
 .PHONY: ci ci-model ci-engine ci-cluster ci-layout
 
@@ -38,8 +39,17 @@ place-cluster:
 cluster:
 	$(CLUSTER) cts
 
+route-cluster: cluster
+	$(CLUSTER) route
+
+final-cluster: route-cluster
+	$(CLUSTER) finish
+
+signoff-cluster: final-cluster
+	signoff run signoff/dfa_cluster.toml -j $(NUM_CORES) --out build/signoff/dfa_cluster
+
 # cluster views for the top, one corner a session
-ABSTRACT_SOURCE ?= 4_cts
+ABSTRACT_SOURCE ?= 6_final
 CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluster_slow.lib \
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 
@@ -98,7 +108,7 @@ ci-engine:
 	signoff run signoff/dfa_engine.toml -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/dfa_engine
 
 ci-cluster:
-	signoff run signoff/dfa_cluster.toml -j 4 --only lock,design,bench --out $(SIGNOFF_CI)/dfa_cluster
+	signoff run signoff/dfa_cluster.toml -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/dfa_cluster
 
 # The top is synthesized against cluster views from detailed placement, which is enough for its early check.
 ci-layout: ci-flow

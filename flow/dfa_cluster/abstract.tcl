@@ -7,7 +7,12 @@ set ::env(DFA_VIEW_WITHOUT_CLOCK_DRIVER) 1
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

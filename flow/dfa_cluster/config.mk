@@ -55,11 +55,18 @@ export PLACE_DENSITY = 0.60
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = flow/dfa_cluster/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/dfa_cluster/fences.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/dfa_cluster/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+export POST_GLOBAL_PLACE_TCL = flow/dfa_cluster/unfence.tcl
+export PRE_RESIZE_TCL = flow/dfa_cluster/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 
 # clock tree and repair
+# Gated leaf nets get no non-default rule, because the router gave it up net by net and restarted each time.
+# Most gated nets drive ten flops, so the tree may use buffers smaller than the stock BUFx24.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export PRE_CTS_TCL = flow/dfa_cluster/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dfa_cluster/clock.tcl
 export HOLD_SLACK_MARGIN = 8
@@ -68,6 +75,5 @@ export SETUP_SLACK_MARGIN = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = flow/dfa_cluster/global_route.tcl
 
-# power for IR analysis, in mW per macro: 3 for fakeram_256x64 and 1 for fakeram7_64x28
-export SRAM_POWER_MW = fakeram_256x64 3.0 fakeram7_64x28 1.0

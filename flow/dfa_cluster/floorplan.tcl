@@ -59,7 +59,3 @@ foreach bank_lo $banks_lo bank_hi $banks_hi class_map $class_maps {
   # The class map band stays free of rows across the whole gap. Its pins need the room, and the rows beside it would be too short for taps.
   cut_rows_across $gap_left [expr {$map_bottom - 1.0}] [expr {$gap_left + $gap}] [expr {$map_bottom + $map_height + 1.0}]
 }
-
-# channel between the tile rows
-# East-west wires of the lanes use this channel, so it only takes repair and clock buffers.
-create_blockage -soft -region [list $strip_right [expr {$core_bottom + $bank_height}] $core_right [expr {$core_top - $bank_height}]]

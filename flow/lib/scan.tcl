@@ -136,15 +136,36 @@ proc serpentine_key {x y band} {
   return [list $row [expr {$row % 2 ? -$x : $x}]]
 }
 
+# placement fence of a flop, as a serpentine key of the fence's centre; flops outside fences come first
+proc zone_key {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    return {-1 0}
+  }
+  set left 1e12
+  set bottom 1e12
+  set right -1e12
+  set top -1e12
+  foreach box [[$group getRegion] getBoundaries] {
+    set left [expr {min($left, [$box xMin])}]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+  return [serpentine_key [expr {round(($left + $right) / 2)}] [expr {round(($bottom + $top) / 2)}] [micron [expr {$top - $bottom}]]]
+}
+
 # Flops that share a clock net follow each other, so that a chain crosses between branches of the tree,
-# where hold is hardest, only once a group. Groups and the flops within them run in a serpentine.
+# where hold is hardest, only once a group. Groups and the flops within them run in a serpentine, and a chain
+# finishes one fence before it enters the next, so that it crosses the banks only through the channel.
 proc chain_order {insts band} {
   set groups {}
   foreach inst $insts {
-    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    dict lappend groups [list [[$inst findITerm CLK] getNet] [zone_key $inst]] $inst
   }
   set keyed_groups {}
-  dict for {net members} $groups {
+  dict for {key members} $groups {
+    lassign $key net zone
     set x 0
     set y 0
     set keyed {}
@@ -157,10 +178,11 @@ proc chain_order {insts band} {
     set count [llength $members]
     set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
     lappend keyed_groups [list {*}[serpentine_key [expr {$x / $count}] [expr {$y / $count}] [expr {$band * 4}]] \
-      [$net getName] [lmap entry $sorted {lindex $entry 3}]]
+      [$net getName] [lmap entry $sorted {lindex $entry 3}] {*}$zone]
   }
   set ordered {}
-  foreach group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed_groups]]] {
+  set by_place [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed_groups]]]
+  foreach group [lsort -integer -index 4 [lsort -integer -index 5 $by_place]] {
     lappend ordered {*}[lindex $group 3]
   }
   return $ordered
