@@ -101,8 +101,10 @@ at a packet boundary. The data beats of a packet whose descriptor was taken
 are still taken, and no further descriptor is taken until the enable is set
 again. Beats that are discarded are taken like any other. ``in_ready`` is
 low from the first edge at which ``rst_n`` is low until the engine has left
-reset, at most 10 ``clk`` cycles after ``rst_n`` rises. The first beat with
-``in_valid`` high in the cycle in which ``in_ready`` rises is taken.
+reset. With the enable set, ``in_ready`` rises exactly at the 8th rising
+``clk`` edge after the first edge that samples ``rst_n`` high, and a beat
+with ``in_valid`` high is taken at the next edge. With the enable clear,
+``in_ready`` stays low until the enable is set and takes effect.
 
 Egress
 ------
@@ -287,7 +289,7 @@ reset            minimum     effect of this reset alone
                  cycles      the buffer is emptied; the sequence number, PACKETS and ERRORS are
                              cleared; ingress discards beats until the next descriptor;
                              ``in_ready`` and ``out_valid`` are 0 from the first edge of the reset
-                             until at most 10 cycles after its release; the ``clk`` side of each row
+                             until 8 cycles after its release; the ``clk`` side of each row
                              handshake returns to idle, and a row held by the ring side is then
                              written again, which rewrites the same row; tables, GUESS and CTRL
                              keep their values, and the enable takes effect again as above

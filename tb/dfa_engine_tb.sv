@@ -8,6 +8,8 @@ module dfa_engine_tb;
   localparam int ROW_SPACING = 10;
   localparam int ENABLE_CLEAR_WAIT = 16;
   localparam int READY_AFTER_RESET = 10;
+  // with the enable set, in_ready rises at this edge after the first edge that samples rst_n high
+  localparam int READY_RELEASE_EDGE = 8;
   localparam int RING_FIRST_EDGE = 4;
   localparam int ENABLE_SYNC_MARGIN = 10;
   localparam int MAX_FRAMES = 16384;
@@ -341,6 +343,48 @@ module dfa_engine_tb;
     guess_state = 7'd1;
   endfunction
 
+  // The five states are G and H (the guess pair), A and B (the true pair) and S (merged). swap_byte exchanges the
+  // two states of each pair, so the pairs never meet until merge_byte or exit_byte. accept_byte accepts in S and
+  // in the guess pair, which gives the first pass accepts that the true path does not have.
+  logic [7:0] merge_byte;
+  logic [7:0] exit_byte;
+  logic [7:0] accept_byte;
+  logic [7:0] swap_byte;
+
+  function automatic void build_deep_dfa();
+    int classes [$];
+    int row, other;
+    clear_wanted();
+    pick_states(5);
+    while (classes.size() < 5) begin
+      int klass = int'(random32() % 32);
+      bit fresh = 1'b1;
+      foreach (classes[index]) if (classes[index] == klass) fresh = 1'b0;
+      if (fresh) classes.push_back(klass);
+    end
+    row = int'(random32() % 64);
+    other = (row + 1 + int'(random32() % 63)) % 64;
+    neutral_byte = 8'(4 * row);
+    merge_byte = 8'(4 * row + 1);
+    exit_byte = 8'(4 * row + 2);
+    accept_byte = 8'(4 * row + 3);
+    swap_byte = 8'(4 * other + int'(random32() % 4));
+    for (int entry = 0; entry < 4; entry++) set_class(8'(4 * other + entry), classes[0]);
+    set_class(neutral_byte, classes[0]);
+    set_class(merge_byte, classes[1]);
+    set_class(exit_byte, classes[2]);
+    set_class(accept_byte, classes[3]);
+    set_class(swap_byte, classes[4]);
+    foreach (dfa_states[index]) begin
+      set_trans(dfa_states[index], classes[0], dfa_states[index], 1'b0);
+      set_trans(dfa_states[index], classes[1], dfa_states[4], 1'b0);
+      set_trans(dfa_states[index], classes[2], dfa_states[2], 1'b0);
+      set_trans(dfa_states[index], classes[3], dfa_states[index], index != 2 && index != 3);
+      set_trans(dfa_states[index], classes[4], dfa_states[index == 4 ? 4 : index ^ 1], 1'b0);
+    end
+    guess_state = dfa_states[0];
+  endfunction
+
   // reference scan
 
   byte unsigned packet_bytes [0:8191];
@@ -360,6 +404,19 @@ module dfa_engine_tb;
         match = 1'b1;
         offset = index;
       end
+      state = entry[6:0];
+    end
+    final_state = state;
+  endtask
+
+  // reference path over send_bytes before they are sent
+  task automatic send_path(input int count, input logic [6:0] start, output logic [6:0] final_state,
+                           output int first_accept);
+    logic [6:0] state = start;
+    first_accept = -1;
+    for (int index = 0; index < count; index++) begin
+      logic [7:0] entry = ref_trans[{state, ref_class[send_bytes[index]][4:0]}];
+      if (entry[7] && first_accept < 0) first_accept = index;
       state = entry[6:0];
     end
     final_state = state;
@@ -779,7 +836,7 @@ module dfa_engine_tb;
 
   // table and GUESS writes keep the row spacing and the wait after a CTRL write unless told otherwise
   task automatic ring_send(input logic [3:0] op, input logic [8:0] address, input logic [63:0] value,
-                           output int id, input logic [2:0] flags = 3'b000);
+                           output int id, input logic [2:0] flags = 3'b000, input int gap = 0);
     frame_t frame;
     bit table_op = op == OP_TRANS || op == OP_CLASS;
     bit ctrl_write = op == OP_WRITE && address == REG_CTRL;
@@ -798,6 +855,12 @@ module dfa_engine_tb;
     for (int word = 0; word < frame.count; word++) begin
       @(negedge ring_clk);
       ring_in_start = 1'b0;
+      if (gap > 0) begin
+        ring_in_valid = 1'b0;
+        ring_in_data = 16'(random32());
+        repeat (gap) @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+      end
       ring_in_data = value[16 * word +: 16];
     end
     @(negedge ring_clk);
@@ -818,16 +881,17 @@ module dfa_engine_tb;
     end
   endtask
 
-  task automatic reg_write(input logic [8:0] address, input logic [15:0] value);
+  task automatic reg_write(input logic [8:0] address, input logic [15:0] value, input int gap = 0);
     int id;
-    ring_send(OP_WRITE, address, {48'b0, value}, id);
+    ring_send(OP_WRITE, address, {48'b0, value}, id, 3'b000, gap);
     ring_wait(id);
   endtask
 
   // read frames are never refused, and leave with the flags they came with
-  task automatic reg_read(input logic [8:0] address, output logic [15:0] value, input logic [2:0] flags = 3'b000);
+  task automatic reg_read(input logic [8:0] address, output logic [15:0] value, input logic [2:0] flags = 3'b000,
+                          input int gap = 0);
     int id;
-    ring_send(OP_READ, address, {48'b0, 16'(random32())}, id, flags);
+    ring_send(OP_READ, address, {48'b0, 16'(random32())}, id, flags, gap);
     ring_wait(id);
     value = frame_lost[id] ? 16'hxxxx : frame_data_out[id];
     if (!frame_lost[id] && frame_header_out[id][11:9] !== flags)
@@ -1250,6 +1314,24 @@ module dfa_engine_tb;
     random_packets(10, 768);
     drain(100000);
 
+    // every count of taking lanes, with the last lane wrong at its start, in chunks of 16 and 32 bytes
+    for (int size = 1; size <= 2; size++)
+      for (int taking = 1; taking <= total_lanes; taking++) begin
+        int chunk = 16 * size;
+        int length = chunk * (taking - 1) + random_range(1, chunk);
+        logic [6:0] start = dfa_states[random32() % dfa_states.size()];
+        logic [6:0] state;
+        int first_accept;
+        if (chunk_of(length) != chunk) continue;
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          fill_random(length);
+          send_path(chunk * (taking - 1), start, state, first_accept);
+          if (taking == 1 || state != active_guess) break;
+        end
+        send_legal(length, start);
+      end
+    drain(100000);
+
     // mostly merging, with a few non-converging rescans
     stop_engine();
     build_random_dfa(12, 6, 3);
@@ -1257,6 +1339,89 @@ module dfa_engine_tb;
     start_engine();
     random_packets(12, 1536);
     drain(100000);
+    test_deep();
+  endtask
+
+  localparam int MEET_EARLY = 0;
+  localparam int MEET_LATE = 1;
+  localparam int MEET_LAST = 2;
+  localparam int MEET_NEVER = 3;
+
+  // Every true path enters a chunk in A or B, so every first pass from G is wrong at its start. Lanes below target
+  // have no true accept, and target has its first at byte 4 x segment + position of its chunk, after its merge.
+  // Late packets merge from segment 40 on, at the last byte or never, and choose the accept themselves.
+  task automatic deep_packet(input int length, input int target, input int segment, input int position, input bit late);
+    int chunk = chunk_of(length);
+    int taking = (length + chunk - 1) / chunk;
+    int never_left = 3;
+    int expected = -1;
+    int first_accept;
+    logic [6:0] start = dfa_states[random_range(2, 3)];
+    logic [6:0] final_state;
+    for (int lane = 0; lane < taking; lane++) begin
+      int base = lane * chunk;
+      int size = length - base < chunk ? length - base : chunk;
+      int segments = (size + 3) / 4;
+      int kind = late ? random_range(MEET_LATE, MEET_NEVER) : MEET_EARLY;
+      int merge_at = -1;
+      int accept_at = 4 * segment + position;
+
+      // where the rescan meets the log
+      if (kind == MEET_NEVER && (never_left == 0 || lane == target)) kind = MEET_LATE;
+      if (kind == MEET_LAST && lane == target) kind = MEET_LATE;
+      if (kind == MEET_NEVER) never_left--;
+      if (kind == MEET_EARLY)
+        merge_at = 4 * random_range(0, lane == target && segment <= 4 ? segment - 1 : 3) + random_range(0, 3);
+      else if (kind == MEET_LATE)
+        merge_at = 4 * random_range(segments > 44 ? 40 : segments / 2, segments - 1) + random_range(0, 3);
+      if (merge_at > size - 2) merge_at = size - 2;
+      if (lane == target && merge_at < 0) target++;
+      if (late && lane == target) accept_at = random_range(merge_at + 1, size - 1);
+
+      // false accepts for the first pass before the merge, true ones after it from the target lane on
+      for (int index = 0; index < size; index++) begin
+        bit merged = merge_at >= 0 && index > merge_at;
+        send_bytes[base + index] = chance(12) ? swap_byte : neutral_byte;
+        if (chance(6) && (!merged || lane > target || (lane == target && index > accept_at)))
+          send_bytes[base + index] = accept_byte;
+      end
+      if (merge_at >= 0) send_bytes[base + merge_at] = merge_byte;
+      if (lane == target) begin
+        send_bytes[base + accept_at] = accept_byte;
+        expected = base + accept_at;
+      end
+      if (kind != MEET_NEVER && !(lane == target && accept_at == size - 1)) send_bytes[base + size - 1] = exit_byte;
+    end
+    send_path(length, start, final_state, first_accept);
+    if (first_accept != expected)
+      fail($sformatf("deep packet of %0d bytes has its first accept at %0d, not %0d", length, first_accept, expected));
+    send_legal(length, start);
+  endtask
+
+  task automatic test_deep();
+    int last = chunk_of(4096) / 4 - 1;
+    int unsigned begin_cycle;
+    stop_engine();
+    build_deep_dfa();
+    load_rows();
+    start_engine();
+    ready_percent = 100;
+    gap_percent = 0;
+
+    // late, missing and chained merges in chunks of every length above 208 bytes, some packets without an accept
+    begin_cycle = cycle;
+    for (int packet = 0; packet < 16; packet++)
+      deep_packet(packet % 3 == 0 ? 4096 : random_range(3329, 4096), random_range(1, total_lanes), 0, 0, 1'b1);
+    drain(100000);
+    $display("deep: 16 packets with late merges in %0d cycles", cycle - begin_cycle);
+
+    // the first logged accept of every lane in each of the top 16 segments, found behind a merge in the first 16 bytes
+    begin_cycle = cycle;
+    for (int segment = last - 15; segment <= last; segment++)
+      for (int target = 1; target < total_lanes; target++)
+        deep_packet(4096, target, segment, 3, 1'b0);
+    drain(100000);
+    $display("deep: %0d packets with a late first accept in %0d cycles", 16 * (total_lanes - 1), cycle - begin_cycle);
   endtask
 
   task automatic test_backpressure();
@@ -1339,6 +1504,32 @@ module dfa_engine_tb;
     if (value !== 16'h0000) fail($sformatf("GUESS reads %h after a write that arrived refused", value));
     expect_status(3'b101, "after a write that arrived refused");
     reg_write(REG_CTRL, 16'h0002);
+
+    // idle cycles inside register frames, and addresses with bit 6 set, which alias no register
+    for (int gap = 0; gap < 4; gap++) begin
+      logic [6:0] guess_value = 7'(random32() | 1);
+      logic [8:0] unmapped = {2'(random32()), 1'b1, 6'(random32())};
+      reg_read(REG_ID, value, 3'b000, gap);
+      if (value[15:4] !== 12'hdf1) fail($sformatf("ID reads %h with %0d idle cycles before the data word", value, gap));
+      reg_write(REG_GUESS, {9'b0, guess_value}, gap);
+      reg_read(REG_GUESS, value, 3'b000, 3 - gap);
+      if (value !== {9'b0, guess_value})
+        fail($sformatf("GUESS reads %h after writing %h with %0d idle cycles", value, guess_value, gap));
+      for (int address = 9'h40; address < 9'h46; address++) begin
+        reg_read(9'(address), value, 3'b000, gap);
+        if (value !== 16'h0000) fail($sformatf("address %h reads %h with %0d idle cycles", address, value, gap));
+      end
+      reg_read(unmapped, value, 3'b000, gap);
+      if (value !== 16'h0000) fail($sformatf("address %h reads %h", unmapped, value));
+      reg_write(9'h43, {9'b0, ~guess_value}, gap);
+      reg_write(9'h41, 16'h0001, gap);
+      reg_write(unmapped, 16'hffff, gap);
+      reg_read(REG_GUESS, value, 3'b000, gap);
+      if (value !== {9'b0, guess_value}) fail($sformatf("GUESS reads %h after writes to its alias", value));
+      reg_read(REG_CTRL, value, 3'b000, gap);
+      if (value !== 16'h0000) fail($sformatf("CTRL reads %h after a write to its alias", value));
+      expect_status(3'b001, $sformatf("after writes to unmapped addresses with %0d idle cycles", gap));
+    end
 
     // load and traffic
     build_random_dfa(5, 5, 4);
@@ -1525,6 +1716,10 @@ module dfa_engine_tb;
       else if (ready_rise_edge - 1 > READY_AFTER_RESET)
         fail($sformatf("in_ready rose %0d cycles after the core reset release, limit %0d", ready_rise_edge - 1,
                        READY_AFTER_RESET));
+      // the monitor sees in_ready one edge after it rose
+      else if (ready_rise_edge - 2 != READY_RELEASE_EDGE)
+        fail($sformatf("in_ready rose at edge %0d after the first edge that sampled rst_n high, not %0d",
+                       ready_rise_edge - 2, READY_RELEASE_EDGE));
       if (!watch_ready_rise && int'(ready_rise_edge) - 1 > latest_rise) latest_rise = int'(ready_rise_edge) - 1;
       if (abandoned_on_reset) begin
         if (watch_first_beat || first_beat_cycle != ready_rise_cycle || !first_beat_descriptor)
