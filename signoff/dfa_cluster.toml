@@ -59,3 +59,26 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+
+# clock-domain crossings between the ring node and the table writer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.row_request", "u_tables.row_acknowledge"]
+reason = "four-phase row handshake between ring_clk and clk, two flops each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.row_address", "u_ring.row_data", "u_ring.row_class"]
+reason = "the row is held in ring_clk registers until the acknowledge returns, and clk reads it only while the synchronized request is high"
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the cluster has no reset synchronizer to bypass; the port keeps the scan interface the same at both levels"

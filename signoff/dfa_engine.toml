@@ -34,3 +34,10 @@ name = "dfa_cluster"
 lef = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster.lef"
 gds = "build/dfa_cluster/results/asap7/dfa_cluster/base/6_final.gds"
 lib = { slow = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_slow.lib", fast = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_fast.lib", typical = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_typ.lib" }
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
