@@ -16,6 +16,10 @@ run    level        commit        stage reached       WNS      TNS      hold    
 002    dfa_engine   560f020       global placement    +73.9    0        -8.2    n/a       n/a    18848  n/a     80.5%
 003    dfa_cluster  560f020       clock tree, repair  +46.2    0        +5.4    n/a       n/a    23425  n/a     60.5%
 004    dfa_cluster  560f020       global route        stopped  n/a      n/a     ~39,700   n/a    23425  n/a     60.5%
+005    dfa_cluster  uncommitted   global route        +34.7    0        +1.7    1,197     n/a    n/a    n/a     n/a
+006    dfa_cluster  1749f91       final, GDS          +30.7    0        +1.8    0         0      25860  3985    60.1%
+007    dfa_cluster  1749f91       sign-off, FAIL      +30.7    0        +2.2    0         0      25860  3922    60.1%
+008    dfa_cluster  uncommitted   global route        +62.8    0        +6.1    0         n/a    25963  3994    60.1%
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -23,3 +27,7 @@ Records:
 * ``001-first-synthesis.rst``: cell counts at full size and the choice of ``LANES``.
 * ``002-placement.rst``: both levels placed on their floorplans.
 * ``004-cluster-congestion.rst``: the cluster's first global route, stopped.
+* ``005-cluster-lane-fences.rst``: lane fences, SRAM clocks and the ``scan_en`` tree; global route stopped.
+* ``006-cluster-routed.rst``: the cluster routed without overflow or violations, to GDS.
+* ``007-cluster-signoff.rst``: the first whole sign-off run of the routed cluster.
+* ``008-cluster-slew-repair.rst``: tighter clock clusters and a slew margin, judged at global route.
