@@ -19,7 +19,7 @@ run    level        commit        stage reached       WNS      TNS      hold    
 005    dfa_cluster  uncommitted   global route        +34.7    0        +1.7    1,197     n/a    n/a    n/a     n/a
 006    dfa_cluster  1749f91       final, GDS          +30.7    0        +1.8    0         0      25860  3985    60.1%
 007    dfa_cluster  1749f91       sign-off, FAIL      +30.7    0        +2.2    0         0      25860  3922    60.1%
-008    dfa_cluster  uncommitted   global route        +62.8    0        +6.1    0         n/a    25963  3994    60.1%
+008    dfa_cluster  7e922b5       global route        +62.8    0        +6.1    0         n/a    25963  3994    60.1%
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
