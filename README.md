@@ -8,33 +8,38 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: not signed off.** The design is at its trial netlist. The RTL, the
-testbench and both levels' syntheses are in; layout stops at placement. See
-the table below and `runs/`.
+**Status: not signed off.** The RTL, the testbench and both levels'
+syntheses are in. The cluster is routed to GDS and has been through one whole
+sign-off run, which failed (run 007); the top stops at placement. See the
+table below and `runs/`.
 
 ![dfa_engine after global placement: the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-placed.png)
 
 ## Targets and results
 
-Figures come from commit 560f020 unless a row says otherwise. Placement
-figures use placement parasitics and ideal clocks, and the top's rest on a
-cluster abstract from before its clock tree, so both are estimates. No
-figure here is signed off.
+Each row names the run that gave its figures (see `runs/index.rst` for the
+commit). Placement figures use placement parasitics and ideal clocks, and
+the top's rest on a cluster abstract from before its clock tree, so both are
+estimates. Cluster figures from run 007 are the sign-off command's, with
+extracted parasitics, from a run that failed as a whole. The SRAM views are
+typical only, derated by 10%. No figure here is signed off.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | cluster +102.8 ps, top +73.9 ps worst setup slack after global placement; cluster +46.2 ps setup, +5.4 ps hold after its clock tree | runs 002, 003 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | cluster routed: +30.7 ps setup (SS), +2.2 ps hold (FF), both modes; top placed: +73.9 ps setup | runs 007, 002 |
 | throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 (RTL) | bench run `workload` |
 | lane step | 1 cycle per byte | 1.00 (RTL) | bench run `latency` |
 | final state to successor's verdict | at most 7 cycles | 6 (RTL) | bench run `latency` |
-| cluster utilization | 56% | 56.0% placed, 60.5% after the clock tree | runs 002, 003 |
+| cluster utilization | 56% | 56.0% placed, 60.1% routed (tree, hold and repair buffers) | runs 002, 007 |
 | channels between clusters | at most 10 um | 10 um | top floorplan |
 | SLVT share | at most 25% per level | cluster 9.8%, top 6.2% (placed) | run 002 |
-| routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | set in the flow; not routed yet | `scripts/check_floorplan.tcl` |
+| routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, 0 router violations; top not routed | run 007 |
+| DRC, LVS | no error beyond a stock block's | cluster: 0 markers, LVS clean; top not run | run 007 |
 | scan | 16 chains per level, none over 500 flops | 16 chains per level, stitched after placement | `scripts/check_floorplan.tcl` |
 | cells | cluster 22,000, top 14,000 | cluster 19,757, top 17,614 of its own | run 001 |
 | SRAMs | 53 | 53 | run 001 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | not run | |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top not run | run 007 |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: 1 clock pin at 111.9 ps, 68 data pins up to 348.6 ps | run 007 |
 | timing with extracted parasitics, flat across levels | met | not run | |
 
 ### Closed and open
@@ -42,9 +47,12 @@ figure here is signed off.
 The specification, the RTL of both levels, the reference model and the
 testbench are in, and all 11 bench runs pass on the RTL with 90% line and
 branch coverage. Both levels are synthesized at full size and placed on
-their floorplans with positive slack. Open: the cluster's global route does
-not converge yet (run 004), and nothing has been routed, so no level has been
-through the full sign-off.
+their floorplans with positive slack. The cluster routes cleanly and meets
+setup and hold with extracted parasitics. Open: the cluster's clock and data
+slews, its gate-level simulation from a random start (the bench's protocol
+assertion fires on both netlists), the cluster's mutant bar (listed in
+`signoff/pending`), the top's clock tree, routing and sign-off, and flat
+timing across both levels.
 
 ## Verification
 
