@@ -351,11 +351,24 @@ module dfa_engine_tb;
   logic [7:0] accept_byte;
   logic [7:0] swap_byte;
 
-  function automatic void build_deep_dfa();
+  // Labels in the order G, H, A, B, S. Each set spreads the ones over all seven bits, and G and A, H and B differ in
+  // one bit, so that a log entry with that bit stuck reads as the true state and meets a first pass too early.
+  logic [6:0] deep_labels [4][5] = '{
+    '{7'h35, 7'h4a, 7'h15, 7'h4b, 7'h6c},
+    '{7'h13, 7'h6c, 7'h1b, 7'h2c, 7'h7f},
+    '{7'h4c, 7'h33, 7'h48, 7'h23, 7'h5a},
+    '{7'h62, 7'h1d, 7'h60, 7'h5d, 7'h06}
+  };
+
+  function automatic void build_deep_dfa(input int label_set);
     int classes [$];
     int row, other;
     clear_wanted();
-    pick_states(5);
+    foreach (deep_labels[label_set][index]) begin
+      dfa_states.push_back(deep_labels[label_set][index]);
+      for (int klass = 0; klass < 32; klass++)
+        set_trans(deep_labels[label_set][index], klass, deep_labels[label_set][0], 1'b0);
+    end
     while (classes.size() < 5) begin
       int klass = int'(random32() % 32);
       bit fresh = 1'b1;
@@ -1348,9 +1361,11 @@ module dfa_engine_tb;
   localparam int MEET_NEVER = 3;
 
   // Every true path enters a chunk in A or B, so every first pass from G is wrong at its start. Lanes below target
-  // have no true accept, and target has its first at byte 4 x segment + position of its chunk, after its merge.
-  // Late packets merge from segment 40 on, at the last byte or never, and choose the accept themselves.
-  task automatic deep_packet(input int length, input int target, input int segment, input int position, input bit late);
+  // have no true accept, and target has its first at byte 4 x segment + position of its chunk, behind its merge in
+  // segment target_merge. The other lanes merge in segment (packet + 17 x lane) modulo their segment count. Late
+  // packets merge from segment 40 on, at the last byte or never, and choose the accept themselves.
+  task automatic deep_packet(input int length, input int target, input int segment, input int position, input bit late,
+                             input int target_merge = 0, input int packet = 0);
     int chunk = chunk_of(length);
     int taking = (length + chunk - 1) / chunk;
     int never_left = 3;
@@ -1371,7 +1386,7 @@ module dfa_engine_tb;
       if (kind == MEET_LAST && lane == target) kind = MEET_LATE;
       if (kind == MEET_NEVER) never_left--;
       if (kind == MEET_EARLY)
-        merge_at = 4 * random_range(0, lane == target && segment <= 4 ? segment - 1 : 3) + random_range(0, 3);
+        merge_at = 4 * (lane == target ? target_merge : (packet + 17 * lane) % segments) + random_range(0, 3);
       else if (kind == MEET_LATE)
         merge_at = 4 * random_range(segments > 44 ? 40 : segments / 2, segments - 1) + random_range(0, 3);
       if (merge_at > size - 2) merge_at = size - 2;
@@ -1399,10 +1414,10 @@ module dfa_engine_tb;
   endtask
 
   task automatic test_deep();
-    int last = chunk_of(4096) / 4 - 1;
     int unsigned begin_cycle;
+    int packets = 0;
     stop_engine();
-    build_deep_dfa();
+    build_deep_dfa(0);
     load_rows();
     start_engine();
     ready_percent = 100;
@@ -1415,13 +1430,33 @@ module dfa_engine_tb;
     drain(100000);
     $display("deep: 16 packets with late merges in %0d cycles", cycle - begin_cycle);
 
-    // the first logged accept of every lane in each of the top 16 segments, found behind a merge in the first 16 bytes
+    // Latin square over lanes and log entries, one label set per quarter. Lane j of a cluster takes its k-th turn as
+    // target with its first logged accept in entry 1 + (37 k + 11 j) mod 63, 1 to 8 segments behind its merge and
+    // mostly 1 or 2, where a wrong bit of the merge index in the search hides the accept. The chunk ends two
+    // segments past that entry, which halves the sweep.
     begin_cycle = cycle;
-    for (int segment = last - 15; segment <= last; segment++)
-      for (int target = 1; target < total_lanes; target++)
-        deep_packet(4096, target, segment, 3, 1'b0);
+    for (int turn = 0; turn < 63; turn++) begin
+      if (turn % 16 == 0 && turn != 0) begin
+        drain(100000);
+        stop_engine();
+        build_deep_dfa(turn / 16);
+        load_rows();
+        start_engine();
+      end
+      for (int lane = 0; lane < lanes; lane++) begin
+        int cluster = lane == 0 ? 1 + turn % 3 : turn % 4;
+        int accept_segment = 1 + (37 * turn + 11 * lane) % 63;
+        int distance = (turn + lane) % 2 == 0 ? 1 : (turn + lane) % 4 == 1 ? 2 : 3 + (5 * turn + lane) % 6;
+        int merge_segment = accept_segment > distance ? accept_segment - distance : 0;
+        int position = (turn + 3 * lane + turn / 16) % 4;
+        int chunk = 16 * ((4 * accept_segment + 8 + 15) / 16);
+        if (chunk > 256) chunk = 256;
+        deep_packet(total_lanes * chunk, lanes * cluster + lane, accept_segment, position, 1'b0, merge_segment, packets);
+        packets++;
+      end
+    end
     drain(100000);
-    $display("deep: %0d packets with a late first accept in %0d cycles", 16 * (total_lanes - 1), cycle - begin_cycle);
+    $display("deep: %0d packets with a logged first accept in %0d cycles", packets, cycle - begin_cycle);
   endtask
 
   task automatic test_backpressure();
