@@ -78,6 +78,23 @@ instances.
 The reference model (`model/dfa_model.py selftest`) checks the parallel scan
 against a sequential one on random tables, guesses and lengths.
 
+### Known weaknesses
+
+* Mutants that survive the bench, from the CI run at commit f2f21fd (both bars met:
+  `dfa_engine` 28 of 30 and 18 of 20, `dfa_cluster` 28 of 30 and 16 of 20):
+  the log's reset clear of one entry, whose effect reasoning says no first
+  pass lets through to a port; a logged accept position bit of one entry;
+  bit 8 of a lane's last-byte index, which is always 0 at 4 lanes; a lane's
+  feeding flag that fails to clear, which is cleared anyway when the lane
+  finishes; and six in control logic (a report kind constant bit, two
+  reset values and three conditions of the ring node, table writer and
+  step stage).
+* Gate-level simulation of the cluster fails from a random and an all-ones
+  start on both netlists, at the sequencer's `report_only_when_ordered`
+  assertion (run 007). It is not diagnosed yet.
+* The CI run takes about 22 minutes on a clean checkout, against an aim of 20,
+  mostly in the two mutant checks.
+
 ## Layout of the repository
 
 | folder | contents |
