@@ -125,6 +125,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench` on both levels, the cluster through global placement with the floorplan check, and `signoff run --early` on both levels |
 | `make synth-cluster`, `make synth-top` | synthesis |
 | `make place-cluster`, `make place-top` | through global placement |
-| `make signoff` | every level from a clean checkout, and the full `signoff run` |
+| `make route-cluster`, `make final-cluster` | the cluster through detailed routing, and to GDS |
+| `make signoff-cluster` | the cluster from a clean checkout to GDS, and its whole `signoff run`; the top has no such target yet |
 
 `build/` holds every result. It may be a link to a cache folder.
