@@ -8,7 +8,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 CLUSTER = $(ORFS) DESIGN_CONFIG=flow/dfa_cluster/config.mk WORK_HOME=build/dfa_cluster
-TOP = $(ORFS) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine
+# The top's detailed route is most of its run, so it takes eight threads. Each level keeps its own count, since a
+# run repeats exactly only at the same count.
+TOP_NUM_CORES ?= 8
+TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine
 CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/base
 TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/base
 

@@ -65,7 +65,11 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = flow/dfa_engine/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/dfa_engine/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+export PRE_RESIZE_TCL = flow/dfa_engine/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+# Repair puts buffers on long wires where the Steiner tree runs, which can be on a cluster, and the nearest free row
+# can be 80 um away, beyond the placer's default reach of 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 400}
 
 # clock tree and repair
 # The clusters' clock pins stay on the builder's macro tree, balanced by the insertion delay of their views. The SRAMs
@@ -79,6 +83,8 @@ export PRE_CTS_TCL = flow/dfa_engine/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dfa_engine/clock.tcl
 export HOLD_SLACK_MARGIN = 8
+# hold repair may give up this much setup slack, in ps, which a setup pass after it takes back (flow/lib/repair.tcl)
+export HOLD_SETUP_ALLOWANCE = 30
 export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 

@@ -9,7 +9,12 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing_helper
+if {[info exists ::env(HOLD_SETUP_ALLOWANCE)]} {
+  source $::env(FLOW_LIB)/repair.tcl
+  repair_timing_split $::env(HOLD_SETUP_ALLOWANCE)
+} else {
+  repair_timing_helper
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

@@ -1,0 +1,6 @@
+# scan_en reaches every scan flop and clock gate at the top and the four clusters' scan_en pins, 3,757 pins in all.
+# Port buffering and repair_design skip it under case analysis, so the case analysis is lifted for this stage alone
+# and the port gets a buffer that repair_design can build on. The next stage reads the constraints afresh.
+# Left unbuffered, the net spans the die, and detailed routing spent 50 minutes on one of its tiles.
+unset_case_analysis [get_ports scan_en]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_root -net_name scan_en_tree

@@ -1,0 +1,279 @@
+# Clock pins of hardened blocks
+# The tree builder ends the macro tree on leaf buffers that each drive two clusters. At the top a leaf in the
+# horizontal channel reached a north cluster's clock pin, 105 um up, through bare wire: 390 ps of slew at the pin
+# at SS and 93 ps of wire delay, and no buffer could stand on the cluster in between. Each such pin gets its own
+# chain of buffers instead, on the free rows along the channels, ending beside the pin.
+
+# a point in dbu that a cell may stand on: inside a row, and so outside every macro and its halo
+proc point_on_row {x y} {
+  if {![info exists ::row_boxes]} {
+    set ::row_boxes {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      lappend ::row_boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach {left bottom right top} $::row_boxes {
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the nearest point on a row, looked for along the four directions from a pin, within reach dbu
+proc nearest_row_point {x y reach} {
+  set step [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 4}]
+  for {set distance 0} {$distance <= $reach} {incr distance $step} {
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+      set px [expr {$x + $dx * $distance}]
+      set py [expr {$y + $dy * $distance}]
+      if {[point_on_row $px $py]} {
+        return [list $px $py]
+      }
+    }
+  }
+  return {}
+}
+
+# points for a chain of buffers from a driver to an end point, in dbu, along an L through free rows, one every
+# spacing dbu, the end point last
+proc chain_points {driver_x driver_y end_x end_y spacing} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  # the bend of the L is where a cell may stand, so that the chain runs along a channel and not over a block
+  if {[point_on_row $end_x $driver_y]} {
+    set path [list $driver_x $driver_y $end_x $driver_y $end_x $end_y]
+  } else {
+    set path [list $driver_x $driver_y $driver_x $end_y $end_x $end_y]
+  }
+  set points {}
+  set travelled 0
+  foreach {x0 y0 x1 y1} [list {*}[lrange $path 0 3] {*}[lrange $path 2 5]] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set along [expr {$spacing - $travelled}]} {$along < $length} {incr along $spacing} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : ($x1 < $x0 ? -1 : 0)) * $along}]
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : ($y1 < $y0 ? -1 : 0)) * $along}]
+      set point [nearest_row_point $x $y [expr {5 * $units}]]
+      if {$point ne {}} {
+        lappend points $point
+      }
+    }
+    set travelled [expr {($travelled + $length) % $spacing}]
+  }
+  # the last sample is dropped when it falls within a third of the spacing of the end point
+  if {[llength $points]} {
+    lassign [lindex $points end] x y
+    if {abs($x - $end_x) + abs($y - $end_y) < $spacing / 3} {
+      set points [lrange $points 0 end-1]
+    }
+  }
+  lappend points [list $end_x $end_y]
+  return $points
+}
+
+# buffers at the points, fed from the net, the last driving the loads, which leave the net
+proc build_clock_chain {net loads points buffer_master name} {
+  set block [ord::get_db_block]
+  foreach load $loads {
+    $load disconnect
+  }
+  set feed $net
+  set index 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_$index]
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_${index}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $out
+    set feed $out
+    incr index
+  }
+  foreach load $loads {
+    $load connect $feed
+  }
+  return $index
+}
+
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# buffer chain from the pin's present net to the pin, ending on the free row nearest the pin
+proc chain_macro_clock_pin {pin buffer_master spacing} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set net [$pin getNet]
+  set driver [net_driver_iterm $net]
+  if {$driver eq "NULL"} {
+    utl::error FLW 42 "[[$pin getInst] getName]/[[$pin getMTerm] getName] has no driver on [$net getName]"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set end [nearest_row_point [expr {int($pin_x)}] [expr {int($pin_y)}] [expr {60 * $units}]]
+  if {$end eq {}} {
+    utl::error FLW 43 "no free row within 60 um of [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  lassign $end end_x end_y
+  set points [chain_points $driver_x $driver_y $end_x $end_y $spacing]
+  set name [string map {\\ {} [ _ ] _ . _ / _} "clkbuf_[[$pin getInst] getName]_[[$pin getMTerm] getName]"]
+  set count [build_clock_chain $net [list $pin] $points $buffer_master $name]
+  utl::info FLW 44 [format "%s/%s: %d buffers from %s, %.1f um of path" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] $count [[$driver getInst] getName] \
+    [expr {(abs($driver_x - $end_x) + abs($driver_y - $end_y)) / double($units)}]]
+}
+
+# every clock pin of the hardened blocks that match the master pattern
+proc chain_macro_clock_pins {master_pattern pin_names buffer_cell spacing_um} {
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 45 "no master $buffer_cell"
+  }
+  set spacing [expr {int($spacing_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach inst [macro_instances $master_pattern {}] {
+    foreach pin_name $pin_names {
+      set pin [$inst findITerm $pin_name]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        utl::error FLW 46 "[$inst getName] has no connected pin $pin_name"
+      }
+      chain_macro_clock_pin $pin $master $spacing
+    }
+  }
+}
+
+# mean arrival at SS, in ps, of a list of pins
+proc mean_arrival {pin_names} {
+  set sum 0.0
+  foreach name $pin_names {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+# The builder balanced the register tree against the clusters' pins as it left them, by a chain of delay buffers
+# ahead of the register tree. The buffer chains above take the bare wire off those pins, so the clusters are clocked
+# earlier; as many delay buffers come out of the register trunk as that shift spans, so that registers and clusters
+# stay level.
+proc shorten_register_trunk {pattern shift} {
+  set block [ord::get_db_block]
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend delays [$inst getName]
+    }
+  }
+  if {![llength $delays]} {
+    utl::error FLW 47 "no delay buffer matches $pattern"
+  }
+  set delays [lsort -dictionary $delays]
+  set first [lindex $delays 0]
+  set step [expr {[get_property [get_pins $first/Y] arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
+  set count [expr {min([llength $delays], max(0, int(round($shift / $step))))}]
+  foreach name [lrange $delays [expr {[llength $delays] - $count}] end] {
+    set inst [$block findInst $name]
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $in
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+  utl::info FLW 48 [format "clusters clocked %.1f ps earlier at SS; %d of %d delay buffers of %.1f ps taken out of the register trunk" \
+    $shift $count [llength $delays] $step]
+}
+
+# Leaves of a fenced group at the far end of the core
+# The builder reached the egress strip through two long-wire buffers and bare wire along the channel between the
+# cluster rows: its last 170 um took 227 ps at SS and 220 ps at FF, since wire delay hardly scales between corners,
+# while the registers' mean arrival fell from 680 to 384 ps. The egress registers were clocked 24 ps after that mean
+# at SS and 178 ps after it at FF, which left out_ready's paths into them 9 ps between setup and hold (runs/014).
+# Each leaf buffer that clocks the group is fed instead from the nearest tree buffer upstream of the long-wire
+# buffers, through a chain of buffers along the free rows, so that its delay scales with the rest of the tree.
+proc refeed_group_leaves {inst_pattern buffer_cell spacing_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set spacing [expr {int($spacing_um * $units)}]
+  # the leaf buffers that drive the group's clock pins
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match $inst_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver_iterm [$clock_pin getNet]]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  # each leaf's tap: the first net upstream whose driver is a tree buffer and not a long-wire buffer
+  set taps {}
+  foreach leaf [dict values $leaves] {
+    set net [[$leaf findITerm A] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [net_driver_iterm $net]
+      if {$driver eq "NULL" || ![string match wire* [[$driver getInst] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq [[$leaf findITerm A] getNet]} {
+      continue
+    }
+    dict lappend taps [$net getName] [$leaf findITerm A]
+  }
+  set chains 0
+  set buffers 0
+  foreach tap_name [dict keys $taps] {
+    set tap [$block findNet $tap_name]
+    set driver [net_driver_iterm $tap]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set loads [dict get $taps $tap_name]
+    set sum_x 0
+    set sum_y 0
+    set old_nets {}
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend old_nets [$load getNet]
+    }
+    set end [nearest_row_point [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] [expr {25 * $units}]]
+    if {$end eq {}} {
+      utl::error FLW 51 "no free row near the leaves fed from $tap_name"
+    }
+    lassign $end end_x end_y
+    set points [chain_points $driver_x $driver_y $end_x $end_y $spacing]
+    set name [string map {\\ {} [ _ ] _ . _ / _} "clkbuf_feed_${tap_name}"]
+    incr buffers [build_clock_chain $tap $loads $points $master $name]
+    incr chains
+    # long-wire buffers left without loads go
+    foreach net [lsort -unique $old_nets] {
+      while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [net_driver_iterm $net]
+        if {$driver eq "NULL" || ![string match wire* [[$driver getInst] getName]]} {
+          break
+        }
+        set inst [$driver getInst]
+        set up [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $up
+      }
+    }
+  }
+  utl::info FLW 52 "[dict size $leaves] leaf buffers of $inst_pattern, fed through $chains chains of $buffers buffers"
+}
