@@ -69,3 +69,8 @@ reason = "GUESS is written only while stopped, and clk copies it when the synchr
 scheme = "qualified"
 from = ["u_core_control.packets", "u_core_control.errors"]
 reason = "the ring reads PACKETS and ERRORS only while the synchronized stopped status is high and the enable clear, when the counters hold still"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[23]"]
+reason = "the result word's status field, bits 23 to 21, takes only the values 0 to 2 (interface specification, result word), so synthesis ties its top bit low"

@@ -16,11 +16,6 @@ chain_macro_clock_pins dfa_cluster {clk ring_clk} BUFx16f_ASAP7_75t_L 60
 estimate_parasitics -placement
 shorten_register_trunk {^delaybuf_[0-9]+_clk$} [expr {$before - [mean_arrival $cluster_clock_pins]}]
 
-# The egress strip's leaf buffers are fed through chains every 70 um. On the clock tree of runs/014, with placement
-# parasitics, chains every 45, 70 and 100 um left out_ready's worst path into the strip at -18, +6 and +12 ps of hold
-# and +74, +34 and +21 ps of setup; 70 keeps margin on both for the wire that routing adds.
-refeed_group_leaves u_egress.* BUFx16f_ASAP7_75t_L 70
-
 attach_sram_clocks clk
 detailed_placement
 estimate_parasitics -placement
