@@ -4,12 +4,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rows, M5 straps and the M8 and M9 mesh
+# The mesh stood every 20 um until the first routed top's sign-off run (runs/014) read 6.9% of drop at the record
+# memory, which only one M8 strap crossed, and 4.0% at the clusters against the top's 2%: each strap of the mesh now
+# stands every 10 um, which doubles the via stacks down to the M5 straps of the clusters and over the SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # pdngen's default via arrays break the cut spacing above M6, hence the explicit cut pitches

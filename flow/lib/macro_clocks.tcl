@@ -193,18 +193,60 @@ proc shorten_register_trunk {pattern shift} {
 }
 
 # Leaves of a fenced group at the far end of the core
-# The builder reached the egress strip through two long-wire buffers and bare wire along the channel between the
-# cluster rows: its last 170 um took 227 ps at SS and 220 ps at FF, since wire delay hardly scales between corners,
-# while the registers' mean arrival fell from 680 to 384 ps. The egress registers were clocked 24 ps after that mean
-# at SS and 178 ps after it at FF, which left out_ready's paths into them 9 ps between setup and hold (runs/014).
-# Each leaf buffer that clocks the group is fed instead from the nearest tree buffer upstream of the long-wire
-# buffers, through a chain of buffers along the free rows, so that its delay scales with the rest of the tree.
-proc refeed_group_leaves {inst_pattern buffer_cell spacing_um} {
+# The builder reached the egress strip through long-wire buffers and bare wire along the channel between the cluster
+# rows, and clocked the egress registers 124 ps after the registers' mean arrival at SS and 105 ps after it at FF in
+# the sign-off run of runs/014, where port registers may stand at most 50 ps from the mean. The group's leaf buffers
+# are fed instead from the register tree's root net, through one chain of buffers along the free rows; buffers are
+# added at the chain's end until the group's registers are clocked at the mean arrival of all registers at SS.
+
+# the register tree's root: walking up from a leaf, the highest net with two or more loads below the builder's delay
+# buffers, which balance the register tree against the clusters
+proc register_tree_root {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  set root NULL
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 2} {
+      set root $net
+    }
+    set driver [net_driver_iterm $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [string match delaybuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $root
+}
+
+# mean arrival at SS, in ps, of the clock pins of the flops whose names match, or of all flops
+proc mean_register_arrival {pattern} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc refeed_group_to_mean {inst_pattern buffer_cell spacing_um} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_cell]
   set spacing [expr {int($spacing_um * $units)}]
-  # the leaf buffers that drive the group's clock pins
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match $inst_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
@@ -219,61 +261,70 @@ proc refeed_group_leaves {inst_pattern buffer_cell spacing_um} {
       dict set leaves [[$driver getInst] getName] [$driver getInst]
     }
   }
-  # each leaf's tap: the first net upstream whose driver is a tree buffer and not a long-wire buffer
-  set taps {}
+  if {![dict size $leaves]} {
+    utl::error FLW 55 "no leaf buffer clocks $inst_pattern"
+  }
+  set root [register_tree_root [lindex [dict values $leaves] 0]]
+  if {$root eq "NULL"} {
+    utl::error FLW 56 "no register tree root above the leaves of $inst_pattern"
+  }
+  set loads {}
+  set old_nets {}
+  set sum_x 0
+  set sum_y 0
   foreach leaf [dict values $leaves] {
-    set net [[$leaf findITerm A] getNet]
-    for {set depth 0} {$depth < 8} {incr depth} {
+    lappend loads [$leaf findITerm A]
+    lappend old_nets [[$leaf findITerm A] getNet]
+    lassign [$leaf getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set end [nearest_row_point [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] [expr {25 * $units}]]
+  if {$end eq {}} {
+    utl::error FLW 51 "no free row near the leaves of $inst_pattern"
+  }
+  lassign $end end_x end_y
+  lassign [[[net_driver_iterm $root] getInst] getLocation] root_x root_y
+  set points [chain_points $root_x $root_y $end_x $end_y $spacing]
+  set name [string map {\\ {} [ _ ] _ . _ / _ * {}} "clkbuf_feed_$inst_pattern"]
+  set count [build_clock_chain $root $loads $points $master $name]
+  # long-wire buffers left without loads go
+  foreach net [lsort -unique $old_nets] {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
       set driver [net_driver_iterm $net]
       if {$driver eq "NULL" || ![string match wire* [[$driver getInst] getName]]} {
         break
       }
-      set net [[[$driver getInst] findITerm A] getNet]
+      set inst [$driver getInst]
+      set up [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $up
     }
-    if {$net eq [[$leaf findITerm A] getNet]} {
-      continue
-    }
-    dict lappend taps [$net getName] [$leaf findITerm A]
   }
-  set chains 0
-  set buffers 0
-  foreach tap_name [dict keys $taps] {
-    set tap [$block findNet $tap_name]
-    set driver [net_driver_iterm $tap]
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set loads [dict get $taps $tap_name]
-    set sum_x 0
-    set sum_y 0
-    set old_nets {}
+  # buffers at the chain's end until the group is clocked at the mean of all registers
+  estimate_parasitics -placement
+  set target [mean_register_arrival *]
+  set group [mean_register_arrival $inst_pattern]
+  set added 0
+  while {$group < $target - 10.0 && $added < 12} {
+    set last [$block findInst ${name}_[expr {$count + $added - 1}]]
+    set out [[$last findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block $master ${name}_[expr {$count + $added}]]
+    $buffer setLocation $end_x $end_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_[expr {$count + $added}]_net]
+    $net setSigType CLOCK
     foreach load $loads {
-      lassign [[$load getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend old_nets [$load getNet]
+      $load disconnect
+      $load connect $net
     }
-    set end [nearest_row_point [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] [expr {25 * $units}]]
-    if {$end eq {}} {
-      utl::error FLW 51 "no free row near the leaves fed from $tap_name"
-    }
-    lassign $end end_x end_y
-    set points [chain_points $driver_x $driver_y $end_x $end_y $spacing]
-    set name [string map {\\ {} [ _ ] _ . _ / _} "clkbuf_feed_${tap_name}"]
-    incr buffers [build_clock_chain $tap $loads $points $master $name]
-    incr chains
-    # long-wire buffers left without loads go
-    foreach net [lsort -unique $old_nets] {
-      while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-        set driver [net_driver_iterm $net]
-        if {$driver eq "NULL" || ![string match wire* [[$driver getInst] getName]]} {
-          break
-        }
-        set inst [$driver getInst]
-        set up [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $up
-      }
-    }
+    [$buffer findITerm A] connect $out
+    [$buffer findITerm Y] connect $net
+    incr added
+    estimate_parasitics -placement
+    set group [mean_register_arrival $inst_pattern]
   }
-  utl::info FLW 52 "[dict size $leaves] leaf buffers of $inst_pattern, fed through $chains chains of $buffers buffers"
+  utl::info FLW 52 [format "%d leaf buffers of %s fed from %s through %d buffers; their registers at %.1f ps, all registers at %.1f ps (SS)" \
+    [dict size $leaves] $inst_pattern [$root getName] [expr {$count + $added}] $group $target]
 }
