@@ -51,9 +51,10 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 
 # Every scan input is a hold endpoint, so the buffer allowance is raised above the tool's 20% of the cells.
-# In this session, after the edits above, hold repair stopped at -58 ps with 282 misses left; the same repair on the
-# written database, in a session of its own, reached -30 ps in two passes (runs/014). The repair at global route,
-# which opens the database afresh, finishes it.
+# In run 014, with the egress registers clocked late, hold repair here stopped at -58 ps with 282 misses left, while
+# the same repair on the written database, in a session of its own, reached -30 ps in two passes; with the egress
+# registers at the mean arrival (run 015) it met hold here, +8.0 ps with 3,391 buffers. The repair at global route
+# opens the database afresh in any case.
 source $::env(FLOW_LIB)/repair.tcl
 repair_timing_split $::env(HOLD_SETUP_ALLOWANCE) -max_buffer_percent 40
 detailed_placement

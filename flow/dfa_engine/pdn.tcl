@@ -7,11 +7,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The mesh stood every 20 um until the first routed top's sign-off run (runs/014) read 6.9% of drop at the record
 # memory, which only one M8 strap crossed, and 4.0% at the clusters against the top's 2%: each strap of the mesh now
 # stands every 10 um, which doubles the via stacks down to the M5 straps of the clusters and over the SRAMs.
+# A stack from an M5 strap to an M8 strap of 1.6 um left M6 pads 1.6 um tall, and the deck allows 0.64
+# (M6.W.2, 469 markers in a fifth of the die in that run), so M8 is 0.6 um wide; M9 above it, fed at every strap,
+# carries the current across the die.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.4 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
