@@ -25,6 +25,9 @@ run    level        commit        stage reached       WNS      TNS      hold    
 011    dfa_cluster  0ab8276       sign-off, FAIL      +30.7    0        +2.2    0         0      23716  3922    60.1%
 012    dfa_cluster  0ab8276       ECO, sign-off part  +70.4    0        +3.6    0         0      23952  n/a     n/a
 013    dfa_engine   2cf8776       detail route, stop  -53.6    n/a      -12.7   0         88     25027  n/a     81%
+014    dfa_engine   ccb0ac7       sign-off, FAIL      -64.6    -2021    -28.5   0         0      24030  3230    81.0%
+014b   dfa_engine   0bb0776       detail route, stop  +0.02    0        -1.6    0         16     n/a    n/a     n/a
+014c   dfa_engine   uncommitted   ECO, not adopted    -296.4   -56031   -18.8   n/a       3,352  n/a    n/a     n/a
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -41,4 +44,5 @@ Records:
 * ``011-cluster-signoff.rst``: the second whole sign-off run of the cluster.
 * ``012-cluster-eco.rst``: the timing ECO on the routed cluster, not adopted.
 * ``013-top-route.rst``: the top's clock tree and global route; detailed route stalled.
+* ``014-top-routed.rst``: the top routed to GDS and its first sign-off run; a variant and an ECO not adopted.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
