@@ -11,15 +11,14 @@ four placed instances of one hardened partition, `dfa_cluster`: about
 **Status: not signed off.** Both levels are routed to GDS and have been
 through a whole `signoff run` in both modes. The cluster (run 011): 25 checks
 pass, its clock-pin and data slews stay open in `signoff/pending`. The top
-(run 014, cluster GDS merged, router clean): 22 checks pass, among them LVS,
-equivalence, crossings, the bench on the routed netlist and scan shift; it
-fails on timing, port skew, slew, IR drop, one DRC rule and the register
-names of its synthesized netlist, each listed in `signoff/pending`. A second
-top run with fixes for these (run 015) was routed clean at the time of
-writing and its sign-off run had not finished. The RTL is frozen
+(run 015, cluster GDS merged, router clean): 23 checks pass, among them DRC,
+LVS, equivalence, crossings, the bench on the routed netlist and scan
+shift; it fails on setup, hold and removal, port skew on one register, slew,
+IR drop and the register names of its synthesized netlist, each listed in
+`signoff/pending`. The RTL is frozen
 (`runs/rtl-freeze.rst`).
 
-![dfa_engine routed (run 014): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-routed.png)
+![dfa_engine routed (run 015): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-routed.png)
 
 ## Targets and results
 
@@ -32,23 +31,23 @@ No figure here is signed off.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster routed: +30.7 ps setup (SS), +2.2 ps hold (FF); top routed: -64.6 ps setup (SS), -28.5 ps hold (FF), -55.1 ps removal in scan shift | runs 011, 014 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster routed: +30.7 ps setup (SS), +2.2 ps hold (FF); top routed: -61.7 ps setup (SS), -33.0 ps hold (FF), -7.5 ps removal in scan shift | runs 011, 015 |
 | throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74, on the RTL and on the cluster's routed netlist | run 011 (bench, gatesim) |
 | lane step | 1 cycle per byte | 1.00, RTL and routed cluster netlist | run 011 |
 | final state to successor's verdict | at most 7 cycles | 6, RTL and routed cluster netlist | run 011 |
 | cluster utilization | 56% | 56.0% placed, 60.1% routed (tree, hold and repair buffers) | runs 002, 011 |
 | channels between clusters | at most 10 um | 9.97 to 9.99 um | `scripts/layout_targets.tcl` |
 | SLVT share | at most 25% per level | cluster 7.5% routed, top 6.2% placed | `scripts/layout_targets.tcl` |
-| routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, top on M2 to M7, 0 router violations at both | runs 011, 014 |
-| DRC, LVS | no error beyond a stock block's | cluster: clean; top: LVS clean, DRC M6.W.2 (469 markers in the sampled windows) | runs 011, 014 |
-| scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops, every chain shifts; top 16 chains of its own, at most 246 flops; all 80 chains shift on the routed netlists | `scripts/scan_shift.py`, run 014 |
+| routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, top on M2 to M7, 0 router violations at both | runs 011, 015 |
+| DRC, LVS | no error beyond a stock block's | cluster: clean; top: clean | runs 011, 015 |
+| scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops, every chain shifts; top 16 chains of its own, at most 246 flops; all 80 chains shift on the routed netlists | `scripts/scan_shift.py`, run 015 |
 | unknown control outputs after reset | none | none from the second edge of either reset | `scripts/four_state.sh` |
 | cells | cluster 22,000, top 14,000 | cluster 19,830 synthesized (23,716 placed), top 17,614 of its own synthesized (25,027 placed) | runs 001, 011, 013 |
 | SRAMs | 53 | 53 | run 001 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 6.9% at the record memory, 4.0% at the clusters | runs 011, 014 |
-| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: 1 clock pin at 111.9 ps, 68 data pins up to 348.6 ps; top: clock slew met, 38 data pins up to 0.80 ns (`test_mode`) | runs 011, 014 |
-| timing with extracted parasitics, flat across levels | met | -90.5 ps setup (SS), -88.9 ps hold (FF), hold inside the clusters -8.1 ps | run 014 (`make flat-timing`) |
-| skew at port registers | 50 ps | top: egress registers 124 ps after the mean at SS | run 014 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 4.9% at the record memory, 3.0% at the clusters | runs 011, 015 |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: 1 clock pin at 111.9 ps, 68 data pins up to 348.6 ps; top: 1 clock pin at 84.3 ps, 12 data pins up to 0.55 ns | runs 011, 015 |
+| timing with extracted parasitics, flat across levels | met | -61.7 ps setup (SS), -102.2 ps hold (SS, `scan_in` ports), hold inside the clusters -8.1 ps | run 015 (`make flat-timing`) |
+| skew at port registers | 50 ps | top: one register at 53.8 ps | run 015 |
 
 ### Closed and open
 
@@ -62,10 +61,10 @@ pin order published in the integration notes, and the project's own target
 checks.
 
 Open: the cluster's clock-pin and data slews (an ECO clears the slews but its
-GDS loses three router patches, run 012); the top's misses of run 014 in
-`signoff/pending` (setup, hold and removal, port skew at the egress
-registers, `test_mode` slew, IR drop, M6.W.2, register names), and the
-flat-timing misses; run 015's sign-off run.
+GDS loses three router patches, run 012); the top's misses of run 015 in
+`signoff/pending` (setup into the record memory, hold into the clusters'
+ring inputs and from the scan ports, one port register's skew, one clock
+pin's slew, data slews, IR drop, register names) and the flat-timing misses.
 
 ## Verification
 
@@ -102,10 +101,10 @@ against a sequential one on random tables, guesses and lengths.
 * The top's synthesized netlist gives 62 registers generated names, so the
   sign-off's `rtl` check cannot pair them with the RTL and reads 25 others
   as different; the gate simulation of the same netlist passes every run
-  (run 014). Synthesis has to keep those names.
+  (runs 014, 015). Synthesis has to keep those names.
 * Flat timing shows hold misses on paths out of the clusters (-63.5 ps at
   FF) that the top's own run, which times the clusters by their views, does
-  not show (run 014).
+  not show (runs 014, 015); the worst flat hold, from the `scan_in` ports (-102.2 ps at SS), reads -23.5 ps in the top's own run, and the difference was not examined (run 015).
 * The top's timing ECO (`make eco-top`) did not converge: chains added in
   the ECO had no parasitics in its session, and the route kept 3,352
   violations (run 014); the fixes went into the flow instead.
