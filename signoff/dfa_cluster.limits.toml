@@ -37,3 +37,7 @@ top_supply_layer = "M5"
 [power.macro_mw]
 fakeram_256x64 = 3.0
 fakeram7_64x28 = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 16871.0

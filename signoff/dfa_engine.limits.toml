@@ -85,3 +85,7 @@ max = 7
 [[goal]]
 figure = "bench_step_cycles"
 max = 1
+
+[[goal]]
+figure = "die_area_um2"
+max = 95555.0
