@@ -8,6 +8,8 @@ CLUSTER_SOURCES = $(wildcard $(RTL_DIR)/dfa_cluster*.sv $(RTL_DIR)/dfa_lane*.sv)
 export VERILOG_FILES = $(filter-out $(CLUSTER_SOURCES), $(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SDC_FILE = constraints/dfa_engine_func.sdc
 export DESIGN_SDC = $(SDC_FILE)
+# the scan-shift constraints, for the flow's second hold pass (flow/lib/repair.tcl)
+export SHIFT_SDC = constraints/dfa_engine_shift.sdc
 export FLOW_LIB = flow/lib
 
 # cluster abstract, one Liberty view for each corner

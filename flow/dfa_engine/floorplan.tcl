@@ -76,3 +76,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "egress stage: $egress_cells cells in the east strip"
+
+# record write mux
+# The record memory's write data is a 32-way mux of lane records whose flops stand along the channels, steered by a
+# priority pick over the pending flags. Placed by its data inputs, the mux stood in the channels, and in run 015 its
+# select crossed the die twice on its way to the memory (x = 105, 251, then 83 um), 61.7 ps short at SS. The mux and
+# the rest of the fan-in of the memory's write pins, back to the flops, stand beside the memory instead, so that
+# only registered data travels far.
+proc write_cone {inst pin_pattern} {
+  set front {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [regexp $pin_pattern [[$pin getMTerm] getName]]} {
+      lappend front $pin
+    }
+  }
+  set cone {}
+  while {[llength $front]} {
+    set front [lassign $front pin]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set cell [$driver getInst]
+      if {![$driver isOutputSignal] || [dict exists $cone $cell]} {
+        continue
+      }
+      if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+        continue
+      }
+      dict set cone $cell 1
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          lappend front $input
+        }
+      }
+    }
+  }
+  return [dict keys $cone]
+}
+
+set record [lindex $records 0]
+set record_box [$record getBBox]
+set mux_region [odb::dbRegion_create $block record_write_mux]
+odb::dbBox_create $mux_region [expr {round(($core_left + 29.0) * $units)}] [expr {[$record_box yMin] - round(20.0 * $units)}] \
+  [expr {round(($core_left + 56.0) * $units)}] [expr {[$record_box yMax] + round(20.0 * $units)}]
+set mux_group [odb::dbGroup_create $mux_region record_write_mux]
+set mux_cells [write_cone $record {^(wdata_in|wmask_in|waddr_in|wen_in)}]
+foreach cell $mux_cells {
+  $mux_group addInst $cell
+}
+puts "record write mux: [llength $mux_cells] cells beside [$record getName]"
