@@ -33,6 +33,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = flow/dfa_engine/canonicalize.tcl
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
