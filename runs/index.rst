@@ -48,3 +48,4 @@ Records:
 * ``014-top-routed.rst``: the top routed to GDS and its first sign-off run; a variant and an ECO not adopted.
 * ``015-top-second-route.rst``: the top routed again with the first sign-off run's fixes; its sign-off run.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
+* ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.
