@@ -4,8 +4,9 @@ Design review
 The plan was reviewed twice against the requirements before design work,
 by reading and by working concrete cases by hand. No flow was run for either
 review. Each finding below gives the failing case, its severity, the fix that
-is now in the specification, and the test or run that covers it. A cover
-marked *planned* is not run yet.
+is now in the specification, and the test or run that covers it, with what
+that run measured. Where a cover still shows a miss, the miss is named in the
+row and listed under the open items of the sign-off.
 
 First review
 ------------
@@ -30,12 +31,20 @@ R3    serious   A core reset in mid-packet makes the next data   Descriptors are
 R4    serious   A match in the partial last segment of a chunk   The lane also logs after the last bytes of a     bench run ``lengths``: lengths whose last chunk
                 is lost when that lane's rescan converges.       chunk that ends inside a segment.                is not a multiple of 4 bytes, a match in the
                                                                                                                   last bytes, and a guess that forces a rescan.
-R5    serious   The second bank column blocks 84 um of each      The west column is 85 um with a 12 um            floorplan check in CI (keep-outs, pin sides);
-                cluster's 100 um pin edge.                       macro-free strip in front of the cluster pins.   top global routing without overflow at the
-                                                                                                                  cluster edges (*planned*).
-R6    minor     Port registers balanced to the clusters carry    Port budgets count from the mean arrival at the  sign-off port budget and clock checks
-                their insertion delay, which the neighbouring    port registers; the integration notes publish    (*planned*), integration notes.
-                blocks see.                                      each interface's insertion delay.
+R5    serious   The second bank column blocks 84 um of each      The west column is 85 um with a 12 um            the floorplan check (``check-floorplan``) on
+                cluster's 100 um pin edge.                       macro-free strip in front of the cluster pins.   run 015's placed top: keep-outs, pin sides and
+                                                                                                                  channels (9.97, 9.99 um) pass, 122 items; the strip
+                                                                                                                  as built is 12.3 um. Run 015's global route:
+                                                                                                                  no overflow on any layer, 7.95% of the
+                                                                                                                  resources; detailed route: 0 violations. CI
+                                                                                                                  runs the floorplan check on the cluster only.
+R6    minor     Port registers balanced to the clusters carry    Port budgets count from the mean arrival at the  sign-off run 015: the mean arrival at the port
+                their insertion delay, which the neighbouring    port registers; the integration notes publish    registers (646.5 ps at SS) is published in the
+                blocks see.                                      each interface's insertion delay.                integration notes. Open: one port register
+                                                                                                                  stands 53.8 ps from that mean at SS, and
+                                                                                                                  ``out_ready`` misses its 0.5 ns budget by
+                                                                                                                  0.3 ps at SS. The cluster's port registers
+                                                                                                                  lie within 29.8 ps of their mean (run 011).
 R7    minor     A converged rescan reports the stale accept of   The rescan rewrites entries 0 to k and reports   bench run ``lengths``: the "ab" case with a
                 the merge segment from the first pass.           its own accept there; logged accepts count only  first pass from a guess over "bxxx".
                                                                  from k + 1.
@@ -47,10 +56,17 @@ R10   minor     At 5 and 6 lanes the record memory holds fewer   Two 32-bit reco
                 than 4 packet slots.                             lanes per cluster.                               3 to 6 lanes.
 R11   minor     The lane tile did not fit at a 25 um gap.        The class map sits inside the gap, a tile is     cluster floorplan script and its check.
                                                                  58.4 um wide.
-R12   minor     The spare verdict cycle cannot hold a register   No stage on the long wires; the seventh cycle    bench figure ``verdict_cycles`` (6); flat timing
-                stage.                                           is margin.                                       of the report and order paths (*planned*).
-R13   minor     The throughput count left out the pipeline       A third word-buffer entry keeps the chunk's      bench figure ``bytes_per_cycle`` (10.74).
-                refill after a refetch.                          first word.
+R12   minor     The spare verdict cycle cannot hold a register   No stage on the long wires; the seventh cycle    ``verdict_cycles`` 6 on the RTL (run 015), on
+                stage.                                           is margin.                                       the top's routed netlist with the clusters as
+                                                                                                                  RTL (run 015) and on the cluster's routed
+                                                                                                                  netlist in all four instances (run 011). Flat
+                                                                                                                  timing of run 015: report and order paths meet
+                                                                                                                  setup by 203.0 ps or more at SS. Open: hold out
+                                                                                                                  of the clusters, -23.3 ps at SS and -41.3 ps at
+                                                                                                                  FF.
+R13   minor     The throughput count left out the pipeline       A third word-buffer entry keeps the chunk's      bench figure ``bytes_per_cycle``: 10.74 on the
+                refill after a refetch.                          first word.                                      RTL and on each level's routed netlist, the
+                                                                                                                  other level as RTL (runs 011, 015).
 ====  ========  ===============================================  ===============================================  ===============================================
 
 Second review
