@@ -210,6 +210,87 @@ PACKETS and ERRORS, core to ring     qualified     read only while the synchroni
                                                    bit is set, when they do not change
 ===================================  ============  ==========================================
 
+Clock trees
+~~~~~~~~~~~
+
+Both levels build their trees with the same builder settings: sink
+clustering, clock-net repair, no non-default rule, and buffers from BUFx4 to
+BUFx16f. The builder puts macros and clock gates on a tree of their own,
+which clocked the SRAMs about 260 ps after the flops (run 002). The SRAM
+clock pins are therefore taken off before the tree is built, and each SRAM
+clock pin is then driven by a copy of the nearest leaf buffer of the
+register tree, fed from the same net, so that it is clocked with the flops.
+
+In the cluster, ``clk`` drives 272 clock gates (68 a lane) and the ungated
+registers. The routed cluster (run 006) has 1,167 tree buffers, 29 of them
+delay buffers, and 12 SRAM clock buffers. ``ring_clk`` drives the ring node
+alone.
+
+At the top, the builder makes one tree for the four cluster clock pins and
+one for the registers (3,686 sinks, 193 leaf buffers, six buffers from the
+root to every leaf), and balances the register tree against the cluster pins
+by their views' insertion delay with 13 delay buffers in its trunk. The
+clock step then changes three things:
+
+* Each cluster clock pin (``clk`` and ``ring_clk``) gets its own chain of
+  BUFx16f buffers, one every 60 um along the channels and the last beside
+  the pin, because no buffer can stand on a cluster. The leaves of the
+  builder's macro tree reached the pins through up to 105 um of bare wire,
+  and on run 013's tree the pins saw 237 to 446 ps of slew at SS.
+* The chains clock the clusters earlier, so as many delay buffers come out
+  of the register trunk as that shift spans. In run 015 the clusters moved
+  35.3 ps at SS, and 2 of 13 delay buffers of 20.2 ps were taken out.
+* The egress registers are port registers at the far end of the die. Their
+  seven leaf buffers are fed from the register tree's root through a chain
+  of six buffers, ending at the mean arrival of all registers (671.8 ps
+  against 673.5 ps at SS, placement parasitics, run 015).
+
+``ring_clk`` at the top drives 70 registers through nine buffers and the
+cluster pins through their chains, balanced by 12 delay buffers. Five BUFx2
+buffers on the reset pins of the ring reset synchronizer meet its removal
+check in scan shift, because its clock arrives 47 ps after the ring
+registers' mean (run 014).
+
+Insertion delay is the arrival at the register clock pins after the clock
+port, with extracted parasitics:
+
+===================================  ======  ======================  ======================  ======================
+registers                            run     SS min, mean, max (ps)  TT min, mean, max (ps)  FF min, mean, max (ps)
+===================================  ======  ======================  ======================  ======================
+``dfa_engine``, ``clk``              015     597.1, 646.5, 762.7     462.4, 506.9, 609.3     388.0, 430.2, 525.1
+``dfa_engine``, ``ring_clk``         015     315.5, 317.1, 318.3     234.4, 236.0, 237.2     188.7, 190.4, 191.7
+``dfa_cluster`` port registers,      011     mean 352.8              mean 259.5              mean 210.7
+``clk``, from the cluster's pin
+``dfa_cluster`` port registers,      011     mean 74.6               mean 54.7               mean 43.8
+``ring_clk``
+===================================  ======  ======================  ======================  ======================
+
+Port registers must lie within 30 ps of their mean arrival, and the
+sign-off checks 50 ps. The cluster's are within 29.8 ps at SS (run 011). At
+the top one port register of 230 stands 53.8 ps from the mean at SS, and the
+others are within 50 ps (run 015).
+
+The flat timing of run 015 gives the arrival at the clusters' port
+registers in place. The plan brings them to the arrival of the top's port
+registers. As built, they arrive earlier:
+
+=================  ===================  ===================
+port registers     SS, mean (ps)        FF, mean (ps)
+=================  ===================  ===================
+``u_cluster0``     529.4                351.8
+``u_cluster1``     593.3                396.2
+``u_cluster2``     589.6                393.2
+``u_cluster3``     525.8                348.6
+top, facing them   656.2                439.7
+=================  ===================  ===================
+
+The top's port registers therefore stand 62.9 to 130.4 ps after the
+clusters' at SS and 43.5 to 91.1 ps at FF, with the southern clusters
+earliest. Paths out of the clusters lose the difference in hold, and the
+flat run reads -23.3 ps at SS and -41.3 ps at FF on them. That run left
+1.15% of the loaded nets without parasitics, so its figures are provisional.
+The cause of the difference is open.
+
 Resets
 ~~~~~~
 
@@ -230,7 +311,10 @@ Scan has 16 chains in each cluster and 16 at the top, none over 500 flops.
 clock only. ``SDFHx*`` has only a QN output, so chains invert from cell to
 cell. The reset synchronizers are bypassed by ``test_mode`` and are the only
 flops outside the chains. In ``func`` the constraints hold ``scan_en`` and
-``test_mode`` at 0, and in ``shift`` at 1.
+``test_mode`` at 0, and in ``shift`` at 1. As stitched, a cluster's chains
+hold 341 flops at most (100 in its ``ring_clk`` chain) and the top's 246
+(68), as read from the routed netlists by the scan shift simulation of
+run 015.
 
 Floorplan
 ---------
@@ -238,71 +322,171 @@ Floorplan
 Die
 ~~~
 
-The die is a 2:1 rectangle, long side east-west, first estimated at
-430 x 215 um. The west column (85 um) holds the ingress registers, two bank
-columns facing the column's logic, and a macro-free routing and repeater
-strip of 12 um in front of the clusters' pin edges. A bank obstructs M1 to
-M4, so the strip keeps the clusters' M4 pins reachable, and ingress crosses
-the first bank column on M5 and M6.
+The die is 437.08 x 218.62 um (ratio 1.999), long side east-west. Its size
+follows from the cluster's outline, W x H = 163.0 x 103.5 um, read from the
+cluster abstract, and the fixed widths of the top's floorplan settings:
 
-===============  ===========================  ================================================
-region           place (um, core lower left)  contents
-===============  ===========================  ================================================
-west column      x 0 to 85                    ingress registers (x 0 to 12), banks 0 and 1
-                                              (x 12 to 29, pins east), logic (x 29 to 56),
-                                              banks 3 and 2 (x 56 to 73, pins west), routing
-                                              strip (x 73 to 85)
-cluster 0 (SW)   x 85 to 245, y 0 to 100
-cluster 1 (NW)   x 85 to 245, y 110 to 210
-cluster 2 (NE)   x 255 to 415, y 110 to 210
-cluster 3 (SE)   x 255 to 415, y 0 to 100
-channels         x 245 to 255, y 100 to 110   repeaters and clock buffers of the top
-east strip       x 415 to 430                 egress output stage
-===============  ===========================  ================================================
+==================  =======  ==================================================
+width               um       use
+==================  =======  ==================================================
+west column         85       ingress registers, two bank columns, the logic
+                             between them, and the routing strip
+cluster columns     2W       clusters 0 and 1, then clusters 3 and 2
+channel             10       between the cluster columns and the cluster rows
+east strip          15       egress stage
+core margin         0.54     each side, two rows
+==================  =======  ==================================================
+
+The width is 85 + 2W + 10 + 15 + 2 x 0.54 = 437.08 um, and the height is
+2H + 10 + 3 x 0.54 = 218.62 um. The height carries one margin more than the
+clusters need, because the core rows snap down to whole rows. The die is
+2:1 when W = 2H - 43.92 um, so the cluster width is set to 2H - 44 um.
+
+The macros are placed by query, each at a place derived from the core edges
+and the cluster size. Positions below are die coordinates of the routed top
+(run 015).
+
+=====================  ==================  ==================  ===============================================
+region                 x (um)              y (um)              contents
+=====================  ==================  ==================  ===============================================
+bank column 1          12.54 to 29.26      10.32 to 94.32,     banks 0 and 1, mirrored, pins east
+                                           123.79 to 207.79
+logic column           29.26 to 56.54                          packet writer, bank readers, sequencer, ring
+                                                               entry and register node, reset synchronizers
+record memory          38.86 to 47.22      95.23 to 123.23     centred in the logic column
+bank column 2          56.54 to 73.26      as column 1         banks 3 and 2, unmirrored, pins west
+routing strip          73.26 to 85.58                          no macros, repeaters before the clusters' pins
+cluster 0 (SW)         85.58 to 248.58     0.58 to 104.08
+cluster 1 (NW)         85.58 to 248.58     114.05 to 217.55
+cluster 2 (NE)         258.58 to 421.58    114.05 to 217.55
+cluster 3 (SE)         258.58 to 421.58    0.58 to 104.08
+vertical channel       248.58 to 258.58                        9.99 um wide
+horizontal channel                         104.08 to 114.05    9.97 um wide
+egress strip           422.55 to 436.54                        fenced region of the egress stage
+=====================  ==================  ==================  ===============================================
+
+Each bank stands at the height of its cluster, centred on it, and faces the
+logic column. A bank obstructs M1 to M4, so the 12.3 um strip between the
+second bank column and the clusters keeps the clusters' M4 pins reachable,
+and ingress crosses the first bank column on M5 and M6. The egress stage is
+fenced into the east strip beside the ``out_*`` pins, because ``out_ready``
+reaches its registers through logic in the same cycle.
 
 All four clusters are placed unmirrored (R0), so one pin assignment serves
-all four. Feeds, reports and orders of clusters 2 and 3 cross clusters 0 and 1
-on M6 and M7 and reach their pins through the vertical channel.
+all four. Feeds, reports and orders of clusters 2 and 3 cross clusters 0
+and 1 on M6 and M7 and reach their pins through the vertical channel.
 
 =========  =====================================  ====================================================
 edge       ``dfa_engine``                         ``dfa_cluster``
 =========  =====================================  ====================================================
-west       ``in_*``, ``clk``, ``rst_n``           ``clk``, ``rst_n``, ``feed_*``, ``order_*``,
+west       ``in_*``, ``clk``, ``rst_n`` (M4)      ``clk``, ``rst_n``, ``feed_*``, ``order_*``,
                                                   ``report_*`` (M4)
-east       ``out_*``                              none
-south      ``ring_*``, ``ring_clk``,              ``ring_*``, ``ring_clk``, ``ring_rst_n``
-           ``ring_rst_n``
-north      ``scan_*``, ``test_mode``              ``scan_*``, ``test_mode``
+east       ``out_*`` (M4)                         none
+south      ``ring_*``, ``ring_clk``,              ``ring_*``, ``ring_clk``, ``ring_rst_n`` (M5),
+           ``ring_rst_n`` (M5), below the west    over the west strip
+           column
+north      ``scan_*``, ``test_mode`` (M5), over   ``scan_*``, ``test_mode`` (M5), over the west
+           the west column                        strip
 =========  =====================================  ====================================================
+
+The scan inputs of cluster 3 (``scan_in[79:64]``) are the one exception.
+They enter on the north edge over the vertical channel, because from the
+west column they would cross two clusters, where no buffer can stand.
 
 Cluster
 ~~~~~~~
 
-Inside a cluster the west strip (about 40 um) holds the pin registers, word
-buffers, byte feeders and ring node. The four lane tiles stand two by two
-east of it. A tile is the lane's two transition banks facing each other, the
-left one mirrored, with the step logic between their pin edges and the class
-map inside that gap at its west end. The tile width is
-2 x 16.72 + 25 = 58.4 um, so two tiles and the strip take 157 um of the
-160 um cluster. Two banks of 42 um stand in each 100 um column, which leaves
-16 um for the channel between the tile rows. Only M5 crosses a macro, so
-east-west signals of the lanes use that channel.
+The outline, 163.0 x 103.5 um with a core of 161.89 x 102.33 um, was fixed
+at RTL freeze from the synthesized cluster (19,830 cells: 2,703.3 um2 of
+standard cells beside 5,969.0 um2 of macros). H = 103.5 um and
+W = 2H - 44 um put the placed cells, taps and macros at 56.0% of the core
+(run 002). The macros take 8 x 702.2 + 4 x 87.8 = 5,969.0 um2, which is 36%
+of the core.
 
-The macros take 8 x 702.2 + 4 x 87.8 = 5,969 um2 of the 16,000 um2 cluster.
-At 56% utilization (cells, taps and macros over the core) the cells may take
-about 2,990 um2. The cluster outline is fixed at RTL freeze from the
-synthesized area, at 56% utilization.
+The west strip (x 0.54 to 47.55) holds the pin registers, word buffers,
+byte feeders and ring node. The four lane tiles stand two by two, flush
+against the east edge, lanes 0 and 1 in the south row and lanes 2 and 3 in
+the north row. A tile is the lane's two transition banks facing each other,
+``u_bank_lo`` mirrored on the west and ``u_bank_hi`` unmirrored on the
+east, with the step logic in the 24.0 um gap between their pin edges. A tile
+is 2 x 16.72 + 24.0 = 57.44 um wide, so the two tile columns take 114.88 um
+and leave the strip 47.0 um.
 
-Power
-~~~~~
+=====================  ==================  ==================
+tile                   x (um)              y (um)
+=====================  ==================  ==================
+lane 0                 47.55 to 104.99     0.58 to 42.58
+lane 1                 104.99 to 162.43    0.58 to 42.58
+lane 2                 47.55 to 104.99     60.86 to 102.86
+lane 3                 104.99 to 162.43    60.86 to 102.86
+=====================  ==================  ==================
 
-Clusters route and carry supply on M1 to M5, with supply pins on M5 straps
-that also cross the SRAMs' M4 supply stripes. The top routes signals on M1
-to M7 and carries its mesh on M8 and M9, with vias down to the clusters' M5
-straps and its own rows. The static IR drop limit of 3% per rail is split
-as 1.0% inside a cluster and 2.0% in the top up to the cluster pins. SRAM
-power for the drop analysis is 3 mW per 256 x 64 and 64 x 64 macro, 5 mW per
-256 x 128 and 1 mW per 64 x 28.
+The class map (14.63 x 6.0 um) stands inside the gap at its channel edge,
+2.0 um from ``u_bank_lo``, and the rows across its band are cut, because
+its pins need the room and the rows beside it would be too short for taps.
+The channel between the tile rows is 18.3 um. Only M5 crosses a macro, so
+the lanes' east-west signals use that channel. During global placement each
+lane's step logic, log and clock gates are fenced into its gap and the half
+of the channel in front of it. Without the fences the placer drew the logs of
+the east lanes into the west tiles (run 005).
+
+The clock tree, hold buffers and repair bring the routed cluster to 60.1%
+(3,985 um2 of cells and taps beside the macros, run 006 as signed off in
+run 011).
+
+Supply
+------
+
+Clusters route and carry supply on M1 to M5, and the top routes signals on
+M2 to M7 and carries its mesh on M8 and M9. The top's mesh drops onto the
+clusters' M5 straps, which are the cluster's supply pins, and onto its own
+M5 straps and rows. Every SRAM's M4 supply stripes are connected to the M5
+straps that cross it.
+
+=========  =======  ===================  ==========  ========  ==========  ===========
+level      layer    shape                width (um)  gap (um)  pitch (um)  offset (um)
+=========  =======  ===================  ==========  ========  ==========  ===========
+both       M1, M2   rails on the rows    0.018                 0.54        0
+cluster    M5       VDD and VSS straps   0.12        0.072     2.976       1.5
+top        M5       VDD and VSS straps   0.12        0.072     5.4         0.3
+top        M8       VDD and VSS straps   0.6         0.4       10.0        5.0
+top        M9       VDD and VSS straps   1.6         0.4       10.0        5.0
+=========  =======  ===================  ==========  ========  ==========  ===========
+
+The vias run M1 to M2, M2 to M5, M4 to M5 at the SRAMs, and at the top M5 to
+M8 (cut pitch 0.078 um) and M8 to M9 (cut pitch 0.114 um), with explicit cut
+pitches because the generator's default arrays break the cut spacing above
+M6. The engine's supply pins are its M9 straps (43 VDD and 44 VSS shapes).
+The cluster's are its M5 straps (54 shapes each).
+
+The top's straps stand every 10 um. At 20 um the first routed top read 6.9%
+of drop at the record memory, which only one M8 strap crossed (run 014). M8
+is 0.6 um wide because an M5-to-M8 via stack under a 1.6 um strap leaves M6
+pads 1.6 um tall, over the rule's 0.64 um (M6.W.2, run 014). M9 carries the
+current across the die.
+
+The static IR drop limit of 3% per rail is split as 1.0% inside a cluster
+and 2.0% in the top up to the cluster pins, since the drops of the two
+levels add. The drop is computed at 0.70 V with the supplies ideal at each
+level's pins and the power of the sustained workload at TT. The SRAMs
+count with the power that the specification gives them (3 mW per 256 x 64
+and 64 x 64 macro, 5 mW per 256 x 128 and 1 mW per 64 x 28), so every
+figure below is an estimate.
+
+=====================  ======  =======================  =======================  ======  =======================
+level                  run     VDD                      VSS                      limit   worst place
+=====================  ======  =======================  =======================  ======  =======================
+``dfa_cluster``        011     0.54% (3.81 mV)          0.57% (3.97 mV)          1.0%    class map of lane 1
+``dfa_engine``         015     4.91% (34.4 mV)          4.33% (30.3 mV)          2.0%    record memory
+at clusters 0 and 3    015     3.00%                    2.78%                    2.0%    cluster supply pins
+at clusters 1 and 2    015     1.54%                    1.19%                    2.0%    cluster supply pins
+=====================  ======  =======================  =======================  ======  =======================
+
+The top misses its share at the record memory and at the southern
+clusters, and the sum at a southern cluster's worst point (3.0% and 0.57%)
+exceeds the 3% of the specification. This miss is open. The power figure
+of the engine is 323.1 mW at TT (run 015), in which each cluster counts with
+the 68.0 mW of its own run (run 011).
 
 Budgets
 -------
@@ -347,7 +531,10 @@ report and final verdict                        3
 ==============================================  =======
 
 That is 138 cycles, or 11.1 bytes per cycle against the goal of 10, a margin
-of about 11%. Every packet whose rescans all converge in one round takes this
+of about 11%. The testbench's workload run measures 143 cycles a packet after
+warm-up, 10.74 bytes per cycle, on the RTL and on each level's routed netlist
+(runs 011, 015). The five cycles between the count and the measurement were
+not examined. Every packet whose rescans all converge in one round takes this
 time. Each further round adds the verdict path, the restart and the rescan's
 length. Throughput follows the lane count.
 
