@@ -33,11 +33,12 @@ R4    serious   A match in the partial last segment of a chunk   The lane also l
                                                                                                                   last bytes, and a guess that forces a rescan.
 R5    serious   The second bank column blocks 84 um of each      The west column is 85 um with a 12 um            the floorplan check (``check-floorplan``) on
                 cluster's 100 um pin edge.                       macro-free strip in front of the cluster pins.   run 015's placed top: keep-outs, pin sides and
-                                                                                                                  channels (9.97, 9.99 um) pass, 122 items; the strip
-                                                                                                                  as built is 12.3 um. Run 015's global route:
-                                                                                                                  no overflow on any layer, 7.95% of the
-                                                                                                                  resources; detailed route: 0 violations. CI
-                                                                                                                  runs the floorplan check on the cluster only.
+                                                                                                                  channels (9.97, 9.99 um) pass, 122 items. The
+                                                                                                                  strip as built is 12.3 um. Run 015's global
+                                                                                                                  route has no overflow on any layer at 7.95% of
+                                                                                                                  the resources, and its detailed route 0
+                                                                                                                  violations. CI runs the floorplan check on the
+                                                                                                                  cluster only.
 R6    minor     Port registers balanced to the clusters carry    Port budgets count from the mean arrival at the  sign-off run 015: the mean arrival at the port
                 their insertion delay, which the neighbouring    port registers; the integration notes publish    registers (646.5 ps at SS) is published in the
                 blocks see.                                      each interface's insertion delay.                integration notes. Open: one port register
