@@ -55,8 +55,8 @@ R9    minor     G written during traffic splits a packet         G is written on
                 between two guesses.                             each packet's context.                           traffic in flight is refused.
 R10   minor     At 5 and 6 lanes the record memory holds fewer   Two 32-bit records per row, 4 slots up to 8      specification (record layout); elaboration at
                 than 4 packet slots.                             lanes per cluster.                               3 to 6 lanes.
-R11   minor     The lane tile did not fit at a 25 um gap.        The class map sits inside the gap, a tile is     cluster floorplan script and its check.
-                                                                 58.4 um wide.
+R11   minor     The lane tile did not fit at a 25 um gap.        The class map sits inside the gap. As built the  cluster floorplan script and its check, and
+                                                                 gap is 24.0 um and a tile 57.44 um wide.         the cluster's clean route (run 006).
 R12   minor     The spare verdict cycle cannot hold a register   No stage on the long wires; the seventh cycle    ``verdict_cycles`` 6 on the RTL (run 015), on
                 stage.                                           is margin.                                       the top's routed netlist with the clusters as
                                                                                                                   RTL (run 015) and on the cluster's routed
