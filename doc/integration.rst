@@ -52,8 +52,8 @@ register, so the ingress handshake has no path through the engine in one
 cycle. ``out_valid`` and ``out_data`` come from the egress output register.
 ``out_ready`` is the one input that is not registered at its pin. It selects
 the next value of the egress output register in the same cycle, because a
-registered copy would let one result be taken twice. The policy engine must
-therefore drive ``out_ready`` within its budget like a register output.
+registered copy would let one result be taken twice. ``out_ready`` should
+therefore come straight from a register in the policy engine.
 
 ===================================  =====  =================  =============  ===============  ===============
 ports                                dir    inside             outside (max)  setup slack, SS  hold slack, FF
@@ -69,7 +69,7 @@ ports                                dir    inside             outside (max)  se
 The budget is the delay outside the engine, counted from the mean clock
 arrival at the engine's port registers. The minimum delay outside is 0 for
 every port. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs
-with a 4 fF load. The slacks are those of the sign-off run of run 015.
+with a 4 fF load. The slacks are those of the sign-off of run 015.
 
 .. include:: pin_order.rst
 
@@ -99,7 +99,7 @@ clock           SS                    TT                    FF
 ==============  ====================  ====================  ====================
 
 These are the means over all registers of each clock, which the sign-off
-run of run 015 takes as the port budgets' reference. At SS the ``clk``
+of run 015 takes as the port budgets' reference point. At SS the ``clk``
 registers lie between 597.1 and 762.7 ps, and one port register stands
 53.8 ps from the mean.
 
