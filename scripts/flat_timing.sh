@@ -13,8 +13,7 @@ FLAT_CLUSTER_SPEF=${FLAT_CLUSTER_SPEF:-build/signoff/dfa_cluster/parasitics/CORN
 FLAT_CLUSTER_REPORT=${FLAT_CLUSTER_REPORT:-build/signoff/dfa_cluster/report.json}
 FLAT_FLOW_FALLBACK=${FLAT_FLOW_FALLBACK:-0}
 FLAT_DEVELOPMENT=${FLAT_DEVELOPMENT:-0}
-FLAT_UNANNOTATED_PCT=${FLAT_UNANNOTATED_PCT:-2}
-export FLAT_OUT FLAT_DEVELOPMENT FLAT_UNANNOTATED_PCT
+export FLAT_OUT FLAT_DEVELOPMENT
 
 TOP_RESULTS=build/dfa_engine/results/asap7/dfa_engine/base
 CLUSTER_RESULTS=build/dfa_cluster/results/asap7/dfa_cluster/base
@@ -59,6 +58,21 @@ libraries() {
   echo "$list"
 }
 
+# parasitics across the cluster pins, one file a corner
+# A cluster SPEF named for one instance alone is joined there, the shared one everywhere else.
+stitch() {
+  local corner=$1 top cluster instance arguments=()
+  top=$(fallback "${FLAT_TOP_SPEF//CORNER/$corner}" $TOP_RESULTS/6_final.spef)
+  cluster=$(fallback "${FLAT_CLUSTER_SPEF//CORNER/$corner}" $CLUSTER_RESULTS/6_final.spef)
+  [[ -e $top ]] || return 0
+  for instance in u_cluster0 u_cluster1 u_cluster2 u_cluster3; do
+    local own=FLAT_SPEF_$instance
+    arguments+=(--cluster "$instance=${!own:-$cluster}")
+  done
+  python3 scripts/stitch_spef.py --top "$top" "${arguments[@]}" --out "$FLAT_OUT/boundary.$corner.spef" \
+    > "$FLAT_OUT/boundary.$corner.log" 2>&1
+}
+
 cluster_hold() {
   python3 -c 'import json, sys
 try:
@@ -73,7 +87,7 @@ session() {
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="$(libraries "$corner")" FLAT_SDC=constraints/dfa_engine_$mode.sdc \
   FLAT_TOP_SPEF=$(fallback "${FLAT_TOP_SPEF//CORNER/$corner}" $TOP_RESULTS/6_final.spef) \
   FLAT_CLUSTER_SPEF=$(fallback "${FLAT_CLUSTER_SPEF//CORNER/$corner}" $CLUSTER_RESULTS/6_final.spef) \
-  FLAT_CLUSTER_HOLD_NS=$(cluster_hold "$mode" "$corner") \
+  FLAT_BOUNDARY_SPEF=$FLAT_OUT/boundary.$corner.spef FLAT_CLUSTER_HOLD_NS=$(cluster_hold "$mode" "$corner") \
     sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$FLAT_OUT/$mode.$corner.log" 2>&1
   local status=$?
   echo "$(( $(date +%s) - start ))" > "$FLAT_OUT/$mode.$corner.seconds"
@@ -85,6 +99,11 @@ session() {
 }
 
 # sessions
+# A corner whose parasitics can't be joined is left to its sessions, which stop on the missing file.
+for corner in $(printf '%s\n' $FLAT_SESSIONS | sed 's/.*://' | sort -u); do
+  stitch "$corner" || echo "flat_timing: parasitics of $corner could not be joined, see $FLAT_OUT/boundary.$corner.log" >&2
+done
+
 pids=()
 for item in $FLAT_SESSIONS; do
   while (( $(jobs -rp | wc -l) >= FLAT_THREADS )); do wait -n; done

@@ -110,14 +110,25 @@ foreach instance $clusters {
   read_spef -path $instance $spef
 }
 set top_spef $::env(FLAT_TOP_SPEF)
+set boundary_spef $::env(FLAT_BOUNDARY_SPEF)
 if {[file readable $top_spef]} {
+  need $boundary_spef "parasitics across the cluster pins"
   line "parasitics dfa_engine: $top_spef"
-  read_spef $top_spef
+  line "parasitics across the cluster pins: $boundary_spef"
 } elseif {$development} {
   line "parasitics dfa_engine: none, development run without the top's parasitics ($top_spef is missing)"
 } else {
   need $top_spef "parasitics of dfa_engine"
 }
+
+# The timer keeps one network per flat net, and the later of the two levels' files replaces the other's half of every
+# net that crosses a cluster pin. The joined networks are therefore read after the top's own.
+proc read_top_parasitics {} {
+  if {![file readable $::top_spef]} return
+  read_spef $::top_spef
+  read_spef $::boundary_spef
+}
+read_top_parasitics
 
 # constraints
 # The mode's SDC turns the clocks propagated once this is set, as it does after the flow's clock tree.
@@ -134,14 +145,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 
 # set_load on the outputs is timed wrongly until the top's parasitics are read again
-if {[file readable $top_spef]} { read_spef $top_spef }
-
+read_top_parasitics
 
 # annotation
 # Unloaded outputs (spare clock loads, SRAM read bits left open) carry no parasitics and are not counted.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
+if {[regexp -all -line {^Found \d+ (partially )?unannotated drivers\.$} $report] != 2} {
+  problem "report_parasitic_annotation was not understood"
+}
 set kind ""
 set missing {}
 set excused 0
@@ -160,11 +173,9 @@ foreach text [split $report \n] {
   }
   lappend missing "$name ($kind)"
 }
-set nets [llength [get_nets -hierarchical *]]
-set percent [expr {100.0 * [llength $missing] / max($nets, 1)}]
-line [format "unannotated loaded nets: %d of %d (%.2f%%)" [llength $missing] $nets $percent]
+line "loaded nets without parasitics: [llength $missing]"
 if {$development} { line "unannotated nets of the top and at cluster pins excused in development: $excused" }
-if {$percent > $::env(FLAT_UNANNOTATED_PCT)} {
+if {[llength $missing]} {
   problem "[llength $missing] loaded nets have no parasitics, first [lindex $missing 0]"
 }
 
