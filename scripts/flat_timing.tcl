@@ -133,12 +133,41 @@ read_top_parasitics
 # constraints
 # The mode's SDC turns the clocks propagated once this is set, as it does after the flow's clock tree.
 set ::clock_tree_built 1
+
+# The top's port budgets count from the mean arrival at its own registers, as in its sign-off, where the clusters are
+# macros. The clock drivers of the cluster pins are cut while the SDC is read, so the clusters' registers carry no
+# arrival and stay out of that mean.
+set cluster_clock_drivers {}
+foreach instance $clusters {
+  foreach clock_pin {clk ring_clk} {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $instance/$clock_pin]]] {
+      if {[get_property $pin direction] eq "output" && [owner [get_full_name $pin]] eq "top"} {
+        lappend cluster_clock_drivers [get_cells -of_objects $pin]
+      }
+    }
+  }
+}
+if {[llength $cluster_clock_drivers] != 2 * [llength $clusters]} {
+  problem "found [llength $cluster_clock_drivers] clock drivers of the cluster pins, not [expr {2 * [llength $clusters]}]"
+}
+set_disable_timing $cluster_clock_drivers
 foreach sdc $::env(FLAT_SDC) {
   need $sdc "constraints"
   line "constraints: $sdc"
   source $sdc
 }
+unset_disable_timing $cluster_clock_drivers
 set_propagated_clock [all_clocks]
+foreach clock [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $clock ,] name pin
+  line "port budgets of the top count from $pin ($name)"
+  if {[owner $pin] ne "top"} { problem "the reference of $name, $pin, is not a register of the top" }
+}
+
+# checks as the sign-off enables them
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # The top's SDC derates only its own SRAMs. The clusters' SRAM views are typical only as well, so they get the same 10%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
