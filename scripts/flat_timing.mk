@@ -1,6 +1,6 @@
 .PHONY: flat-timing flat-timing-negative flat-timing-annotation-negative
 
-# flat timing of dfa_engine with its four clusters, func and shift at SS and FF
+# flat timing of dfa_engine with its four clusters, func and shift at SS, FF and TT
 FLAT_THREADS ?= 4
 FLAT_NEGATIVE = build/flat_timing-negative
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 FLAT_OUT=${FLAT_OUT:-build/flat_timing}
 FLAT_THREADS=${FLAT_THREADS:-4}
-FLAT_SESSIONS=${FLAT_SESSIONS:-func:SS func:FF shift:SS shift:FF}
+FLAT_SESSIONS=${FLAT_SESSIONS:-func:SS func:FF func:TT shift:SS shift:FF shift:TT}
 FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/signoff/dfa_engine/layout/final.v}
 FLAT_CLUSTER_NETLIST=${FLAT_CLUSTER_NETLIST:-build/signoff/dfa_cluster/layout/final.v}
 FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/signoff/dfa_engine/parasitics/CORNER.spef}
@@ -134,5 +134,35 @@ done
   grep -h '^error:\|^parasitics dfa_engine: none' "$FLAT_OUT"/*.txt 2>/dev/null | sort -u
 } > "$FLAT_OUT/summary.txt"
 cat "$FLAT_OUT/summary.txt"
+
+# the same per check, for a run record
+check() {
+  awk -F'\t' -v class="$2" '$3 == class { print $4 }' "$FLAT_OUT/$1.classes" 2>/dev/null
+}
+{
+  rule='======  ======  ========  =========  ========  =========  ========  ========  ======'
+  echo "$rule"
+  printf '%-6s  %-6s  %8s  %9s  %8s  %9s  %8s  %8s  %-6s\n' mode corner setup violating hold violating recovery removal result
+  echo "$rule"
+  for item in $FLAT_SESSIONS; do
+    name=${item%%:*}.${item##*:}
+    if [[ -s $FLAT_OUT/$name.row && -s $FLAT_OUT/$name.classes ]]; then
+      IFS=$'\t' read -r -a row < "$FLAT_OUT/$name.row"
+      printf '%-6s  %-6s  %8s  %9s  %8s  %9s  %8s  %8s  %-6s\n' "${row[0]}" "${row[1]}" "$(check "$name" setup)" "${row[4]}" \
+        "$(check "$name" hold)" "${row[6]}" "$(check "$name" recovery)" "$(check "$name" removal)" "${row[13]}"
+    else
+      printf '%-6s  %-6s  %8s  %9s  %8s  %9s  %8s  %8s  %-6s\n' "${item%%:*}" "${item##*:}" - - - - - - ERROR
+    fi
+  done
+  echo "$rule"
+  echo
+  echo "Slacks are in ps, and a dash marks a check with no constrained path. The worst path of each check:"
+  echo
+  for item in $FLAT_SESSIONS; do
+    name=${item%%:*}.${item##*:}
+    [[ -s $FLAT_OUT/$name.classes ]] || continue
+    awk -F'\t' '$4 != "-" { printf "* %s %s, %s %s ps: ``%s`` to ``%s``\n", $1, $2, $3, $4, $5, $6 }' "$FLAT_OUT/$name.classes"
+  done
+} > "$FLAT_OUT/summary.rst"
 
 exit $failed

@@ -52,7 +52,7 @@ proc finish {} {
   }] $verdict] \t]
   close $file
   set file [open $::out/$::session.txt w]
-  foreach name {head whole crossing inside arrival tail} {
+  foreach name {head whole classes crossing inside arrival tail} {
     if {[dict exists $::lines $name]} { puts $file [join [dict get $::lines $name] \n] }
   }
   close $file
@@ -309,6 +309,48 @@ foreach text [show setup [worst [find_timing_paths -path_delay max -group_path_c
 foreach text [show hold [worst [find_timing_paths -path_delay min -group_path_count 3 -endpoint_path_count 1]] 3] { line $text }
 if {$setup_wns < 0} { problem "setup slack [ps $setup_wns] ps" }
 if {$hold_wns < 0} { problem "hold slack [ps $hold_wns] ps" }
+
+# worst path of each check
+# Recovery and removal are searched at the asynchronous pins too, because a set_max_delay puts them in a clock's group.
+set section classes
+set classes {}
+set async_pins [all_registers -async_pins]
+set async_names {}
+foreach pin $async_pins { dict set async_names [get_full_name $pin] 1 }
+set searches {max {} min {}}
+if {[llength $async_pins]} { lappend searches max [list -to $async_pins] min [list -to $async_pins] }
+foreach {side scope} $searches {
+  set count [expr {[llength $scope] ? 1 : 10}]
+  foreach path [find_timing_paths -path_delay $side {*}$scope -group_path_count $count -endpoint_path_count 1] {
+    set role [$path check_role]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[dict exists $async_names $endpoint]} {
+      set class [expr {$side eq "max" ? "recovery" : "removal"}]
+    } elseif {[string match *gat* $role]} {
+      set class "gating [expr {$side eq "max" ? "setup" : "hold"}]"
+    } else {
+      set class [expr {$side eq "max" ? "setup" : "hold"}]
+    }
+    set slack [sta::time_ui_sta [get_property $path slack]]
+    if {[dict exists $classes $class] && [lindex [dict get $classes $class] 0] <= $slack} continue
+    dict set classes $class [list $slack [get_full_name [get_property $path startpoint]] $endpoint $role]
+  }
+}
+line "worst path of each check"
+set file [open $out/$session.classes w]
+foreach class {setup hold recovery removal "gating setup" "gating hold"} {
+  if {![dict exists $classes $class]} {
+    if {$class in {setup hold}} { problem "no $class path was found" }
+    line [format "  %-13s %8s  no path of this check is constrained" $class -]
+    puts $file [join [list $mode $corner $class - - - -] \t]
+    continue
+  }
+  lassign [dict get $classes $class] slack from to role
+  line [format "  %-13s %8s  %s -> %s" $class [ps $slack] [short $from] [short $to]]
+  puts $file [join [list $mode $corner $class [ps $slack] $from $to $role] \t]
+  if {$class ni {setup hold} && $slack < 0} { problem "$class slack [ps $slack] ps" }
+}
+close $file
 
 # clock arrival at the port registers
 # Each cluster port is registered at its pin, so the first registers on either side of a pin are the port registers.
