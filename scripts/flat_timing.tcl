@@ -52,7 +52,7 @@ proc finish {} {
   }] $verdict] \t]
   close $file
   set file [open $::out/$::session.txt w]
-  foreach name {head whole crossing inside arrival tail} {
+  foreach name {head whole classes crossing inside arrival tail} {
     if {[dict exists $::lines $name]} { puts $file [join [dict get $::lines $name] \n] }
   }
   close $file
@@ -110,38 +110,80 @@ foreach instance $clusters {
   read_spef -path $instance $spef
 }
 set top_spef $::env(FLAT_TOP_SPEF)
+set boundary_spef $::env(FLAT_BOUNDARY_SPEF)
 if {[file readable $top_spef]} {
+  need $boundary_spef "parasitics across the cluster pins"
   line "parasitics dfa_engine: $top_spef"
-  read_spef $top_spef
+  line "parasitics across the cluster pins: $boundary_spef"
 } elseif {$development} {
   line "parasitics dfa_engine: none, development run without the top's parasitics ($top_spef is missing)"
 } else {
   need $top_spef "parasitics of dfa_engine"
 }
 
+# The timer keeps one network per flat net, and the later of the two levels' files replaces the other's half of every
+# net that crosses a cluster pin. The joined networks are therefore read after the top's own.
+proc read_top_parasitics {} {
+  if {![file readable $::top_spef]} return
+  read_spef $::top_spef
+  read_spef $::boundary_spef
+}
+read_top_parasitics
+
 # constraints
 # The mode's SDC turns the clocks propagated once this is set, as it does after the flow's clock tree.
 set ::clock_tree_built 1
+
+# The top's port budgets count from the mean arrival at its own registers, as in its sign-off, where the clusters are
+# macros. The clock drivers of the cluster pins are cut while the SDC is read, so the clusters' registers carry no
+# arrival and stay out of that mean.
+set cluster_clock_drivers {}
+foreach instance $clusters {
+  foreach clock_pin {clk ring_clk} {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $instance/$clock_pin]]] {
+      if {[get_property $pin direction] eq "output" && [owner [get_full_name $pin]] eq "top"} {
+        lappend cluster_clock_drivers [get_cells -of_objects $pin]
+      }
+    }
+  }
+}
+if {[llength $cluster_clock_drivers] != 2 * [llength $clusters]} {
+  problem "found [llength $cluster_clock_drivers] clock drivers of the cluster pins, not [expr {2 * [llength $clusters]}]"
+}
+set_disable_timing $cluster_clock_drivers
 foreach sdc $::env(FLAT_SDC) {
   need $sdc "constraints"
   line "constraints: $sdc"
   source $sdc
 }
+unset_disable_timing $cluster_clock_drivers
 set_propagated_clock [all_clocks]
+foreach clock [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $clock ,] name pin
+  line "port budgets of the top count from $pin ($name)"
+  if {[owner $pin] ne "top"} { problem "the reference of $name, $pin, is not a register of the top" }
+}
+
+# checks as the sign-off enables them
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # The top's SDC derates only its own SRAMs. The clusters' SRAM views are typical only as well, so they get the same 10%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 
 # set_load on the outputs is timed wrongly until the top's parasitics are read again
-if {[file readable $top_spef]} { read_spef $top_spef }
-
+read_top_parasitics
 
 # annotation
 # Unloaded outputs (spare clock loads, SRAM read bits left open) carry no parasitics and are not counted.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
+if {[regexp -all -line {^Found \d+ (partially )?unannotated drivers\.$} $report] != 2} {
+  problem "report_parasitic_annotation was not understood"
+}
 set kind ""
 set missing {}
 set excused 0
@@ -160,11 +202,9 @@ foreach text [split $report \n] {
   }
   lappend missing "$name ($kind)"
 }
-set nets [llength [get_nets -hierarchical *]]
-set percent [expr {100.0 * [llength $missing] / max($nets, 1)}]
-line [format "unannotated loaded nets: %d of %d (%.2f%%)" [llength $missing] $nets $percent]
+line "loaded nets without parasitics: [llength $missing]"
 if {$development} { line "unannotated nets of the top and at cluster pins excused in development: $excused" }
-if {$percent > $::env(FLAT_UNANNOTATED_PCT)} {
+if {[llength $missing]} {
   problem "[llength $missing] loaded nets have no parasitics, first [lindex $missing 0]"
 }
 
@@ -269,6 +309,48 @@ foreach text [show setup [worst [find_timing_paths -path_delay max -group_path_c
 foreach text [show hold [worst [find_timing_paths -path_delay min -group_path_count 3 -endpoint_path_count 1]] 3] { line $text }
 if {$setup_wns < 0} { problem "setup slack [ps $setup_wns] ps" }
 if {$hold_wns < 0} { problem "hold slack [ps $hold_wns] ps" }
+
+# worst path of each check
+# Recovery and removal are searched at the asynchronous pins too, because a set_max_delay puts them in a clock's group.
+set section classes
+set classes {}
+set async_pins [all_registers -async_pins]
+set async_names {}
+foreach pin $async_pins { dict set async_names [get_full_name $pin] 1 }
+set searches {max {} min {}}
+if {[llength $async_pins]} { lappend searches max [list -to $async_pins] min [list -to $async_pins] }
+foreach {side scope} $searches {
+  set count [expr {[llength $scope] ? 1 : 10}]
+  foreach path [find_timing_paths -path_delay $side {*}$scope -group_path_count $count -endpoint_path_count 1] {
+    set role [$path check_role]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[dict exists $async_names $endpoint]} {
+      set class [expr {$side eq "max" ? "recovery" : "removal"}]
+    } elseif {[string match *gat* $role]} {
+      set class "gating [expr {$side eq "max" ? "setup" : "hold"}]"
+    } else {
+      set class [expr {$side eq "max" ? "setup" : "hold"}]
+    }
+    set slack [sta::time_ui_sta [get_property $path slack]]
+    if {[dict exists $classes $class] && [lindex [dict get $classes $class] 0] <= $slack} continue
+    dict set classes $class [list $slack [get_full_name [get_property $path startpoint]] $endpoint $role]
+  }
+}
+line "worst path of each check"
+set file [open $out/$session.classes w]
+foreach class {setup hold recovery removal "gating setup" "gating hold"} {
+  if {![dict exists $classes $class]} {
+    if {$class in {setup hold}} { problem "no $class path was found" }
+    line [format "  %-13s %8s  no path of this check is constrained" $class -]
+    puts $file [join [list $mode $corner $class - - - -] \t]
+    continue
+  }
+  lassign [dict get $classes $class] slack from to role
+  line [format "  %-13s %8s  %s -> %s" $class [ps $slack] [short $from] [short $to]]
+  puts $file [join [list $mode $corner $class [ps $slack] $from $to $role] \t]
+  if {$class ni {setup hold} && $slack < 0} { problem "$class slack [ps $slack] ps" }
+}
+close $file
 
 # clock arrival at the port registers
 # Each cluster port is registered at its pin, so the first registers on either side of a pin are the port registers.
