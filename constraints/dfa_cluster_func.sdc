@@ -35,7 +35,10 @@ set core_outputs [get_ports {feed_req_* report_*}]
 set_input_delay {*}$outside -max 600 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 600 $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
+# The sequencer and bank readers capture on the top's register tree, later than this cluster's registers, so the
+# outputs must hold past the mean arrival: 25 ps for requests and 40 ps for reports.
+set_output_delay {*}$outside -min -25 [get_ports feed_req_*]
+set_output_delay {*}$outside -min -40 [get_ports report_*]
 
 # clk scan ports
 # chains 0 to 14 hold the clk flops and chain 15 the ring_clk flops
@@ -55,7 +58,9 @@ set ring_outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_rst_n ring_in_*}]
 set ring_outputs [get_ports ring_out_*]
 set_input_delay {*}$ring_outside -max 3000 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
+# The ring clock reaches the first cluster later than the top's ring register, so ring inputs can arrive before the
+# mean arrival.
+set_input_delay {*}$ring_outside -min -40 $ring_inputs
 set_output_delay {*}$ring_outside -max 3000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
