@@ -14,6 +14,12 @@ foreach cluster [macro_instances dfa_cluster {u_cluster[0-3]}] {
 estimate_parasitics -placement
 set before [mean_arrival $cluster_clock_pins]
 chain_macro_clock_pins dfa_cluster {clk ring_clk} BUFx16f_ASAP7_75t_L 60
+set cluster_ring_pins {}
+foreach cluster [macro_instances dfa_cluster {u_cluster[0-3]}] {
+  lappend cluster_ring_pins [$cluster getName]/ring_clk
+}
+level_macro_clock_pins $cluster_clock_pins BUFx16f_ASAP7_75t_L
+level_macro_clock_pins $cluster_ring_pins BUFx16f_ASAP7_75t_L
 estimate_parasitics -placement
 shorten_register_trunk {^delaybuf_[0-9]+_clk$} [expr {$before - [mean_arrival $cluster_clock_pins]}]
 
@@ -22,7 +28,7 @@ shorten_register_trunk {^delaybuf_[0-9]+_clk$} [expr {$before - [mean_arrival $c
 refeed_group_to_mean u_egress.* BUFx16f_ASAP7_75t_L 60
 
 # In run 015 one leaf reached u_sequencer.start_state[1][40], with 84.3 ps of clock slew at TT against 60 ps.
-clone_leaf_for_far_sinks 40
+reattach_far_sinks clk 40
 
 attach_sram_clocks clk
 detailed_placement

@@ -67,7 +67,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = flow/dfa_engine/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/dfa_engine/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+export POST_GLOBAL_PLACE_TCL = flow/dfa_engine/global_place.tcl
 export PRE_RESIZE_TCL = flow/dfa_engine/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 # Repair puts buffers on long wires where the Steiner tree runs, which can be on a cluster, and the nearest free row

@@ -119,8 +119,9 @@ proc write_cone {inst pin_pattern} {
 set record [lindex $records 0]
 set record_box [$record getBBox]
 set mux_region [odb::dbRegion_create $block record_write_mux]
-odb::dbBox_create $mux_region [expr {round(($core_left + 29.0) * $units)}] [expr {[$record_box yMin] - round(20.0 * $units)}] \
-  [expr {round(($core_left + 56.0) * $units)}] [expr {[$record_box yMax] + round(20.0 * $units)}]
+# A region between the two bank columns alone, 27 um wide, made global placement diverge.
+odb::dbBox_create $mux_region [expr {round(($core_left + 29.0) * $units)}] [expr {[$record_box yMin] - round(30.0 * $units)}] \
+  [expr {round(($core_left + $::env(WEST_COLUMN)) * $units)}] [expr {[$record_box yMax] + round(30.0 * $units)}]
 set mux_group [odb::dbGroup_create $mux_region record_write_mux]
 set mux_cells [write_cone $record {^(wdata_in|wmask_in|waddr_in|wen_in)}]
 foreach cell $mux_cells {

@@ -328,3 +328,41 @@ proc refeed_group_to_mean {inst_pattern buffer_cell spacing_um} {
   utl::info FLW 52 [format "%d leaf buffers of %s fed from %s through %d buffers; their registers at %.1f ps, all registers at %.1f ps (SS)" \
     [dict size $leaves] $inst_pattern [$root getName] [expr {$count + $added}] $group $target]
 }
+
+# level clock pins
+# The builder's macro tree branches beside the southern clusters, so the chains to the northern clusters' pins are
+# 100 um longer and, in run 015, clocked them 64 ps after the southern ones at SS. Each pin that arrives earlier than
+# the latest by more than half a buffer gets buffers at the start of its chain until it is level.
+proc level_macro_clock_pins {pin_names buffer_cell} {
+  set block [ord::get_db_block]
+  foreach name $pin_names {
+    lassign [split $name /] inst_name pin_name
+    set chain_start [string map {\\ {} [ _ ] _ . _ / _} "clkbuf_${inst_name}_${pin_name}_0"]
+    if {[$block findInst $chain_start] eq "NULL"} {
+      utl::error FLW 54 "no chain buffer $chain_start ahead of $name"
+    }
+  }
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach name $pin_names {
+    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+  }
+  foreach name $pin_names {
+    lassign [split $name /] inst_name pin_name
+    set chain_start [string map {\\ {} [ _ ] _ . _ / _} "clkbuf_${inst_name}_${pin_name}_0"]
+    lassign [[$block findInst $chain_start] getLocation] x y
+    set before [get_property [get_pins $name] arrival_max_rise]
+    set step [expr {[get_property [get_pins $chain_start/Y] arrival_max_rise] - [get_property [get_pins $chain_start/A] arrival_max_rise]}]
+    set added 0
+    while {$added < 8 && [get_property [get_pins $name] arrival_max_rise] < $latest - $step / 2.0} {
+      set buffer_name "${chain_start}_level_$added"
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $chain_start/A] -location [list [micron $x] [micron $y]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set chain_start [[[net_driver_iterm [[[$block findInst $chain_start] findITerm A] getNet]] getInst] getName]
+      incr added
+      estimate_parasitics -placement
+    }
+    utl::info FLW 55 [format "%s: %d buffers, %.1f to %.1f ps at SS, latest pin %.1f ps" $name $added $before \
+      [get_property [get_pins $name] arrival_max_rise] $latest]
+  }
+}
