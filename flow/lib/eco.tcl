@@ -14,10 +14,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics
 # The sign-off extraction is used only when it was written after the database, because an older one names other nets.
-define_process_corner -ext_model_index 0 X
-proc extract_parasitics_to {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# extract_parasitics rewrites every wire of the database that it runs on, dropping the router's patches and leaving
+# zero-length segments, so the source is extracted in a session of its own and this one writes its database first.
+proc read_spef_corners {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -42,7 +41,11 @@ if {[dict size $signoff_spef]} {
   }
   set before_source "sign-off extraction"
 } else {
-  extract_parasitics_to $::env(OBJECTS_DIR)/eco_before.spef
+  set ::env(EXTRACT_ODB) $::env(ECO_SOURCE_ODB)
+  set ::env(EXTRACT_SPEF) $::env(OBJECTS_DIR)/eco_before.spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(FLOW_LIB)/extract.tcl \
+    >@ stdout 2>@ stderr
+  read_spef_corners $::env(EXTRACT_SPEF)
   set before_source "flow extraction"
 }
 
@@ -222,16 +225,19 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# timing after
-extract_parasitics_to $::env(OBJECTS_DIR)/eco_after.spef
-set after [timing_figures]
-
 # release the hold on the clock nets, which odb would keep
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# timing after
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_after.spef
+read_spef_corners $::env(OBJECTS_DIR)/eco_after.spef
+set after [timing_figures]
 
 # report
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
