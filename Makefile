@@ -15,6 +15,11 @@ TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk
 CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/base
 TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/base
 
+# KLayout's DEF reader folds a wire's end segment that is shorter than half the wire width into the segment before
+# it, and the metal that OpenDB draws past their common point is then missing from the GDS. The merge log names
+# every wire folded that way, so a GDS is refused when its log names one.
+stream_check = test -s $(1) && ! grep -H 'Joining path' $(1)
+
 LEVEL ?= dfa_cluster
 STAGE ?= 3_3_place_gp
 
@@ -48,6 +53,7 @@ route-cluster: cluster
 
 final-cluster: route-cluster
 	$(CLUSTER) finish
+	$(call stream_check,build/dfa_cluster/logs/asap7/dfa_cluster/base/6_1_merge.log)
 
 signoff-cluster: final-cluster
 	signoff run signoff/dfa_cluster.toml -j $(NUM_CORES) --out build/signoff/dfa_cluster
@@ -91,6 +97,7 @@ route-top: top
 
 final-top: route-top
 	$(TOP) finish
+	$(call stream_check,build/dfa_engine/logs/asap7/dfa_engine/base/6_1_merge.log)
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine
