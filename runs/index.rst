@@ -29,6 +29,7 @@ run    level        commit        stage reached       WNS      TNS      hold    
 014b   dfa_engine   0bb0776       detail route, stop  +0.02    0        -1.6    0         16     n/a    n/a     n/a
 014c   dfa_engine   uncommitted   ECO, not adopted    -296.4   -56031   -18.8   n/a       3,352  n/a    n/a     n/a
 015    dfa_engine   c4e86f9       sign-off, FAIL      -61.7    -770     -33.0   0         0      23354  3188    81.0%
+016    dfa_cluster  d493e60       ECO, sign-off part  +70.8    0        +5.3    0         0      23952  n/a     n/a
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -47,4 +48,5 @@ Records:
 * ``013-top-route.rst``: the top's clock tree and global route; detailed route stalled.
 * ``014-top-routed.rst``: the top routed to GDS and its first sign-off run; a variant and an ECO not adopted.
 * ``015-top-second-route.rst``: the top routed again with the first sign-off run's fixes; its sign-off run.
+* ``016-cluster-eco-stream.rst``: the cluster's ECO again, its database written before extraction; LVS, routing and DRC pass.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.

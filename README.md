@@ -60,8 +60,9 @@ top's clock tree with hold met and its global route without overflow, the
 pin order published in the integration notes, and the project's own target
 checks.
 
-Open: the cluster's clock-pin and data slews (an ECO clears the slews but its
-GDS loses three router patches, run 012); the top's misses of run 015 in
+Open: the cluster's clock-pin and data slews (an ECO cleared the data slews
+in run 012, and its database passes LVS, routing and DRC since run 016, but
+it has had no whole sign-off run and is not yet the cluster's result); the top's misses of run 015 in
 `signoff/pending` (setup into the record memory, hold into the clusters'
 ring inputs and from the scan ports, one port register's skew, one clock
 pin's slew, data slews, IR drop, register names) and the flat-timing misses.
@@ -108,10 +109,11 @@ against a sequential one on random tables, guesses and lengths.
 * The top's timing ECO (`make eco-top`) did not converge: chains added in
   the ECO had no parasitics in its session, and the route kept 3,352
   violations (run 014); the fixes went into the flow instead.
-* The timing ECO (`make eco-cluster`) clears the cluster's data slews, but
-  KLayout drops three 3 nm router patches when it streams the repaired
-  database, so its LVS fails; it is not part of the cluster's flow yet
-  (run 012).
+* The timing ECO (`make eco-cluster`) clears the cluster's data slews (run
+  012). Its first database was written after extraction, which drops the
+  router's patches, and failed LVS, routing and DRC; written before
+  extraction, it passes all three (run 016). The rest of its sign-off run
+  has not been run, and it is not part of the cluster's flow yet.
 * The top's repair at global route read the cluster's views of the ECO
   database (run 012), which stood in place of those of run 006 for half an
   hour; their dates were set back so that the flow would not restart the
