@@ -24,6 +24,9 @@ STAGE ?= 3_3_place_gp
 .PHONY: check-layout-targets check-layout-targets-negative pin-order handoff signoff
 .PHONY: ci ci-model ci-engine ci-cluster ci-layout
 
+# a view that a failed session left half written must not pass for a finished one
+.DELETE_ON_ERROR:
+
 all: top
 
 # cluster
@@ -109,14 +112,90 @@ check-floorplan-negative:
 	! CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_RESULTS)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# hand-off views: the assembled top and the cluster's abstract, with netlists, parasitics and constraints
+# hand-off views of both levels, from their routed databases and the sign-off run's extraction
+# The sign-off run extracts each level once per corner, so the views, parasitics and constraints are all timed on what
+# was signed off. Point the folders elsewhere to build the views of another build.
 HANDOFF = build/handoff
+TOP_PARASITICS ?= build/signoff/dfa_engine/parasitics
+CLUSTER_PARASITICS ?= build/signoff/dfa_cluster/parasitics
+VIEW_THREADS ?= 2
+VIEW_CORNERS = slow fast typ
+VIEW_MODES = func shift
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEW_VTS = $(sort $(shell awk '$$2 == "ASAP7_USE_VT" { for (i = 4; i <= NF; i++) print $$i }' \
+  flow/dfa_cluster/config.mk flow/dfa_engine/config.mk))
+corner_code = $(patsubst slow,SS,$(patsubst fast,FF,$(patsubst typ,TT,$(1))))
+cell_libs = $(foreach vt,$(VIEW_VTS),$(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+# The top is timed on the cluster views that it was built and signed off with, so those are read and not rebuilt.
+macro_libs_dfa_cluster = $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x28.lib
+macro_libs_dfa_engine = $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_64x64.lib $(CLUSTER_RESULTS)/dfa_cluster_$(1).lib
+VIEWS = openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) flow/lib/views.tcl
+view_log = > $(HANDOFF)/logs/$(@F).log 2>&1 || { tail -5 $(HANDOFF)/logs/$(@F).log; exit 1; }
 
-handoff: final-top cluster-views
-	mkdir -p $(HANDOFF)/dfa_engine $(HANDOFF)/dfa_cluster
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/dfa_engine
-	cp $(CLUSTER_VIEWS) $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.spef \
-	  $(CLUSTER_RESULTS)/6_final.sdc $(HANDOFF)/dfa_cluster
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner)_late.lib _$(corner)_early.lib \
+  _$(corner).spef \
+  $(foreach mode,$(VIEW_MODES),_$(mode)_$(corner).sdc)))
+
+# level, its results folder, its parasitics folder
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(2)/6_final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(2)/6_final.odb flow/lib/views.tcl
+	mkdir -p $(HANDOFF)/logs
+	VIEW_KIND=lef VIEW_DESIGN=$(1) VIEW_ODB=$(2)/6_final.odb VIEW_OUTPUT=$$@ $$(VIEWS) $$(view_log)
+
+# An extraction older than the database belongs to an earlier layout.
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(3)/$(call corner_code,$(corner)).spef)
+	mkdir -p $$(@D)
+	test -s $(3)/$$(call corner_code,$$*).spef
+	test $(3)/$$(call corner_code,$$*).spef -nt $(2)/6_final.odb
+	head -2 $(3)/$$(call corner_code,$$*).spef | grep -q '^\*DESIGN "$(1)"$$$$'
+	cp $(3)/$$(call corner_code,$$*).spef $$@
+
+# one pair for each corner: the late view for setup analysis and the early view for hold analysis
+$(HANDOFF)/$(1)/$(1)_%_late.lib $(HANDOFF)/$(1)/$(1)_%_early.lib: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef \
+  $(HANDOFF)/work/$(1)_func_%.slews.tcl constraints/$(1)_func.sdc flow/lib/views.tcl flow/lib/derate_sdf.py \
+  flow/lib/early_view.py
+	mkdir -p $(HANDOFF)/logs
+	VIEW_KIND=liberty VIEW_DESIGN=$(1) VIEW_CORNER=$$* VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef \
+	  VIEW_SDC=constraints/$(1)_func.sdc VIEW_SLEWS=$(HANDOFF)/work/$(1)_func_$$*.slews.tcl \
+	  VIEW_OUTPUT=$(HANDOFF)/$(1)/$(1)_$$*_late.lib VIEW_OUTPUT_EARLY=$(HANDOFF)/$(1)/$(1)_$$*_early.lib \
+	  VIEW_WORK=$(HANDOFF)/work \
+	  VIEW_LIBS="$$(call cell_libs,$$(call corner_code,$$*)) $$(call macro_libs_$(1),$$*)" \
+	  $$(VIEWS) $$(view_log)
+endef
+
+# level, its results folder, mode
+# The session also writes the slews that the constraints' drivers give at the inputs, for the timing models.
+define handoff_constraints
+$(HANDOFF)/$(1)/$(1)_$(3)_%.sdc $(HANDOFF)/work/$(1)_$(3)_%.slews.tcl: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef \
+  constraints/$(1)_$(3).sdc flow/lib/views.tcl
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/work
+	VIEW_KIND=sdc VIEW_DESIGN=$(1) VIEW_CORNER=$$* VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef \
+	  VIEW_SDC=constraints/$(1)_$(3).sdc VIEW_OUTPUT=$(HANDOFF)/$(1)/$(1)_$(3)_$$*.sdc \
+	  VIEW_SLEWS=$(HANDOFF)/work/$(1)_$(3)_$$*.slews.tcl \
+	  VIEW_LIBS="$$(call cell_libs,$$(call corner_code,$$*)) $$(call macro_libs_$(1),$$*)" \
+	  $$(VIEWS) $$(view_log)
+endef
+
+$(eval $(call handoff_rules,dfa_engine,$(TOP_RESULTS),$(TOP_PARASITICS)))
+$(eval $(call handoff_rules,dfa_cluster,$(CLUSTER_RESULTS),$(CLUSTER_PARASITICS)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_constraints,dfa_engine,$(TOP_RESULTS),$(mode))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_constraints,dfa_cluster,$(CLUSTER_RESULTS),$(mode))))
+
+# make would delete the slews as intermediate files and then run the constraint sessions again
+.SECONDARY: $(foreach level,dfa_engine dfa_cluster,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(HANDOFF)/work/$(level)_$(mode)_$(corner).slews.tcl)))
+
+handoff: $(call handoff_files,dfa_engine) $(call handoff_files,dfa_cluster)
 
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
 signoff:

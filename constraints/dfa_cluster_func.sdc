@@ -21,9 +21,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# abstracts are written without a driver on the clocks, because the timing model would add it to every arc
-if {![info exists ::env(DFA_VIEW_WITHOUT_CLOCK_DRIVER)]} {
+# Views are written without drivers, because the timing model would count a driver's delay into every arc, and the
+# instance that uses the view adds its own.
+if {![info exists ::env(DFA_VIEW_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 }
 set_load 4 [all_outputs]

@@ -2,8 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
-# The views leave the driver off the clock ports, because the timing model would count it into every arc.
-set ::env(DFA_VIEW_WITHOUT_CLOCK_DRIVER) 1
+# The views leave the drivers off every input, because the timing model would count them into every arc.
+set ::env(DFA_VIEW_WITHOUT_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 source $::env(LAYER_PARASITICS_FILE)
