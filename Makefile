@@ -21,7 +21,7 @@ STAGE ?= 3_3_place_gp
 .PHONY: all synth-cluster floorplan-cluster place-cluster cluster route-cluster final-cluster signoff-cluster
 .PHONY: abstract-cluster cluster-views
 .PHONY: synth-top floorplan-top place-top top route-top final-top signoff-top ci-flow check-floorplan check-floorplan-negative images clean
-.PHONY: check-layout-targets check-layout-targets-negative pin-order handoff signoff
+.PHONY: check-layout-targets check-layout-targets-negative pin-order handoff port-clocks signoff
 .PHONY: ci ci-model ci-engine ci-cluster ci-layout
 
 # a view that a failed session left half written must not pass for a finished one
@@ -196,6 +196,29 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call handoff_constraints,dfa_cluster,$(CLU
   $(HANDOFF)/work/$(level)_$(mode)_$(corner).slews.tcl)))
 
 handoff: $(call handoff_files,dfa_engine) $(call handoff_files,dfa_cluster)
+
+# clock insertion and skew at the port registers of both levels, one corner a session, on the sign-off extraction
+CLOCKS = build/port_clocks
+CLOCK_CODES = SS FF TT
+
+# level, its results folder, its parasitics folder
+define port_clock_rules
+$(CLOCKS)/$(1)_%.tsv: $(2)/6_final.odb $(3)/%.spef constraints/$(1)_func.sdc scripts/port_clocks.tcl
+	mkdir -p $(CLOCKS)
+	CLOCKS_LEVEL=$(1) CLOCKS_CORNER=$$* CLOCKS_ODB=$(2)/6_final.odb CLOCKS_SPEF=$(3)/$$*.spef \
+	  CLOCKS_SDC=constraints/$(1)_func.sdc CLOCKS_OUTPUT=$$@ \
+	  CLOCKS_LIBS="$$(call cell_libs,$$*) $$(call macro_libs_$(1),$$(patsubst SS,slow,$$(patsubst FF,fast,$$(patsubst TT,typ,$$*))))" \
+	  openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) scripts/port_clocks.tcl > $(CLOCKS)/$(1)_$$*.log 2>&1 \
+	  || { tail -5 $(CLOCKS)/$(1)_$$*.log; exit 1; }
+
+$(CLOCKS)/$(1).txt: $(foreach code,$(CLOCK_CODES),$(CLOCKS)/$(1)_$(code).tsv) scripts/port_clocks_table.tcl
+	tclsh scripts/port_clocks_table.tcl $$@ $(foreach code,$(CLOCK_CODES),$(CLOCKS)/$(1)_$(code).tsv)
+endef
+
+$(eval $(call port_clock_rules,dfa_engine,$(TOP_RESULTS),$(TOP_PARASITICS)))
+$(eval $(call port_clock_rules,dfa_cluster,$(CLUSTER_RESULTS),$(CLUSTER_PARASITICS)))
+
+port-clocks: $(CLOCKS)/dfa_engine.txt $(CLOCKS)/dfa_cluster.txt
 
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
 signoff:
