@@ -21,7 +21,7 @@ STAGE ?= 3_3_place_gp
 .PHONY: all synth-cluster floorplan-cluster place-cluster cluster route-cluster final-cluster signoff-cluster
 .PHONY: abstract-cluster cluster-views
 .PHONY: synth-top floorplan-top place-top top route-top final-top signoff-top ci-flow check-floorplan check-floorplan-negative images clean
-.PHONY: check-layout-targets check-layout-targets-negative pin-order handoff port-clocks signoff
+.PHONY: check-layout-targets check-layout-targets-negative pin-order handoff handoff-check handoff-check-negative port-clocks signoff
 .PHONY: ci ci-model ci-engine ci-cluster ci-layout
 
 # a view that a failed session left half written must not pass for a finished one
@@ -220,12 +220,54 @@ $(eval $(call port_clock_rules,dfa_cluster,$(CLUSTER_RESULTS),$(CLUSTER_PARASITI
 
 port-clocks: $(CLOCKS)/dfa_engine.txt $(CLOCKS)/dfa_cluster.txt
 
+# The engine's views, each pair read in a session of its own and timed in one instance against the engine's sign-off
+# figures at the ports, at SS and FF.
+VIEW_CHECK = build/view_check
+VIEW_TOLERANCE ?= 5
+TOP_TIMING ?= build/signoff/dfa_engine/timing/func
+view_read = VIEW_READ=$(HANDOFF)/dfa_engine/dfa_engine_$(1)_late.lib VIEW_READ_EARLY=$(HANDOFF)/dfa_engine/dfa_engine_$(1)_early.lib \
+  VIEW_READ_LEF=$(HANDOFF)/dfa_engine/dfa_engine.lef VIEW_READ_TECH=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  VIEW_READ_OUT=$(VIEW_CHECK)/read_$(1)
+# view, early view, sign-off corner, output folder
+view_check = CHECK_CORNER=$(3) CHECK_VIEW=$(1) CHECK_VIEW_EARLY=$(2) CHECK_OUT=$(4) CHECK_TOLERANCE=$(VIEW_TOLERANCE) \
+  CHECK_LIBS="$(call cell_libs,$(3)) $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_64x64.lib" \
+  CHECK_SDC=constraints/dfa_engine_func.sdc CHECK_CLOCKS=$(CLOCKS)/dfa_engine_$(3).tsv \
+  CHECK_SIGNOFF=$(TOP_TIMING)/$(3)/sta.tsv sta -no_splash -exit scripts/view_check.tcl
+view_pair = $(HANDOFF)/dfa_engine/dfa_engine_$(1)_late.lib $(HANDOFF)/dfa_engine/dfa_engine_$(1)_early.lib
+
+handoff-check: $(call view_pair,slow) $(call view_pair,fast) $(HANDOFF)/dfa_engine/dfa_engine.lef \
+  $(CLOCKS)/dfa_engine_SS.tsv $(CLOCKS)/dfa_engine_FF.tsv
+	mkdir -p $(VIEW_CHECK)
+	status=0; \
+	for corner in slow fast; do \
+	  $(call view_read,$${corner}) sta -no_splash -exit scripts/view_read.tcl > $(VIEW_CHECK)/read_$$corner.sta.log 2>&1 \
+	    && ! grep -i '^\[\?warning\|^\[\?error' $(VIEW_CHECK)/read_$$corner.sta.log || status=1; \
+	  $(call view_read,$${corner}) openroad -exit -no_init -no_splash -threads 1 scripts/view_read.tcl \
+	    > $(VIEW_CHECK)/read_$$corner.openroad.log 2>&1 \
+	    && ! grep -i '^\[\?warning\|^\[\?error' $(VIEW_CHECK)/read_$$corner.openroad.log || status=1; \
+	done; \
+	$(call view_check,$(HANDOFF)/dfa_engine/dfa_engine_slow_late.lib,$(HANDOFF)/dfa_engine/dfa_engine_slow_early.lib,SS,$(VIEW_CHECK)) \
+	  > $(VIEW_CHECK)/SS.log 2>&1 || status=1; \
+	$(call view_check,$(HANDOFF)/dfa_engine/dfa_engine_fast_late.lib,$(HANDOFF)/dfa_engine/dfa_engine_fast_early.lib,FF,$(VIEW_CHECK)) \
+	  > $(VIEW_CHECK)/FF.log 2>&1 || status=1; \
+	cat $(VIEW_CHECK)/compare_SS.tsv $(VIEW_CHECK)/compare_FF.tsv | column -t -s "$$(printf '\t')" > $(VIEW_CHECK)/compare.txt; \
+	grep -h '^view_read\|^view_check' $(VIEW_CHECK)/read_*.log $(VIEW_CHECK)/SS.log $(VIEW_CHECK)/FF.log; \
+	exit $$status
+
+# The fast views timed against the SS figures must fail.
+handoff-check-negative: $(call view_pair,fast) $(CLOCKS)/dfa_engine_SS.tsv
+	mkdir -p $(VIEW_CHECK)/negative
+	! $(call view_check,$(HANDOFF)/dfa_engine/dfa_engine_fast_late.lib,$(HANDOFF)/dfa_engine/dfa_engine_fast_early.lib,SS,$(VIEW_CHECK)/negative) \
+	  > $(VIEW_CHECK)/negative/SS.log 2>&1
+	grep 'view_check: SS: [0-9]* figures, [1-9][0-9]* outside' $(VIEW_CHECK)/negative/SS.log
+
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
 signoff:
 	$(MAKE) --no-print-directory signoff-cluster
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory flat-timing check-layout-targets scan-shift-cluster scan-shift-top four-state
+	$(MAKE) --no-print-directory flat-timing check-layout-targets scan-shift-cluster scan-shift-top four-state port-clocks \
+	  handoff-check
 
 # targets that the sign-off command does not measure
 TOP_STAGE ?= 3_place
