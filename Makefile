@@ -282,10 +282,18 @@ check-layout-targets-negative:
 	WORK_DIR=build/layout_targets_negative CLUSTER_ODB=$(CLUSTER_RESULTS)/3_place.odb \
 	  TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb NUM_CORES=$(NUM_CORES) tests/layout_targets_negative.sh
 
-# the published pin order, from the placed top
+# the published pin order, from the routed top
+# Name the run, for example PIN_ORDER_RUN=015. Its flow commit is read from the run index, and a run that is not in the
+# index yet takes the checkout's own commit.
+PIN_ORDER_RUN ?=
+PIN_ORDER_COMMIT ?= $(shell git rev-parse --verify --quiet --short \
+  "$(or $(shell awk '$$1 == "$(PIN_ORDER_RUN)" && $$2 == "dfa_engine" { print $$3 }' runs/index.rst),HEAD)^{commit}")
+
 pin-order:
-	PIN_ORDER_ODB=$(TOP_RESULTS)/3_place.odb PIN_ORDER_RST=doc/pin_order.rst \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/pin_order.tcl
+	test -n "$(PIN_ORDER_RUN)" || { echo "pin-order: name the run of the routed top, PIN_ORDER_RUN=NNN"; exit 1; }
+	test -n "$(PIN_ORDER_COMMIT)" || { echo "pin-order: no commit found for run $(PIN_ORDER_RUN)"; exit 1; }
+	PIN_ORDER_ODB=$(TOP_RESULTS)/6_final.odb PIN_ORDER_RST=doc/pin_order.rst PIN_ORDER_RUN=$(PIN_ORDER_RUN) \
+	  PIN_ORDER_COMMIT=$(PIN_ORDER_COMMIT) openroad -exit -no_init -no_splash -threads 2 scripts/pin_order.tcl
 
 # flat timing across both levels, from the sign-off runs' netlists and parasitics
 include scripts/flat_timing.mk
