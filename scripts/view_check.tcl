@@ -1,7 +1,6 @@
 set corner $::env(CHECK_CORNER)
 set out $::env(CHECK_OUT)
 set tolerance $::env(CHECK_TOLERANCE)
-set problems {}
 
 proc fail {text} {
   puts "view_check: $::corner: $text"
