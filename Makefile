@@ -26,8 +26,11 @@ STAGE ?= 3_3_place_gp
 .PHONY: all synth-cluster floorplan-cluster place-cluster cluster route-cluster final-cluster signoff-cluster
 .PHONY: abstract-cluster cluster-views
 .PHONY: synth-top floorplan-top place-top top route-top final-top signoff-top ci-flow check-floorplan check-floorplan-negative images clean
-.PHONY: check-layout-targets check-layout-targets-negative pin-order handoff signoff
+.PHONY: check-layout-targets check-layout-targets-negative pin-order handoff handoff-check handoff-check-negative port-clocks signoff
 .PHONY: ci ci-model ci-engine ci-cluster ci-layout
+
+# a view that a failed session left half written must not pass for a finished one
+.DELETE_ON_ERROR:
 
 all: top
 
@@ -116,21 +119,162 @@ check-floorplan-negative:
 	! CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_RESULTS)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# hand-off views: the assembled top and the cluster's abstract, with netlists, parasitics and constraints
+# hand-off views of both levels, from their routed databases and the sign-off run's extraction
+# The sign-off run extracts each level once per corner, so the views, parasitics and constraints are all timed on what
+# was signed off. Point the folders elsewhere to build the views of another build.
 HANDOFF = build/handoff
+TOP_PARASITICS ?= build/signoff/dfa_engine/parasitics
+CLUSTER_PARASITICS ?= build/signoff/dfa_cluster/parasitics
+VIEW_THREADS ?= 2
+VIEW_CORNERS = slow fast typ
+VIEW_MODES = func shift
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEW_VTS = $(sort $(shell awk '$$2 == "ASAP7_USE_VT" { for (i = 4; i <= NF; i++) print $$i }' \
+  flow/dfa_cluster/config.mk flow/dfa_engine/config.mk))
+corner_code = $(patsubst slow,SS,$(patsubst fast,FF,$(patsubst typ,TT,$(1))))
+cell_libs = $(foreach vt,$(VIEW_VTS),$(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+# The top is timed on the cluster views that it was built and signed off with, so those are read and not rebuilt.
+macro_libs_dfa_cluster = $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_64x28.lib
+macro_libs_dfa_engine = $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_64x64.lib $(CLUSTER_RESULTS)/dfa_cluster_$(1).lib
+VIEWS = openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) flow/lib/views.tcl
+view_log = > $(HANDOFF)/logs/$(@F).log 2>&1 || { tail -5 $(HANDOFF)/logs/$(@F).log; exit 1; }
 
-handoff: final-top cluster-views
-	mkdir -p $(HANDOFF)/dfa_engine $(HANDOFF)/dfa_cluster
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/dfa_engine
-	cp $(CLUSTER_VIEWS) $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.spef \
-	  $(CLUSTER_RESULTS)/6_final.sdc $(HANDOFF)/dfa_cluster
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner)_late.lib _$(corner)_early.lib \
+  _$(corner).spef \
+  $(foreach mode,$(VIEW_MODES),_$(mode)_$(corner).sdc)))
+
+# level, its results folder, its parasitics folder
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(2)/6_final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(2)/6_final.odb flow/lib/views.tcl
+	mkdir -p $(HANDOFF)/logs
+	VIEW_KIND=lef VIEW_DESIGN=$(1) VIEW_ODB=$(2)/6_final.odb VIEW_OUTPUT=$$@ $$(VIEWS) $$(view_log)
+
+# An extraction older than the database belongs to an earlier layout.
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(3)/$(call corner_code,$(corner)).spef)
+	mkdir -p $$(@D)
+	test -s $(3)/$$(call corner_code,$$*).spef
+	test $(3)/$$(call corner_code,$$*).spef -nt $(2)/6_final.odb
+	head -2 $(3)/$$(call corner_code,$$*).spef | grep -q '^\*DESIGN "$(1)"$$$$'
+	cp $(3)/$$(call corner_code,$$*).spef $$@
+
+# one pair for each corner: the late view for setup analysis and the early view for hold analysis
+$(HANDOFF)/$(1)/$(1)_%_late.lib $(HANDOFF)/$(1)/$(1)_%_early.lib: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef \
+  $(HANDOFF)/work/$(1)_func_%.slews.tcl constraints/$(1)_func.sdc flow/lib/views.tcl flow/lib/derate_sdf.py \
+  flow/lib/early_view.py
+	mkdir -p $(HANDOFF)/logs
+	VIEW_KIND=liberty VIEW_DESIGN=$(1) VIEW_CORNER=$$* VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef \
+	  VIEW_SDC=constraints/$(1)_func.sdc VIEW_SLEWS=$(HANDOFF)/work/$(1)_func_$$*.slews.tcl \
+	  VIEW_OUTPUT=$(HANDOFF)/$(1)/$(1)_$$*_late.lib VIEW_OUTPUT_EARLY=$(HANDOFF)/$(1)/$(1)_$$*_early.lib \
+	  VIEW_WORK=$(HANDOFF)/work \
+	  VIEW_LIBS="$$(call cell_libs,$$(call corner_code,$$*)) $$(call macro_libs_$(1),$$*)" \
+	  $$(VIEWS) $$(view_log)
+endef
+
+# level, its results folder, mode
+# The session also writes the slews that the constraints' drivers give at the inputs, for the timing models.
+define handoff_constraints
+$(HANDOFF)/$(1)/$(1)_$(3)_%.sdc $(HANDOFF)/work/$(1)_$(3)_%.slews.tcl: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef \
+  constraints/$(1)_$(3).sdc flow/lib/views.tcl
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/work
+	VIEW_KIND=sdc VIEW_DESIGN=$(1) VIEW_CORNER=$$* VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef \
+	  VIEW_SDC=constraints/$(1)_$(3).sdc VIEW_OUTPUT=$(HANDOFF)/$(1)/$(1)_$(3)_$$*.sdc \
+	  VIEW_SLEWS=$(HANDOFF)/work/$(1)_$(3)_$$*.slews.tcl \
+	  VIEW_LIBS="$$(call cell_libs,$$(call corner_code,$$*)) $$(call macro_libs_$(1),$$*)" \
+	  $$(VIEWS) $$(view_log)
+endef
+
+$(eval $(call handoff_rules,dfa_engine,$(TOP_RESULTS),$(TOP_PARASITICS)))
+$(eval $(call handoff_rules,dfa_cluster,$(CLUSTER_RESULTS),$(CLUSTER_PARASITICS)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_constraints,dfa_engine,$(TOP_RESULTS),$(mode))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_constraints,dfa_cluster,$(CLUSTER_RESULTS),$(mode))))
+
+# make would delete the slews as intermediate files and then run the constraint sessions again
+.SECONDARY: $(foreach level,dfa_engine dfa_cluster,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(HANDOFF)/work/$(level)_$(mode)_$(corner).slews.tcl)))
+
+handoff: $(call handoff_files,dfa_engine) $(call handoff_files,dfa_cluster)
+
+# clock insertion and skew at the port registers of both levels, one corner a session, on the sign-off extraction
+CLOCKS = build/port_clocks
+CLOCK_CODES = SS FF TT
+
+# level, its results folder, its parasitics folder
+define port_clock_rules
+$(CLOCKS)/$(1)_%.tsv: $(2)/6_final.odb $(3)/%.spef constraints/$(1)_func.sdc scripts/port_clocks.tcl
+	mkdir -p $(CLOCKS)
+	CLOCKS_LEVEL=$(1) CLOCKS_CORNER=$$* CLOCKS_ODB=$(2)/6_final.odb CLOCKS_SPEF=$(3)/$$*.spef \
+	  CLOCKS_SDC=constraints/$(1)_func.sdc CLOCKS_OUTPUT=$$@ \
+	  CLOCKS_LIBS="$$(call cell_libs,$$*) $$(call macro_libs_$(1),$$(patsubst SS,slow,$$(patsubst FF,fast,$$(patsubst TT,typ,$$*))))" \
+	  openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) scripts/port_clocks.tcl > $(CLOCKS)/$(1)_$$*.log 2>&1 \
+	  || { tail -5 $(CLOCKS)/$(1)_$$*.log; exit 1; }
+
+$(CLOCKS)/$(1).txt: $(foreach code,$(CLOCK_CODES),$(CLOCKS)/$(1)_$(code).tsv) scripts/port_clocks_table.tcl
+	tclsh scripts/port_clocks_table.tcl $$@ $(foreach code,$(CLOCK_CODES),$(CLOCKS)/$(1)_$(code).tsv)
+endef
+
+$(eval $(call port_clock_rules,dfa_engine,$(TOP_RESULTS),$(TOP_PARASITICS)))
+$(eval $(call port_clock_rules,dfa_cluster,$(CLUSTER_RESULTS),$(CLUSTER_PARASITICS)))
+
+port-clocks: $(CLOCKS)/dfa_engine.txt $(CLOCKS)/dfa_cluster.txt
+
+# The engine's views, each pair read in a session of its own and timed in one instance against the engine's sign-off
+# figures at the ports, at SS and FF.
+VIEW_CHECK = build/view_check
+VIEW_TOLERANCE ?= 5
+TOP_TIMING ?= build/signoff/dfa_engine/timing/func
+view_read = VIEW_READ=$(HANDOFF)/dfa_engine/dfa_engine_$(1)_late.lib VIEW_READ_EARLY=$(HANDOFF)/dfa_engine/dfa_engine_$(1)_early.lib \
+  VIEW_READ_LEF=$(HANDOFF)/dfa_engine/dfa_engine.lef VIEW_READ_TECH=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  VIEW_READ_OUT=$(VIEW_CHECK)/read_$(1)
+# view, early view, sign-off corner, output folder
+view_check = CHECK_CORNER=$(3) CHECK_VIEW=$(1) CHECK_VIEW_EARLY=$(2) CHECK_OUT=$(4) CHECK_TOLERANCE=$(VIEW_TOLERANCE) \
+  CHECK_LIBS="$(call cell_libs,$(3)) $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_64x64.lib" \
+  CHECK_SDC=constraints/dfa_engine_func.sdc CHECK_CLOCKS=$(CLOCKS)/dfa_engine_$(3).tsv \
+  CHECK_SIGNOFF=$(TOP_TIMING)/$(3)/sta.tsv sta -no_splash -exit scripts/view_check.tcl
+view_pair = $(HANDOFF)/dfa_engine/dfa_engine_$(1)_late.lib $(HANDOFF)/dfa_engine/dfa_engine_$(1)_early.lib
+
+handoff-check: $(call view_pair,slow) $(call view_pair,fast) $(HANDOFF)/dfa_engine/dfa_engine.lef \
+  $(CLOCKS)/dfa_engine_SS.tsv $(CLOCKS)/dfa_engine_FF.tsv
+	mkdir -p $(VIEW_CHECK)
+	status=0; \
+	for corner in slow fast; do \
+	  $(call view_read,$${corner}) sta -no_splash -exit scripts/view_read.tcl > $(VIEW_CHECK)/read_$$corner.sta.log 2>&1 \
+	    && ! grep -i '^\[\?warning\|^\[\?error' $(VIEW_CHECK)/read_$$corner.sta.log || status=1; \
+	  $(call view_read,$${corner}) openroad -exit -no_init -no_splash -threads 1 scripts/view_read.tcl \
+	    > $(VIEW_CHECK)/read_$$corner.openroad.log 2>&1 \
+	    && ! grep -i '^\[\?warning\|^\[\?error' $(VIEW_CHECK)/read_$$corner.openroad.log || status=1; \
+	done; \
+	$(call view_check,$(HANDOFF)/dfa_engine/dfa_engine_slow_late.lib,$(HANDOFF)/dfa_engine/dfa_engine_slow_early.lib,SS,$(VIEW_CHECK)) \
+	  > $(VIEW_CHECK)/SS.log 2>&1 || status=1; \
+	$(call view_check,$(HANDOFF)/dfa_engine/dfa_engine_fast_late.lib,$(HANDOFF)/dfa_engine/dfa_engine_fast_early.lib,FF,$(VIEW_CHECK)) \
+	  > $(VIEW_CHECK)/FF.log 2>&1 || status=1; \
+	cat $(VIEW_CHECK)/compare_SS.tsv $(VIEW_CHECK)/compare_FF.tsv | column -t -s "$$(printf '\t')" > $(VIEW_CHECK)/compare.txt; \
+	grep -h '^view_read\|^view_check' $(VIEW_CHECK)/read_*.log $(VIEW_CHECK)/SS.log $(VIEW_CHECK)/FF.log; \
+	exit $$status
+
+# The fast views timed against the SS figures must fail.
+handoff-check-negative: $(call view_pair,fast) $(CLOCKS)/dfa_engine_SS.tsv
+	mkdir -p $(VIEW_CHECK)/negative
+	! $(call view_check,$(HANDOFF)/dfa_engine/dfa_engine_fast_late.lib,$(HANDOFF)/dfa_engine/dfa_engine_fast_early.lib,SS,$(VIEW_CHECK)/negative) \
+	  > $(VIEW_CHECK)/negative/SS.log 2>&1
+	grep 'view_check: SS: [0-9]* figures, [1-9][0-9]* outside' $(VIEW_CHECK)/negative/SS.log
 
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
 signoff:
 	$(MAKE) --no-print-directory signoff-cluster
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory flat-timing check-layout-targets scan-shift-cluster scan-shift-top four-state
+	$(MAKE) --no-print-directory flat-timing check-layout-targets scan-shift-cluster scan-shift-top four-state port-clocks \
+	  handoff-check
 
 # targets that the sign-off command does not measure
 TOP_STAGE ?= 3_place
@@ -145,10 +289,18 @@ check-layout-targets-negative:
 	WORK_DIR=build/layout_targets_negative CLUSTER_ODB=$(CLUSTER_RESULTS)/3_place.odb \
 	  TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb NUM_CORES=$(NUM_CORES) tests/layout_targets_negative.sh
 
-# the published pin order, from the placed top
+# the published pin order, from the routed top
+# Name the run, for example PIN_ORDER_RUN=015. Its flow commit is read from the run index, and a run that is not in the
+# index yet takes the checkout's own commit.
+PIN_ORDER_RUN ?=
+PIN_ORDER_COMMIT ?= $(shell git rev-parse --verify --quiet --short \
+  "$(or $(shell awk '$$1 == "$(PIN_ORDER_RUN)" && $$2 == "dfa_engine" { print $$3 }' runs/index.rst),HEAD)^{commit}")
+
 pin-order:
-	PIN_ORDER_ODB=$(TOP_RESULTS)/3_place.odb PIN_ORDER_RST=doc/pin_order.rst \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/pin_order.tcl
+	test -n "$(PIN_ORDER_RUN)" || { echo "pin-order: name the run of the routed top, PIN_ORDER_RUN=NNN"; exit 1; }
+	test -n "$(PIN_ORDER_COMMIT)" || { echo "pin-order: no commit found for run $(PIN_ORDER_RUN)"; exit 1; }
+	PIN_ORDER_ODB=$(TOP_RESULTS)/6_final.odb PIN_ORDER_RST=doc/pin_order.rst PIN_ORDER_RUN=$(PIN_ORDER_RUN) \
+	  PIN_ORDER_COMMIT=$(PIN_ORDER_COMMIT) openroad -exit -no_init -no_splash -threads 2 scripts/pin_order.tcl
 
 # flat timing across both levels, from the sign-off runs' netlists and parasitics
 include scripts/flat_timing.mk
