@@ -12,7 +12,11 @@ CLUSTER = $(ORFS) DESIGN_CONFIG=flow/dfa_cluster/config.mk WORK_HOME=build/dfa_c
 # run repeats exactly only at the same count.
 TOP_NUM_CORES ?= 8
 TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine
-CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/base
+# The cluster's layout ends in the ECO stage (scripts/eco.mk), whose flow variant holds the final database that the
+# views, the top and the sign-off run read. The stages up to routing stay in the base variant.
+CLUSTER_VARIANT ?= eco
+CLUSTER_BASE = build/dfa_cluster/results/asap7/dfa_cluster/base
+CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/$(CLUSTER_VARIANT)
 TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/base
 
 # KLayout's DEF reader folds a wire's end segment that is shorter than half the wire width into the segment before
@@ -46,7 +50,7 @@ floorplan-cluster:
 place-cluster:
 	$(CLUSTER) 2_1_floorplan
 	$(CLUSTER) floorplan
-	$(CLUSTER) $(CLUSTER_RESULTS)/3_3_place_gp.odb
+	$(CLUSTER) $(CLUSTER_BASE)/3_3_place_gp.odb
 
 cluster: place-cluster
 	$(CLUSTER) cts
@@ -54,9 +58,11 @@ cluster: place-cluster
 route-cluster: cluster
 	$(CLUSTER) route
 
+# The ECO repairs the routed database's data slews and moves far registers to a nearer clock leaf (runs/019).
 final-cluster: route-cluster
 	$(CLUSTER) finish
 	$(call stream_check,build/dfa_cluster/logs/asap7/dfa_cluster/base/6_1_merge.log)
+	$(MAKE) --no-print-directory eco-cluster ECO_HOLD_MARGIN=10 ECO_SPEF_DIR=none
 
 signoff-cluster: final-cluster
 	signoff run signoff/dfa_cluster.toml -j $(NUM_CORES) --out build/signoff/dfa_cluster
@@ -67,17 +73,24 @@ CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluste
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 
 abstract-cluster:
+ifeq ($(CLUSTER_VARIANT),base)
 	$(CLUSTER) 2_1_floorplan
 	$(CLUSTER) floorplan
-	$(CLUSTER) $(CLUSTER_RESULTS)/$(ABSTRACT_SOURCE).odb
+	$(CLUSTER) $(CLUSTER_BASE)/$(ABSTRACT_SOURCE).odb
+else
+	$(MAKE) --no-print-directory final-cluster
+endif
 	$(MAKE) --no-print-directory cluster-views
 
 cluster-views: $(CLUSTER_VIEWS)
 
 $(CLUSTER_VIEWS) &: $(CLUSTER_RESULTS)/$(ABSTRACT_SOURCE).odb flow/dfa_cluster/abstract.tcl constraints/dfa_cluster_func.sdc
-	$(CLUSTER) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(CLUSTER) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(CLUSTER) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
+	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	  CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	  CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	  CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
 
 # top
 synth-top: abstract-cluster
@@ -116,7 +129,7 @@ check-floorplan:
 # The check must fail on settings that route the cluster above M5.
 check-floorplan-negative:
 	sed 's/^export MAX_ROUTING_LAYER = M5/export MAX_ROUTING_LAYER = M7/' flow/dfa_cluster/config.mk > build/check_negative.mk
-	! CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_RESULTS)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
+	! CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_BASE)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # hand-off views of both levels, from their routed databases and the sign-off run's extraction
@@ -281,12 +294,12 @@ TOP_STAGE ?= 3_place
 LAYOUT_TARGETS = openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/layout_targets.tcl
 
 check-layout-targets:
-	TARGET_LEVEL=dfa_cluster TARGET_ODB=$(CLUSTER_RESULTS)/3_place.odb $(LAYOUT_TARGETS)
+	TARGET_LEVEL=dfa_cluster TARGET_ODB=$(CLUSTER_BASE)/3_place.odb $(LAYOUT_TARGETS)
 	TARGET_LEVEL=dfa_cluster TARGET_ODB=$(CLUSTER_RESULTS)/6_final.odb $(LAYOUT_TARGETS)
 	TARGET_LEVEL=dfa_engine TARGET_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb $(LAYOUT_TARGETS)
 
 check-layout-targets-negative:
-	WORK_DIR=build/layout_targets_negative CLUSTER_ODB=$(CLUSTER_RESULTS)/3_place.odb \
+	WORK_DIR=build/layout_targets_negative CLUSTER_ODB=$(CLUSTER_BASE)/3_place.odb \
 	  TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb NUM_CORES=$(NUM_CORES) tests/layout_targets_negative.sh
 
 # the published pin order, from the routed top
@@ -326,13 +339,13 @@ ci-cluster:
 # The top is synthesized against cluster views from detailed placement, which is enough for its early check.
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory check-floorplan-negative
-	signoff run signoff/dfa_cluster.toml -j 4 --early $(CLUSTER_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_CI)/dfa_cluster.early
-	$(MAKE) --no-print-directory synth-top ABSTRACT_SOURCE=3_place
+	signoff run signoff/dfa_cluster.toml -j 4 --early $(CLUSTER_BASE)/3_3_place_gp.odb --out $(SIGNOFF_CI)/dfa_cluster.early
+	$(MAKE) --no-print-directory synth-top ABSTRACT_SOURCE=3_place CLUSTER_VARIANT=base
 	signoff run signoff/dfa_engine.toml -j 4 --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_CI)/dfa_engine.early
 
 # layout pictures
 images:
-	IMAGE_ODB=$(CLUSTER_RESULTS)/$(STAGE).odb IMAGE_PNG=build/dfa_cluster.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/image.tcl
+	IMAGE_ODB=$(CLUSTER_BASE)/$(STAGE).odb IMAGE_PNG=build/dfa_cluster.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/image.tcl
 
 clean:
 	rm -rf build/dfa_cluster build/dfa_engine

@@ -16,7 +16,7 @@ FLAT_DEVELOPMENT=${FLAT_DEVELOPMENT:-0}
 export FLAT_OUT FLAT_DEVELOPMENT
 
 TOP_RESULTS=build/dfa_engine/results/asap7/dfa_engine/base
-CLUSTER_RESULTS=build/dfa_cluster/results/asap7/dfa_cluster/base
+CLUSTER_RESULTS=build/dfa_cluster/results/asap7/dfa_cluster/${CLUSTER_VARIANT:-eco}
 NLDM=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 rm -rf "$FLAT_OUT"

@@ -4,8 +4,13 @@ patience = 3
 
 [files]
 synth = "build/dfa_cluster/results/asap7/dfa_cluster/base/1_2_yosys.v"
-odb = "build/dfa_cluster/results/asap7/dfa_cluster/base/6_final.odb"
-gds = "build/dfa_cluster/results/asap7/dfa_cluster/base/6_final.gds"
+odb = "build/dfa_cluster/results/asap7/dfa_cluster/eco/6_final.odb"
+gds = "build/dfa_cluster/results/asap7/dfa_cluster/eco/6_final.gds"
+
+# The ECO stage adds buffers and resizes cells on the routed database, legalizing only those; everything else stays.
+[frozen]
+start = "build/dfa_cluster/results/asap7/dfa_cluster/base/6_final.odb"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

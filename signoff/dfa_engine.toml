@@ -31,9 +31,9 @@ model = ["sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "dfa_cluster"
-lef = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster.lef"
-gds = "build/dfa_cluster/results/asap7/dfa_cluster/base/6_final.gds"
-lib = { slow = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_slow.lib", fast = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_fast.lib", typical = "build/dfa_cluster/results/asap7/dfa_cluster/base/dfa_cluster_typ.lib" }
+lef = "build/dfa_cluster/results/asap7/dfa_cluster/eco/dfa_cluster.lef"
+gds = "build/dfa_cluster/results/asap7/dfa_cluster/eco/6_final.gds"
+lib = { slow = "build/dfa_cluster/results/asap7/dfa_cluster/eco/dfa_cluster_slow.lib", fast = "build/dfa_cluster/results/asap7/dfa_cluster/eco/dfa_cluster_fast.lib", typical = "build/dfa_cluster/results/asap7/dfa_cluster/eco/dfa_cluster_typ.lib" }
 
 # scan is stitched after synthesis
 [[inserted]]

@@ -1,5 +1,4 @@
 source $::env(FLOW_LIB)/floorplan.tcl
-source $::env(FLOW_LIB)/clock_sinks.tcl
 
 # leaf buffers of the register tree, which reach the clock port through buffers alone
 set block [ord::get_db_block]
@@ -41,11 +40,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-# far sinks
-# In run 006 one leaf reached 78 um from the gap of lane 0 to g_lane[1].u_lane.step_valid_q, 112 ps of clock slew
-# at TT against 60 ps.
-clone_leaf_for_far_sinks 40
 
 # SRAM clocks
 # Each SRAM gets a copy of its nearest leaf buffer, fed from the same net, so that it is clocked with the flops.

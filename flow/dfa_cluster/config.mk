@@ -70,8 +70,6 @@ export PRE_CTS_TCL = flow/dfa_cluster/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dfa_cluster/clock.tcl
 export HOLD_SLACK_MARGIN = 8
-# Routing took the log's write nets 9% over Liberty's 320 ps in run 006 (68 pins at SS), so repair keeps 15% in hand.
-export SLEW_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # routing

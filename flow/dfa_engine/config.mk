@@ -13,7 +13,9 @@ export SHIFT_SDC = constraints/dfa_engine_shift.sdc
 export FLOW_LIB = flow/lib
 
 # cluster abstract, one Liberty view for each corner
-CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/base
+# the cluster's final database is the ECO variant's; early runs take the placed base variant
+CLUSTER_VARIANT ?= eco
+CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/$(CLUSTER_VARIANT)
 export CLUSTER_LEF = $(CLUSTER_RESULTS)/dfa_cluster.lef
 
 # libraries
