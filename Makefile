@@ -7,9 +7,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
-CLUSTER = $(ORFS) DESIGN_CONFIG=flow/dfa_cluster/config.mk WORK_HOME=build/dfa_cluster
-# The top's detailed route is most of its run, so it takes eight threads. Each level keeps its own count, since a
-# run repeats exactly only at the same count.
+# Each level keeps its own thread count, since a run repeats exactly only at the same count: six for the cluster
+# (run 006 was routed on six), eight for the top, whose detailed route is most of its run.
+CLUSTER_NUM_CORES ?= 6
+CLUSTER = $(ORFS) NUM_CORES=$(CLUSTER_NUM_CORES) DESIGN_CONFIG=flow/dfa_cluster/config.mk WORK_HOME=build/dfa_cluster
 TOP_NUM_CORES ?= 8
 TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine
 # The cluster's layout ends in the ECO stage (scripts/eco.mk), whose flow variant holds the final database that the

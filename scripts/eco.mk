@@ -27,7 +27,7 @@ define eco_stage
 endef
 
 eco-cluster:
-	$(call eco_stage,dfa_cluster,$(ECO_CLUSTER_HOME),$(NUM_CORES))
+	$(call eco_stage,dfa_cluster,$(ECO_CLUSTER_HOME),$(CLUSTER_NUM_CORES))
 
 eco-top:
 	$(call eco_stage,dfa_engine,$(ECO_TOP_HOME),$(TOP_NUM_CORES))
