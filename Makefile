@@ -59,10 +59,17 @@ cluster: place-cluster
 route-cluster: cluster
 	$(CLUSTER) route
 
-# The ECO repairs the routed database's data slews and moves far registers to a nearer clock leaf (runs/019).
+# The ECO repairs the routed database's data slews and moves far registers to a nearer clock leaf (runs/019). It is
+# redone only when the routed database or the ECO's own scripts and constraints are newer than its database.
+CLUSTER_ECO_ODB = build/dfa_cluster/results/asap7/dfa_cluster/eco/6_final.odb
+
 final-cluster: route-cluster
 	$(CLUSTER) finish
 	$(call stream_check,build/dfa_cluster/logs/asap7/dfa_cluster/base/6_1_merge.log)
+	$(MAKE) --no-print-directory $(CLUSTER_ECO_ODB)
+
+$(CLUSTER_ECO_ODB): $(CLUSTER_BASE)/6_final.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl \
+  flow/dfa_cluster/eco_edits.tcl constraints/dfa_cluster_func.sdc
 	$(MAKE) --no-print-directory eco-cluster ECO_HOLD_MARGIN=10 ECO_SPEF_DIR=none
 
 signoff-cluster: final-cluster

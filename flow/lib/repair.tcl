@@ -13,13 +13,52 @@ proc repair_timing_split {allowance args} {
 # The flow times function mode only. In scan shift both resets reach the flops as plain inputs and the shift paths
 # run from the scan ports, so shift-mode hold and removal misses first showed at sign-off (runs/014, runs/015). A
 # hold pass under the shift constraints repairs them, and the function constraints are read again after it.
+# Setup in shift has a 10 ns period, so that pass cannot see what its buffers cost function-mode setup. On the scan
+# inputs into the clusters, which carry a 40% budget in both modes, its buffers took run 018 to -97.2 ps at global
+# route. Its buffers on function-mode paths that then miss setup are taken out again, and a shift hold miss that
+# this leaves shows at sign-off as a miss, not hidden.
 proc repair_shift_hold {allowance args} {
   if {![info exists ::env(SHIFT_SDC)]} {
     return
+  }
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
   }
   set ::clock_tree_built 1
   read_sdc $::env(SHIFT_SDC)
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin [expr {-$allowance}] {*}$args -verbose
   report_worst_slack -min
   read_sdc $::env(DESIGN_SDC)
+  set added [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set added [$inst getName] 1
+    }
+  }
+  # the constraints are in ps, and so is the slack bound
+  set taken {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max [expr {-$allowance}] -group_path_count 10000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $added $name] && $name ni $taken} {
+        lappend taken $name
+      }
+    }
+  }
+  puts "repair_shift_hold: [dict size $added] cells added in shift, [llength $taken] of them on function-mode paths below [expr {-$allowance}] ps of setup slack, taken out"
+  if {[llength $taken] > 0} {
+    # remove_buffers strips every buffer when its argument is empty or names no instance, so each name is looked up
+    # first, and the names go in as separate words
+    foreach name $taken {
+      if {[$block findInst $name] eq "NULL"} {
+        error "repair_shift_hold: shift-pass buffer $name not found"
+      }
+    }
+    set count [llength [get_cells *]]
+    remove_buffers {*}$taken
+    # the resizer keeps a buffer that it must not remove (one that drives a port, for one), so the count is reported
+    puts "repair_shift_hold: [llength $taken] buffers named, [expr {$count - [llength [get_cells *]]}] removed"
+  }
 }
