@@ -30,6 +30,10 @@ run    level        commit        stage reached       WNS      TNS      hold    
 014c   dfa_engine   uncommitted   ECO, not adopted    -296.4   -56031   -18.8   n/a       3,352  n/a    n/a     n/a
 015    dfa_engine   c4e86f9       sign-off, FAIL      -61.7    -770     -33.0   0         0      23354  3188    81.0%
 016    dfa_cluster  d493e60       ECO, sign-off part  +70.8    0        +5.3    0         0      23952  n/a     n/a
+017a   dfa_cluster  906bc7d       detail route, stop  n/a      n/a      n/a     0         879    n/a    n/a     n/a
+017b   dfa_cluster  4bfa70b       global route, stop  n/a      n/a      n/a     GRT-0232  n/a    n/a    n/a     n/a
+018    dfa_engine   2148c3b       detail route, stop  -97.2    n/a      -3.0    0         18     n/a    n/a     n/a
+019    dfa_cluster  8c9c529       ECO, sign-off FAIL  +75.2    0        +5.4    0         0      n/a    3955    60.1%
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -49,5 +53,8 @@ Records:
 * ``014-top-routed.rst``: the top routed to GDS and its first sign-off run; a variant and an ECO not adopted.
 * ``015-top-second-route.rst``: the top routed again with the first sign-off run's fixes; its sign-off run.
 * ``016-cluster-eco-stream.rst``: the cluster's ECO again, its database written before extraction; LVS, routing and DRC pass.
+* ``017-cluster-slews-in-the-main-flow.rst``: slew repair in the cluster's main flow, stopped twice.
+* ``018-top-third-route.rst``: the top with the record mux region, the new grid and the shift hold pass; stopped in detailed routing.
+* ``019-cluster-eco-final.rst``: the cluster ECO as the layout's last step and its sign-off run.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.
