@@ -8,10 +8,14 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 # Each level keeps its own thread count, since a run repeats exactly only at the same count: six for the cluster
-# (run 006 was routed on six), eight for the top, whose detailed route is most of its run.
+# (run 006 was routed on six), twelve for the top, whose detailed route is most of its run.
 CLUSTER_NUM_CORES ?= 6
 CLUSTER = $(ORFS) NUM_CORES=$(CLUSTER_NUM_CORES) DESIGN_CONFIG=flow/dfa_cluster/config.mk WORK_HOME=build/dfa_cluster
-TOP_NUM_CORES ?= 8
+# The cluster's stages up to routing are built against its late budgets alone, and the ECO stage, its last, repairs
+# the early side on the routed database (constraints/dfa_cluster_func.sdc): with both sides in the main flow, run 017b
+# stopped in global routing and run 020 in detailed routing, while the split routed clean (runs 019, 020).
+CLUSTER_FLOW = DFA_LATE_BUDGETS_ONLY=1 $(CLUSTER)
+TOP_NUM_CORES ?= 12
 TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine
 # The cluster's layout ends in the ECO stage (scripts/eco.mk), whose flow variant holds the final database that the
 # views, the top and the sign-off run read. The stages up to routing stay in the base variant.
@@ -41,30 +45,30 @@ all: top
 
 # cluster
 synth-cluster:
-	$(CLUSTER) synth
+	$(CLUSTER_FLOW) synth
 
 # ORFS has no rule for 2_1_floorplan.sdc, which its floorplan target needs, so that step is made first
 floorplan-cluster:
-	$(CLUSTER) 2_1_floorplan
-	$(CLUSTER) floorplan
+	$(CLUSTER_FLOW) 2_1_floorplan
+	$(CLUSTER_FLOW) floorplan
 
 place-cluster:
-	$(CLUSTER) 2_1_floorplan
-	$(CLUSTER) floorplan
-	$(CLUSTER) $(CLUSTER_BASE)/3_3_place_gp.odb
+	$(CLUSTER_FLOW) 2_1_floorplan
+	$(CLUSTER_FLOW) floorplan
+	$(CLUSTER_FLOW) $(CLUSTER_BASE)/3_3_place_gp.odb
 
 cluster: place-cluster
-	$(CLUSTER) cts
+	$(CLUSTER_FLOW) cts
 
 route-cluster: cluster
-	$(CLUSTER) route
+	$(CLUSTER_FLOW) route
 
 # The ECO repairs the routed database's data slews and moves far registers to a nearer clock leaf (runs/019). It is
 # redone only when the routed database or the ECO's own scripts and constraints are newer than its database.
 CLUSTER_ECO_ODB = build/dfa_cluster/results/asap7/dfa_cluster/eco/6_final.odb
 
 final-cluster: route-cluster
-	$(CLUSTER) finish
+	$(CLUSTER_FLOW) finish
 	$(call stream_check,build/dfa_cluster/logs/asap7/dfa_cluster/base/6_1_merge.log)
 	$(MAKE) --no-print-directory $(CLUSTER_ECO_ODB)
 
@@ -82,9 +86,9 @@ CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluste
 
 abstract-cluster:
 ifeq ($(CLUSTER_VARIANT),base)
-	$(CLUSTER) 2_1_floorplan
-	$(CLUSTER) floorplan
-	$(CLUSTER) $(CLUSTER_BASE)/$(ABSTRACT_SOURCE).odb
+	$(CLUSTER_FLOW) 2_1_floorplan
+	$(CLUSTER_FLOW) floorplan
+	$(CLUSTER_FLOW) $(CLUSTER_BASE)/$(ABSTRACT_SOURCE).odb
 else
 	$(MAKE) --no-print-directory final-cluster
 endif

@@ -38,8 +38,11 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 600 $core_outputs
 # The sequencer and bank readers capture on the top's register tree, later than this cluster's registers, so the
 # outputs must hold past the mean arrival: 25 ps for requests and 40 ps for reports.
-set_output_delay {*}$outside -min -25 [get_ports feed_req_*]
-set_output_delay {*}$outside -min -40 [get_ports report_*]
+# The layout's stages up to routing may be built against the late side alone (DFA_LATE_BUDGETS_ONLY), and the ECO
+# stage, which reads these constraints without it, then repairs the early side on the routed database.
+set early_side [expr {[info exists ::env(DFA_LATE_BUDGETS_ONLY)] ? 0 : 1}]
+set_output_delay {*}$outside -min [expr {-25 * $early_side}] [get_ports feed_req_*]
+set_output_delay {*}$outside -min [expr {-40 * $early_side}] [get_ports report_*]
 
 # clk scan ports
 # chains 0 to 14 hold the clk flops and chain 15 the ring_clk flops
@@ -61,7 +64,7 @@ set ring_outputs [get_ports ring_out_*]
 set_input_delay {*}$ring_outside -max 3000 $ring_inputs
 # The ring clock reaches the first cluster later than the top's ring register, so ring inputs can arrive before the
 # mean arrival.
-set_input_delay {*}$ring_outside -min -40 $ring_inputs
+set_input_delay {*}$ring_outside -min [expr {-40 * $early_side}] $ring_inputs
 set_output_delay {*}$ring_outside -max 3000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 

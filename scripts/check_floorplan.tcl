@@ -400,12 +400,13 @@ foreach inst [$block getInsts] {
       lappend outside [$inst getName]
     }
     set net [[$inst findITerm SE] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+    # A routed enable tree can be deeper than a placed one; a walk that ends short of a port counts as a miss.
+    for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
       set driver [net_driver $net]
       set input [expr {$driver eq "NULL" ? "NULL" : [passing_input [$driver getInst]]}]
       set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     }
-    if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne $enable_port} {
+    if {$net eq "NULL" || ![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne $enable_port} {
       incr enable_misses
     }
   } elseif {[string match {DFF*} [[$inst getMaster] getName]] && ![regexp {u_(core|ring)_reset_sync} [$inst getName]]} {
