@@ -227,29 +227,39 @@ delay buffers, and 12 SRAM clock buffers. ``ring_clk`` drives the ring node
 alone.
 
 At the top, the builder makes one tree for the four cluster clock pins and
-one for the registers (3,686 sinks, 193 leaf buffers, six buffers from the
-root to every leaf), and balances the register tree against the cluster pins
-by their views' insertion delay with 13 delay buffers in its trunk. The
-clock step then changes three things:
+one for the registers, and balances the register tree against the cluster
+pins by their views' insertion delay with delay buffers in its trunk. The
+clock step (``flow/dfa_engine/clock.tcl``) then changes five things:
 
 * Each cluster clock pin (``clk`` and ``ring_clk``) gets its own chain of
   BUFx16f buffers, one every 60 um along the channels and the last beside
   the pin, because no buffer can stand on a cluster. The leaves of the
   builder's macro tree reached the pins through up to 105 um of bare wire,
   and on run 013's tree the pins saw 237 to 446 ps of slew at SS.
+* The four ``clk`` pins are then levelled to the latest of them with delay
+  buffers, and the four ``ring_clk`` pins likewise, so that one cluster
+  view's budgets hold in all four places. In run 020 the ``clk`` pins stood
+  at 279.8 to 346.4 ps at SS before and at 346.4 ps after, and the
+  ``ring_clk`` pins at 402.1 ps (placement parasitics).
 * The chains clock the clusters earlier, so as many delay buffers come out
-  of the register trunk as that shift spans. In run 015 the clusters moved
-  35.3 ps at SS, and 2 of 13 delay buffers of 20.2 ps were taken out.
+  of the register trunk as that shift spans: in run 020, 28.3 ps at SS and
+  1 of 12 delay buffers of 20.5 ps.
 * The egress registers are port registers at the far end of the die. Their
   seven leaf buffers are fed from the register tree's root through a chain
-  of six buffers, ending at the mean arrival of all registers (671.8 ps
-  against 673.5 ps at SS, placement parasitics, run 015).
+  of buffers, ending at the mean arrival of all registers (712.4 ps against
+  703.3 ps at SS, placement parasitics, run 020).
+* Registers more than 40 um from their leaf buffer move to the nearest leaf
+  of the register tree (three in run 020, from 41.7 to 44.2 um to 17.6 to
+  25.0 um), since one such register read 84.3 ps of clock slew at TT in run
+  015.
 
-``ring_clk`` at the top drives 70 registers through nine buffers and the
-cluster pins through their chains, balanced by 12 delay buffers. Five BUFx2
-buffers on the reset pins of the ring reset synchronizer meet its removal
-check in scan shift, because its clock arrives 47 ps after the ring
-registers' mean (run 014).
+``ring_clk`` at the top drives 70 registers and the cluster pins through
+their chains. The flow's hold repair runs a second pass under the shift
+constraints, which sees the ring reset synchronizer's removal check in scan
+shift (its clock arrived 47 ps after the ring registers' mean in run 014,
+and five hand-placed buffers met it until run 015). The pass takes its own
+buffers out again where they cost function-mode setup (run 018). In run 020
+it found no miss left after the function-mode pass.
 
 Insertion delay is the arrival at the register clock pins after the clock
 port, with extracted parasitics:
