@@ -82,7 +82,36 @@ side on six threads each:
   incremental routes accept a few gcells over for detailed routing to clear.
   Its global route met the repair's timing (+0.85 ps setup, +4.94 ps hold).
 
-CLUSTER_END
+Both stopped after 18 passes (``DETAILED_ROUTE_END_ITERATION=17``):
+
+==========================================  ====================  ====================
+figure                                      020d                  020e
+==========================================  ====================  ====================
+setup, hold at global route (repair)        +44.5 ps (report)     +0.85 ps, +4.94 ps
+detailed route violations by pass           as 020b, then 1,591   15,449, 5,990, 5,575,
+                                            in the 18th pass      2,835, 2,366, 1,754,
+                                                                  1,576, 1,484, 1,311,
+                                                                  934, 649, 501, 346,
+                                                                  296, 258, 239, 199,
+                                                                  199
+markers left, and where                     1,591, in x 67.5 to   199, of which 198 in
+                                            81.4 um, y 90.0 to    x 70.4 to 85.6 um,
+                                            100.2 um              y 80 to 99.1 um
+==========================================  ====================  ====================
+
+020d's final report gave -9.8 ps of setup at SS before the ECO. Its ECO
+stage (on the database with the router's 1,591 markers) moved two far
+registers to nearer leaves (``use_loop_q`` 41.3 to 1.2 um,
+``segment_end_q`` 63.9 to 15.4 um), added 559 cells for the early budgets
+and slews, and was still rerouting 3,665 nets when the session ended, so its result is not known.
+
+The padding took 020e from 376 to 199 markers at the same pass and kept the
+router from widening its search, but the window is not cleared: neither
+variant is a routable cluster, and the cluster's routed result remains run
+019's (lost with its build folder). What would clear the window is room in
+lane 2's tile: fewer or smaller cells there (the log's gated clocks use
+three BUFx16f each), or a tile whose top rows are not walled in by the die
+edge and both banks' pins. Not tried in this run.
 
 Top
 ---
@@ -110,10 +139,14 @@ setup, hold at the end of the repair        n/a                 -11.6 ps, +6.6 p
 setup in the stage's report                 -97.2 ps            -73.9 ps, TNS
                                                                 -1,061.7 ps
 hold in the stage's report (FF)             -3.0 ps             -29.2 ps
-detailed route violations by pass           10,777, 2,235,      TOP_DRT
-                                            1,664, 302, 184,
-                                            124, 94, 94, 18,
-                                            18 (stopped)
+detailed route violations by pass           10,777, 2,235,      11,795, 2,374,
+                                            1,664, 302, 184,    1,983, 418, 193,
+                                            124, 94, 94, 18,    116, 79, 71, 71,
+                                            18 (stopped)        32, 32, 22, 22, 19,
+                                                                19, 19, 17, 17, 17,
+                                                                18, 16, 11 (six
+                                                                times), 10, 10,
+                                                                9, 9, 9 (stopped)
 ==========================================  ==================  ==================
 
 The scan inputs into ``u_cluster2`` no longer miss setup: the shift-mode
@@ -131,4 +164,17 @@ Detailed routing's markers after its sixth pass (116) lie mostly (106) in a
 column meets the horizontal channel between the cluster rows: every wire
 from the west column into that channel crosses there.
 
-TOP_END
+After 32 passes (2 h 20 min on twelve threads, the last ones up to half an
+hour each) 9 markers were left, all in the same window (x 80 to 100 um, y 100
+to 110 um), shorts and spacing on M2 to M4 and M6; the run was stopped there
+when the session ended. The top has no routed database of this flow, no
+final report and no sign-off run, so none of run 015's pending rows could be
+retired or confirmed. What the window needs is fewer wires through the
+channel's mouth: the hold buffers there (91 BUFx2 in the window at global
+route) and the cluster clock chains that run along the channel.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 69fa3a7, with an empty ``HOME`` and
+the layout runs above sharing the machine: PASS in 23.1 minutes.

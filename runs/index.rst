@@ -34,6 +34,12 @@ run    level        commit        stage reached       WNS      TNS      hold    
 017b   dfa_cluster  4bfa70b       global route, stop  n/a      n/a      n/a     GRT-0232  n/a    n/a    n/a     n/a
 018    dfa_engine   2148c3b       detail route, stop  -97.2    n/a      -3.0    0         18     n/a    n/a     n/a
 019    dfa_cluster  8c9c529       ECO, sign-off FAIL  +75.2    0        +5.4    0         0      n/a    3955    60.1%
+020a   dfa_cluster  f3f473a       detail route, stop  -14.9    n/a      n/a     0         130    n/a    n/a     n/a
+020b   dfa_cluster  10a03c3       detail route, stop  +44.5    0        n/a     0         1,591  n/a    n/a     n/a
+020c   dfa_cluster  69fa3a7       global route, stop  n/a      n/a      n/a     GRT-0232  n/a    n/a    n/a     n/a
+020d   dfa_cluster  69fa3a7       ECO, cut off        -9.8     n/a      n/a     0         1,591  n/a    n/a     n/a
+020e   dfa_cluster  69fa3a7       detail route, stop  +0.85    0        +4.9    0         199    n/a    n/a     n/a
+020    dfa_engine   10a03c3       detail route, stop  -73.9    -1062    -29.2   0         9      24930  n/a     81%
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -56,5 +62,6 @@ Records:
 * ``017-cluster-slews-in-the-main-flow.rst``: slew repair in the cluster's main flow, stopped twice.
 * ``018-top-third-route.rst``: the top with the record mux region, the new grid and the shift hold pass; stopped in detailed routing.
 * ``019-cluster-eco-final.rst``: the cluster ECO as the layout's last step and its sign-off run.
+* ``020-clean-rebuild.rst``: both levels rebuilt from an empty build folder; the cluster's lane 2 window and the top's channel mouth stop detailed routing.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

@@ -77,3 +77,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = flow/dfa_cluster/global_route.tcl
 
+# With the full windows padded, the stock repair's last incremental route stopped on two gcells one track over at the
+# top of lane 2's tile (GRT-0232, run 020c). The repair runs in the project's own step instead, as at the top, whose
+# incremental routes accept them for detailed routing to clear (run 020e: global route met, 199 router markers left
+# in that window after 18 passes).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route_repair.tcl

@@ -16,10 +16,12 @@ equivalence, crossings, the bench on the routed netlist and scan shift; it
 fails on setup, hold, removal, one register's port skew, slew, IR drop and
 register names). Both builds were lost with the machine that held them, and
 run 020, the rebuild from an empty build folder, is described in
-`runs/020-clean-rebuild.rst`: the top reached detailed routing on the new flow (its scan inputs and
-record path met at global route), and the cluster's detailed routing stalled
-in one over-full window of lane 2's tile, for which two variants were still
-routing when this was written. The open items stand in
+`runs/020-clean-rebuild.rst`: the top reached detailed routing on the new flow, with its scan inputs met
+at global route (its record path met there in run 018), and stopped at 9 router markers where the
+west column meets the channel between the cluster rows; the cluster's
+detailed routing stopped in one over-full window at the top of lane 2's
+tile (199 markers at best). Neither has a routed database or a sign-off run
+of this flow. The open items stand in
 `signoff/pending` with their best figures. The RTL is frozen
 (`runs/rtl-freeze.rst`).
 
