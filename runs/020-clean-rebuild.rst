@@ -103,7 +103,7 @@ markers left, and where                     1,591, in x 67.5 to   199, of which 
 stage (on the database with the router's 1,591 markers) moved two far
 registers to nearer leaves (``use_loop_q`` 41.3 to 1.2 um,
 ``segment_end_q`` 63.9 to 15.4 um), added 559 cells for the early budgets
-and slews, and was still rerouting 3,665 nets when the session ended, so its result is not known.
+and slews, and was still rerouting 3,665 nets when the runs were stopped, so its result is not known.
 
 The padding took 020e from 376 to 199 markers at the same pass and kept the
 router from widening its search, but the window is not cleared: neither
@@ -167,7 +167,7 @@ from the west column into that channel crosses there.
 After 32 passes (2 h 20 min on twelve threads, the last ones up to half an
 hour each) 9 markers were left, all in the same window (x 80 to 100 um, y 100
 to 110 um), shorts and spacing on M2 to M4 and M6; the run was stopped there
-when the session ended. The top has no routed database of this flow, no
+when the runs were stopped. The top has no routed database of this flow, no
 final report and no sign-off run, so none of run 015's pending rows could be
 retired or confirmed. What the window needs is fewer wires through the
 channel's mouth: the hold buffers there (91 BUFx2 in the window at global
