@@ -63,9 +63,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 
 # clock tree and repair
 # Gated leaf nets get no non-default rule, because the router gave it up net by net and restarted each time.
-# Most gated nets drive ten flops, so the tree may use buffers smaller than the stock BUFx24.
+# Most gated nets drive ten flops (the log's 256 entry clocks), and the builder gives every gated net a root and two
+# sink buffers of the root and sink type: with BUFx16f for both (the builder's pick from the wider list of run 020)
+# that was 1,176 BUFx16f, 377 um2 or a tenth of the cells' area, and 107 of them filled the top of lane 2's tile,
+# where run 020's detailed routing stalled. Roots are BUFx8 and sinks BUFx4.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx8_ASAP7_75t_L \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = flow/dfa_cluster/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dfa_cluster/clock.tcl
