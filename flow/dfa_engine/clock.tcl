@@ -22,6 +22,10 @@ level_macro_clock_pins $cluster_clock_pins BUFx16f_ASAP7_75t_L
 level_macro_clock_pins $cluster_ring_pins BUFx16f_ASAP7_75t_L
 estimate_parasitics -placement
 shorten_register_trunk {^delaybuf_[0-9]+_clk$} [expr {$before - [mean_arrival $cluster_clock_pins]}]
+# The registers then stand level with the deepest flops of the clusters, not with their port registers: the trunk
+# is shortened until hold into and out of the clusters is even (flow/lib/macro_clocks.tcl), keeping 50 ps of setup
+# on the paths out of the clusters.
+balance_trunk_on_cluster_ports {^delaybuf_[0-9]+_clk$} 50
 
 # The egress strip's registers are clocked from the register tree's root, at the mean arrival, since they are port
 # registers (flow/lib/macro_clocks.tcl).

@@ -160,7 +160,7 @@ proc mean_arrival {pin_names} {
 # ahead of the register tree. The buffer chains above take the bare wire off those pins, so the clusters are clocked
 # earlier; as many delay buffers come out of the register trunk as that shift spans, so that registers and clusters
 # stay level.
-proc shorten_register_trunk {pattern shift} {
+proc shorten_register_trunk {pattern shift {what "clusters clocked %.1f ps earlier"}} {
   set block [ord::get_db_block]
   set delays {}
   foreach inst [$block getInsts] {
@@ -188,7 +188,7 @@ proc shorten_register_trunk {pattern shift} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
   }
-  utl::info FLW 48 [format "clusters clocked %.1f ps earlier at SS; %d of %d delay buffers of %.1f ps taken out of the register trunk" \
+  utl::info FLW 48 [format "$what at SS; %d of %d delay buffers of %.1f ps taken out of the register trunk" \
     $shift $count [llength $delays] $step]
 }
 
@@ -350,7 +350,15 @@ proc level_macro_clock_pins {pin_names buffer_cell} {
   foreach name $pin_names {
     lassign [split $name /] inst_name pin_name
     set chain_start [string map {\\ {} [ _ ] _ . _ / _} "clkbuf_${inst_name}_${pin_name}_0"]
-    lassign [[$block findInst $chain_start] getLocation] x y
+    # The buffers stand beside the chain's feed, not beside its start: in run 020 the start of the chain to
+    # u_cluster0/clk stood at the clock pin, where the west column meets the channel between the cluster rows, and
+    # three levelling BUFx16f stacked on it were among the cells that detailed routing could not clear there.
+    set feed [net_driver_iterm [[[$block findInst $chain_start] findITerm A] getNet]]
+    if {$feed eq "NULL"} {
+      lassign [[$block findInst $chain_start] getLocation] x y
+    } else {
+      lassign [[$feed getInst] getLocation] x y
+    }
     set before [get_property [get_pins $name] arrival_max_rise]
     set step [expr {[get_property [get_pins $chain_start/Y] arrival_max_rise] - [get_property [get_pins $chain_start/A] arrival_max_rise]}]
     set added 0
@@ -365,4 +373,50 @@ proc level_macro_clock_pins {pin_names buffer_cell} {
     utl::info FLW 55 [format "%s: %d buffers, %.1f to %.1f ps at SS, latest pin %.1f ps" $name $added $before \
       [get_property [get_pins $name] arrival_max_rise] $latest]
   }
+}
+
+# Registers against the clusters' port registers
+# The builder balances the register tree against the deepest flops of a cluster, which its view gives as the clock
+# pin's insertion delay (max_clock_tree_path), while the top's registers talk only to the cluster's port registers,
+# which its tree clocks earlier. With the cluster tree of run 021 the two lay 160 ps apart (278.7 and 438.6 ps at SS),
+# the registers stood 446 ps after the cluster pins, and hold repair put 2,952 of its 5,881 buffers on the sequencer's
+# inputs from the clusters. The register trunk is shortened by half the difference between the worst hold slack into
+# the clusters and that out of them, so that both sides keep the same hold slack, within the setup slack that the
+# paths out of the clusters leave above the margin.
+proc interface_slack {pins delay} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+proc balance_trunk_on_cluster_ports {pattern setup_margin} {
+  set outputs [get_pins -of_objects [get_cells u_cluster*] -filter "direction == output"]
+  set outputs [filter_pins $outputs {feed_req_* report_*}]
+  set inputs [filter_pins [get_pins -of_objects [get_cells u_cluster*] -filter "direction == input"] {feed_valid feed_lane* feed_data* order_*}]
+  estimate_parasitics -placement
+  set hold_out [interface_slack $outputs min]
+  set hold_in [interface_slack $inputs min]
+  set setup_out [interface_slack $outputs max]
+  set shift [expr {min(($hold_in - $hold_out) / 2.0, $setup_out - $setup_margin)}]
+  utl::info FLW 56 [format "cluster ports at SS: hold %.1f ps out of the clusters, %.1f ps into them; setup %.1f ps out of them; register trunk %.1f ps shorter" \
+    $hold_out $hold_in $setup_out [expr {max(0.0, $shift)}]]
+  if {$shift > 0} {
+    shorten_register_trunk $pattern $shift "registers clocked %.1f ps earlier against the cluster ports"
+  }
+}
+
+proc filter_pins {pins patterns} {
+  set kept {}
+  foreach pin $pins {
+    set name [get_property $pin lib_pin_name]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend kept $pin
+        break
+      }
+    }
+  }
+  return $kept
 }
