@@ -11,10 +11,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 # (run 006 was routed on six), twelve for the top, whose detailed route is most of its run.
 CLUSTER_NUM_CORES ?= 6
 CLUSTER = $(ORFS) NUM_CORES=$(CLUSTER_NUM_CORES) DESIGN_CONFIG=flow/dfa_cluster/config.mk WORK_HOME=build/dfa_cluster
-# The cluster's stages up to routing are built against its late budgets alone, and the ECO stage, its last, repairs
-# the early side on the routed database (constraints/dfa_cluster_func.sdc): with both sides in the main flow, run 017b
-# stopped in global routing and run 020 in detailed routing, while the split routed clean (runs 019, 020).
-CLUSTER_FLOW = DFA_LATE_BUDGETS_ONLY=1 $(CLUSTER)
+# The cluster's stages read both sides of its budgets, so that hold and slew repair happen before routing and the ECO
+# stage, its last, has little left to route. With the late side alone up to routing (DFA_LATE_BUDGETS_ONLY, runs 019
+# and 020) the ECO of run 021 added 261 cells at the top of lane 2's tile and its route kept 818 violations.
+CLUSTER_FLOW = $(CLUSTER)
 TOP_NUM_CORES ?= 12
 TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine
 # The cluster's layout ends in the ECO stage (scripts/eco.mk), whose flow variant holds the final database that the
@@ -63,8 +63,11 @@ cluster: place-cluster
 route-cluster: cluster
 	$(CLUSTER_FLOW) route
 
-# The ECO repairs the routed database's data slews and moves far registers to a nearer clock leaf (runs/019). It is
-# redone only when the routed database or the ECO's own scripts and constraints are newer than its database.
+# The ECO repairs the routed database's data slews and moves far registers to a nearer clock leaf (runs/019). With
+# both budgets in the main flow the routed database meets hold within a few ps, so the ECO repairs hold below 3 ps
+# only: in run 021d that was 18 cells, which routed clean, where a margin of 10 ps added 131 and its route kept 38
+# violations. It is redone only when the routed database or the ECO's own scripts and constraints are newer than its
+# database.
 CLUSTER_ECO_ODB = build/dfa_cluster/results/asap7/dfa_cluster/eco/6_final.odb
 
 final-cluster: route-cluster
@@ -74,7 +77,7 @@ final-cluster: route-cluster
 
 $(CLUSTER_ECO_ODB): $(CLUSTER_BASE)/6_final.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl \
   flow/dfa_cluster/eco_edits.tcl constraints/dfa_cluster_func.sdc
-	$(MAKE) --no-print-directory eco-cluster ECO_HOLD_MARGIN=10 ECO_SPEF_DIR=none
+	$(MAKE) --no-print-directory eco-cluster ECO_HOLD_MARGIN=3 ECO_SPEF_DIR=none
 
 signoff-cluster: final-cluster
 	signoff run signoff/dfa_cluster.toml -j $(NUM_CORES) --out build/signoff/dfa_cluster

@@ -213,9 +213,17 @@ PACKETS and ERRORS, core to ring     qualified     read only while the synchroni
 Clock trees
 ~~~~~~~~~~~
 
-Both levels build their trees with the same builder settings: sink
-clustering, clock-net repair, no non-default rule, and buffers from BUFx4 to
-BUFx16f. The builder puts macros and clock gates on a tree of their own,
+Both levels build their trees with sink clustering, clock-net repair and no
+non-default rule. The top's builder takes its buffers from BUFx4 to
+BUFx16f. The cluster's tree has BUFx8 roots and BUFx4 sink buffers, from
+BUFx4 and BUFx8 alone: from the wider list the builder gave each of the
+log's 256 gated clocks, which drive ten flops each, a BUFx16f root and two
+BUFx16f sink buffers, 1,176 in all and a tenth of the cells' area, and they
+filled the top of lane 2's tile, where detailed routing stalled (run 020);
+with the smaller buffers the same placement routed clean (run 021). The
+smaller buffers are slower: the cluster view's clock pin reads 278.7 ps of
+minimum and 438.6 ps of maximum insertion at SS (global-route parasitics,
+run 021), the maximum 98 ps over run 020's. The builder puts macros and clock gates on a tree of their own,
 which clocked the SRAMs about 260 ps after the flops (run 002). The SRAM
 clock pins are therefore taken off before the tree is built, and each SRAM
 clock pin is then driven by a copy of the nearest leaf buffer of the
@@ -229,7 +237,7 @@ alone.
 At the top, the builder makes one tree for the four cluster clock pins and
 one for the registers, and balances the register tree against the cluster
 pins by their views' insertion delay with delay buffers in its trunk. The
-clock step (``flow/dfa_engine/clock.tcl``) then changes five things:
+clock step (``flow/dfa_engine/clock.tcl``) then changes six things:
 
 * Each cluster clock pin (``clk`` and ``ring_clk``) gets its own chain of
   BUFx16f buffers, one every 60 um along the channels and the last beside
@@ -244,6 +252,16 @@ clock step (``flow/dfa_engine/clock.tcl``) then changes five things:
 * The chains clock the clusters earlier, so as many delay buffers come out
   of the register trunk as that shift spans: in run 020, 28.3 ps at SS and
   1 of 12 delay buffers of 20.5 ps.
+* The builder levels the registers with the clusters' deepest flops, which
+  the view's insertion delay gives, while the top's registers talk only to
+  the clusters' port registers, which stand earlier in the cluster's tree.
+  More delay buffers then come out of the register trunk, until the worst
+  hold slack out of the clusters (``feed_req_*``, ``report_*``) equals that
+  into them (``feed_*``, ``order_*``), as long as 50 ps of setup stays on
+  the paths out of them. In run 021b hold read -188.2 ps out of the
+  clusters and +101.2 ps into them before repair; 7 of 16 delay buffers
+  came out (144.7 ps), and the tree step's hold buffers fell from 5,881 to
+  3,574.
 * The egress registers are port registers at the far end of the die. Their
   seven leaf buffers are fed from the register tree's root through a chain
   of buffers, ending at the mean arrival of all registers (712.4 ps against

@@ -74,6 +74,10 @@ export PRE_CTS_TCL = flow/dfa_cluster/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dfa_cluster/clock.tcl
 export HOLD_SLACK_MARGIN = 8
+# Repair keeps 20% of Liberty's slew limit in hand, as the ECO does. Without it the ECO of run 021 split the log's
+# high-fanout compare nets at the top of lane 2's tile with 29 buffers, and its route stopped at 818 violations,
+# most of them on those nets.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing

@@ -191,32 +191,37 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # detailed route
 # A routed database can stop the router with DRT-1231 on a pin of an untouched net, whose old wire blocks every
-# access point. The wire of that pin's net is destroyed and the route is run again.
+# access point. In run 021 the failed run had also left 818 violations, shorts between old nets and the new buffers'
+# nets, which a second run with the blocking net's wire destroyed kept through all its passes, and so did a second
+# run with every touched net's wires destroyed again. After a failed run, or one that ends with violations, every
+# signal wire is destroyed and the router runs again on the global route's guides.
 set attempt 0
 while 1 {
   incr attempt
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
   set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt >= 3} {
+  if {$failed && ![regexp {DRT-1231} $log]} {
     error $message
   }
-  foreach {match pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "no instance for $pin after DRT-1231"
+  if {!$failed && [drt::detailed_route_num_drvs] == 0} {
+    break
+  }
+  if {$attempt >= 2} {
+    if {$failed} {
+      error $message
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
+    break
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      utl::info FLW 64 "wires of [$net getName] destroyed for $pin"
+      incr destroyed
     }
   }
+  utl::info FLW 64 [format "detailed route run %d %s; wires of all %d routed signal nets destroyed" $attempt \
+    [expr {$failed ? "stopped on DRT-1231" : "ended with [drt::detailed_route_num_drvs] violations"}] $destroyed]
 }
 set violations [drt::detailed_route_num_drvs]
 
