@@ -36,18 +36,25 @@ if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
   }
 }
 if {[dict size $signoff_spef]} {
-  dict for {corner spef} $signoff_spef {
-    read_spef -corner $corner $spef
-  }
   set before_source "sign-off extraction"
 } else {
   set ::env(EXTRACT_ODB) $::env(ECO_SOURCE_ODB)
   set ::env(EXTRACT_SPEF) $::env(OBJECTS_DIR)/eco_before.spef
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(FLOW_LIB)/extract.tcl \
     >@ stdout 2>@ stderr
-  read_spef_corners $::env(EXTRACT_SPEF)
   set before_source "flow extraction"
 }
+proc read_before_parasitics {} {
+  global signoff_spef
+  if {[dict size $signoff_spef]} {
+    dict for {corner spef} $signoff_spef {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef_corners $::env(EXTRACT_SPEF)
+  }
+}
+read_before_parasitics
 
 proc timing_figures {} {
   set figures {}
@@ -120,7 +127,14 @@ source_env_var_if_exists ECO_EDITS_TCL
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
+# repair_design reads no extracted parasitics (EST-0027), and with wire load models it passed a net of run 021d at
+# 366 ps of slew on its routed wire (net2709, 22 loads, 27 um from its driver) that sign-off failed on 22 pins. It
+# repairs on the global route's parasitics instead.
+estimate_parasitics -global_routing
 repair_design_helper
+# Timing repair reads the extraction again: on the global route's parasitics the hold repair of run 021d's second ECO
+# left -7.8 ps at FF on the extracted result. The new buffers' nets have no parasitics there, and are short.
+read_before_parasitics
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
