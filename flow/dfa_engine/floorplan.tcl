@@ -128,3 +128,17 @@ foreach cell $mux_cells {
   $mux_group addInst $cell
 }
 puts "record write mux: [llength $mux_cells] cells beside [$record getName]"
+
+# channel mouth
+# The channel between the cluster rows opens on the west column beside u_cluster0's clk pin, and every wire from the
+# column into the channel turns there. Placed cells there are pins in the way: run 020's detailed routing ended with its
+# last 9 markers at x 80 to 100 um, y 100 to 110 um, and run 021b's with 70 in x 91.9 to 93.3 um, y 107.2 to 110 um,
+# around 129 small cells of the sequencer in 30 um2. The channel's first 20 um east of the column carry no rows.
+set south_west [lindex [macro_instances dfa_cluster {u_cluster0}] 0]
+set north_west [lindex [macro_instances dfa_cluster {u_cluster1}] 0]
+set mouth_left [micron [[$south_west getBBox] xMin]]
+set mouth_bottom [micron [[$south_west getBBox] yMax]]
+set mouth_top [micron [[$north_west getBBox] yMin]]
+cut_rows_across $mouth_left $mouth_bottom [expr {$mouth_left + 20.0}] $mouth_top
+puts [format "channel mouth: no rows in x %.2f to %.2f um, y %.2f to %.2f um" $mouth_left [expr {$mouth_left + 20.0}] \
+  $mouth_bottom $mouth_top]
