@@ -230,7 +230,7 @@ clock pin is then driven by a copy of the nearest leaf buffer of the
 register tree, fed from the same net, so that it is clocked with the flops.
 
 In the cluster, ``clk`` drives 272 clock gates (68 a lane) and the ungated
-registers. The routed cluster (run 006) has 1,167 tree buffers, 29 of them
+registers. The routed cluster (run 021d) has 1,215 tree buffers, 27 of them
 delay buffers, and 12 SRAM clock buffers. ``ring_clk`` drives the ring node
 alone.
 
@@ -389,9 +389,14 @@ cluster 1 (NW)         85.58 to 248.58     114.05 to 217.55
 cluster 2 (NE)         258.58 to 421.58    114.05 to 217.55
 cluster 3 (SE)         258.58 to 421.58    0.58 to 104.08
 vertical channel       248.58 to 258.58                        9.99 um wide
-horizontal channel                         104.08 to 114.05    9.97 um wide
+horizontal channel                         104.08 to 114.05    9.97 um wide; no rows in x 85.58 to 105.58
 egress strip           422.55 to 436.54                        fenced region of the egress stage
 =====================  ==================  ==================  ===============================================
+
+The horizontal channel carries no rows in its first 20 um east of the
+logic column, where every wire from the column into the channel turns:
+with cells there, detailed routing stalled on that spot (runs 020 and 021b),
+and without them it routed clean (run 021c).
 
 Each bank stands at the height of its cluster, centred on it, and faces the
 logic column. A bank obstructs M1 to M4, so the 12.3 um strip between the

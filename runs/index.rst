@@ -40,6 +40,11 @@ run    level        commit        stage reached       WNS      TNS      hold    
 020d   dfa_cluster  69fa3a7       ECO, cut off        -9.8     n/a      n/a     0         1,591  n/a    n/a     n/a
 020e   dfa_cluster  69fa3a7       detail route, stop  +0.85    0        +4.9    0         199    n/a    n/a     n/a
 020    dfa_engine   10a03c3       detail route, stop  -73.9    -1062    -29.2   0         9      24930  n/a     81%
+021    dfa_cluster  6a6a2ca       ECO, route stopped  +3.3     0        n/a     0         818    n/a    3754    n/a
+021d   dfa_cluster  929cad2       sign-off, PASS      +21.3    0        +0.8    0         0      23854  3747    59.0%
+021    dfa_engine   6a6a2ca       global route, stop  n/a      n/a      n/a     GRT-0113  n/a    n/a    n/a     n/a
+021b   dfa_engine   38cca1a       detail route, stop  -14.6    n/a      +7.9    0         70     n/a    n/a     n/a
+021c   dfa_engine   079f6cd       sign-off, FAIL      -158.9   -1410    -42.2   0         0      25294  3507    81.3%
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -63,5 +68,6 @@ Records:
 * ``018-top-third-route.rst``: the top with the record mux region, the new grid and the shift hold pass; stopped in detailed routing.
 * ``019-cluster-eco-final.rst``: the cluster ECO as the layout's last step and its sign-off run.
 * ``020-clean-rebuild.rst``: both levels rebuilt from an empty build folder; the cluster's lane 2 window and the top's channel mouth stop detailed routing.
+* ``021-smaller-cluster-clock-buffers.rst``: the cluster's tree from BUFx4 and BUFx8, both budgets in its main flow and a smaller ECO, signed off (021d); the top's trunk balanced on the cluster ports and its channel mouth free of cells, routed clean (021c), and its sign-off run.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

@@ -14,12 +14,19 @@ ECO_TOP_HOME ?= build/dfa_engine
 # ECO extract the database itself.
 eco_spef = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR),build/signoff/$(1)/parasitics)
 
+# extra options of the setup repair, by level
+# On the top's routed database of run 021c the setup repair crashed (signal 11) in the global router while it removed
+# a buffer, so the top's ECO keeps its buffers.
+ECO_SETUP_ARGS_dfa_cluster ?=
+ECO_SETUP_ARGS_dfa_engine ?= -skip_buffer_removal
+
 # level, work home, threads
 define eco_stage
 	$(ORFS) NUM_CORES=$(3) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=$(ECO_VARIANT) run \
 	  RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_ODB=$(2)/results/asap7/$(1)/base/$(ECO_SOURCE).odb ECO_SPEF_DIR=$(call eco_spef,$(1)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$(1))" \
 	  ECO_EDITS_TCL=$(wildcard flow/$(1)/eco_edits.tcl)
 	cp $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc
 	$(ORFS) NUM_CORES=$(3) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -136,7 +136,7 @@ repair_design_helper
 # left -7.8 ps at FF on the extracted result. The new buffers' nets have no parasitics there, and are short.
 read_before_parasitics
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}[env_var_or_empty ECO_SETUP_ARGS]
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
 set locked {}

@@ -8,73 +8,70 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: not signed off.** Neither level has a `signoff run` that ends in
-SIGNOFF PASS. The last whole sign-off runs are the cluster's run 019 (27
-checks pass; it failed only on two pending slew rows that nothing failed
-under any more) and the top's run 015 (23 checks pass, among them DRC, LVS,
-equivalence, crossings, the bench on the routed netlist and scan shift; it
-fails on setup, hold, removal, one register's port skew, slew, IR drop and
-register names). Both builds were lost with the machine that held them, and
-run 020, the rebuild from an empty build folder, is described in
-`runs/020-clean-rebuild.rst`: the top reached detailed routing on the new flow, with its scan inputs met
-at global route (its record path met there in run 018), and stopped at 9 router markers where the
-west column meets the channel between the cluster rows; the cluster's
-detailed routing stopped in one over-full window at the top of lane 2's
-tile (199 markers at best). Neither has a routed database or a sign-off run
-of this flow. The open items stand in
-`signoff/pending` with their best figures. The RTL is frozen
-(`runs/rtl-freeze.rst`).
+**Status: the cluster is signed off; the top is not.** `dfa_cluster`
+has a `signoff run` that ends in SIGNOFF PASS (run 021d, 29 checks, on its
+ECO's database; `runs/021-smaller-cluster-clock-buffers.rst`). `dfa_engine`
+was routed clean on that cluster (run 021c) and its sign-off run ends in
+SIGNOFF FAIL with 23 checks passing, among them DRC, LVS, equivalence, the
+register names, static IR drop, the bench and gate simulation on the routed
+netlist; it misses setup (-158.9 ps at SS), hold (-42.2 ps at FF), removal in
+scan shift (-60.1 ps), output setup (-18.3 ps), port skew (144.7 ps) and
+data slew (42 pins). Those items stand in `signoff/pending` with their best
+figures, and the top's sign-off run is not yet from a clean checkout. The
+RTL is frozen (`runs/rtl-freeze.rst`).
 
-![dfa_engine routed (run 015): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-routed.png)
+![dfa_engine routed (run 021c): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-021c-routed.png)
 
 ## Targets and results
 
 Each row names the run that gave its figures (`runs/index.rst` gives the
 commit). Cluster figures are the sign-off command's, with extracted
-parasitics (run 019, the ECO on run 006's routed database). Top figures rest
-on the cluster's Liberty views, and flat timing on both levels' extracted
-netlists. The SRAM views are typical only, derated by 10%, so every figure
-that crosses an SRAM is an estimate. No figure here is signed off.
+parasitics (run 021d, signed off). Top figures are from run 021c's sign-off
+run, which rests on the cluster's Liberty views, and flat timing from run
+015 (`make flat-timing` was not run on runs 021c and 021d). The SRAM views
+are typical only, derated by 10%, so every figure that crosses an SRAM is an
+estimate. Only the cluster's figures are signed off.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster routed: +75.2 ps setup (SS), +5.4 ps hold (FF); top routed: -61.7 ps setup (SS), -33.0 ps hold (FF), -7.5 ps removal in scan shift | runs 019, 015 |
-| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; the same bench runs pass on the routed netlists of both levels (gate simulation), where the figure itself is not recorded | runs 019, 015 (bench, gatesim) |
-| lane step | 1 cycle per byte | 1.00 on the RTL; the bench passes on the routed netlists | runs 019, 015 |
-| final state to successor's verdict | at most 7 cycles | 6 on the RTL; the bench passes on the routed netlists | runs 019, 015 |
-| cluster utilization | 56% | 56.0% placed, 60.1% routed (tree, hold and repair buffers) | runs 002, 019 |
-| channels between clusters | at most 10 um | 9.97 to 9.99 um | `scripts/layout_targets.tcl` |
-| SLVT share | at most 25% per level | cluster 7.5% routed, top 6.2% placed | `scripts/layout_targets.tcl`, runs 011, 015 |
-| routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, top on M2 to M7, 0 router violations at both | runs 019, 015 |
-| DRC, LVS | no error beyond a stock block's | cluster: clean; top: clean | runs 019, 015 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: -158.9 ps setup (SS), -42.2 ps hold (FF), -60.1 ps removal in scan shift (SS) | runs 021d, 021c |
+| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; the same bench runs pass on the routed netlists of both levels (gate simulation), where the figure itself is not recorded | runs 021d, 021c (bench, gatesim) |
+| lane step | 1 cycle per byte | 1.00 on the RTL; the bench passes on the routed netlists | runs 021d, 021c |
+| final state to successor's verdict | at most 7 cycles | 6 on the RTL; the bench passes on the routed netlists | runs 021d, 021c |
+| cluster utilization | 56% | 56.0% placed, 59.0% routed (tree, hold and repair buffers) | runs 002, 021d |
+| channels between clusters | at most 10 um | 9.97 to 9.99 um | run 021c (`scripts/layout_targets.tcl`) |
+| SLVT share | at most 25% per level | cluster 5.8%, top 5.9%, both routed | runs 021d, 021c (`scripts/layout_targets.tcl`) |
+| routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, top on M2 to M7, 0 router violations at both | runs 021d, 021c |
+| DRC, LVS | no error beyond a stock block's | cluster: clean; top: clean | runs 021d, 021c |
 | scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops, every chain shifts; top 16 chains of its own, at most 246 flops; all 80 chains shift on the routed netlists | `scripts/scan_shift.py`, run 015 |
 | unknown control outputs after reset | none | none from the second edge of either reset | `scripts/four_state.sh` |
-| cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,830 synthesized, top 17,610 of its own synthesized | runs 019, 015 |
-| die area | cluster 16,871 um2, top 95,555 um2 | 16,870.5 and 95,554.4 um2 | runs 019, 015 |
+| cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,830 synthesized, 23,854 routed; top 17,671 of its own synthesized, 25,294 routed | runs 021d, 021c |
+| die area | cluster 16,871 um2, top 95,555 um2 | 16,870.5 and 95,554.4 um2 | runs 021d, 021c |
 | SRAMs | 53 | 53 | run 001 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 4.9% at the record memory, 3.0% at the clusters | runs 011, 015 |
-| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 42.5 ps, data pins at most 282.9 ps; top: 1 clock pin at 84.3 ps, 12 data pins up to 0.55 ns | runs 019, 015 |
-| timing with extracted parasitics, flat across levels | met | -61.7 ps setup (SS); hold -23.5 ps (SS) and -24.9 ps (TT) from `scan_in`, -40.5 ps (FF) on the ring into `u_cluster0`; removal -7.5 ps (FF) in shift | run 015 (`make flat-timing`) |
-| skew at port registers | 50 ps | cluster 29.7 ps; top: one register at 53.8 ps | runs 019, 015 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 0.89% | runs 021d, 021c |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins pass, 42 data pins up to 471.1 ps | runs 021d, 021c |
+| timing with extracted parasitics, flat across levels | met | not run on runs 021c and 021d; run 015: -61.7 ps setup (SS), hold -23.5 ps (SS) from `scan_in`, -40.5 ps (FF) on the ring into `u_cluster0` | run 015 (`make flat-timing`) |
+| skew at port registers | 50 ps | cluster 42.5 ps; top 144.7 ps, 5 of 230 registers over | runs 021d, 021c |
 
 ### Closed and open
 
 Closed: the specification, both levels' RTL (frozen), the reference model,
 the testbench with all runs passing on the RTL and on the routed netlists,
 100% line and branch coverage of the cluster, scan inserted and shifted
-through every chain at both levels, the cluster's ECO as its layout's last
-step with DRC, LVS and every sign-off check passing except the two stale
-slew rows (run 019), register names kept in the top's synthesis
-(`runs/synth-register-names.rst`), the record write mux's region that met
-the top's worst setup path at global route (run 018), the hand-off views and
-their check against sign-off, the pin order, and the project's own target
-checks.
+through every chain at both levels, the cluster signed off from its flow
+with the ECO as its layout's last step (run 021d), register names kept in
+the top's synthesis and proved on its routed netlist, the top's static IR
+drop (0.89%), its clock-pin slews, and its detailed routing, now clean with
+the channel's mouth free of cells (run 021c).
 
-Open: everything in `signoff/pending`, and the rebuild of run 020 (see the
-status above). The top's misses of run 015 were each attacked in runs 018
-and 020 (the record path, the shift-mode hold pass, the cluster clock pins
-levelled, far sinks moved, a denser supply grid), but no routed top of the
-new flow has had a sign-off run yet.
+Open: everything in `signoff/pending` (the top's setup, hold, removal,
+output setup, port skew and data slew, and the hand-off check's scan input
+figure); a `make signoff` from a clean checkout, which has not been run
+(the top's layout of run 021c was built on cluster views of an earlier
+stage of the same cluster flow, and finished on its final views); the
+hand-off views, flat timing, port clocks, pin order and scan shift on the
+databases of runs 021c and 021d (they were last built on run 015's); the
+release.
 
 ## Verification
 
@@ -108,34 +105,34 @@ against a sequential one on random tables, guesses and lengths.
   entry, a logged accept position bit of one entry, and bit 8 of a lane's
   last-byte index, which is always 0 at 4 lanes. The lists are in each run's
   `mutants/mutants.csv`.
-* The top's synthesis now keeps every register's RTL name, and `rtl`
-  proved 3,774 of 3,775 registers on the new synthesized netlist, one of
-  them on random runs only (`runs/synth-register-names.rst`); no routed
-  netlist of these settings has had a sign-off run.
-* Flat timing, with both levels' parasitics on every loaded net (run 015):
-  hold -23.5 ps at SS and -24.9 ps at TT from `scan_in`, -40.5 ps at FF on
-  the ring into `u_cluster0`. The -102.2 ps read earlier came from a
-  reference register inside a cluster and missing parasitics, and is
-  withdrawn (`doc/integration.rst`).
-* The top's timing ECO (`make eco-top`) did not converge: chains added in
-  the ECO had no parasitics in its session, and the route kept 3,352
-  violations (run 014); the fixes went into the flow instead.
-* The cluster's detailed routing stalls in one window at the top of lane 2's
-  tile, whose rows the tree step fills to 93% (run 020); run 006 routed the
-  same floorplan clean, so the margin there is thin. The late-budget split
-  (the ECO repairs the early side) and padding of full windows were tried in
-  run 020 without a clean route yet.
-* The top's detailed routing in run 020 slowed to half an hour a pass at 71
-  violations, where the west column meets the channel between the cluster
-  rows.
+* Surviving mutants of run 021d's sign-off run (both bars met) include a
+  lane's last-byte index bit 8, which is always 0 at 4 lanes, the ring's
+  output start flag and a lane's report kind bit; the lists are in each
+  run's `mutants/mutants.csv`.
+* Flat timing, with both levels' parasitics on every loaded net, was last
+  run on run 015: hold -23.5 ps at SS and -24.9 ps at TT from `scan_in`,
+  -40.5 ps at FF on the ring into `u_cluster0`. It has not been run on runs
+  021c and 021d.
+* The cluster's hold slack is thin: +0.85 ps at sign-off (run 021d), after
+  an ECO that repairs hold only below 3 ps, since larger ECOs left routing
+  violations (runs 021, 021d).
+* The cluster's tree, built from BUFx4 and BUFx8 (run 021), reaches the
+  flops behind the log's clock gates up to 160 ps after its earliest flops
+  (278.7 to 438.6 ps at SS in its view); the ECO hangs the port registers
+  that stand over 30 ps late one buffer higher (9 in run 021d).
+* The top's timing ECO (`make eco-top`) crashed in its setup repair on run
+  021c's database (signal 11 in the global router while a buffer was
+  removed); it now keeps its buffers. In run 014 it did not converge.
+* The top's setup miss into `u_egress.out_data` (-158.9 ps, run 021c) came
+  with the channel's mouth cut free of rows; its paths were not read.
+* The top's port skew rose to 144.7 ps (run 021c) once its register trunk
+  was shortened by 150 ps to even hold on the cluster ports.
 * The cluster's scan ports carry the specification's 40% budget in
-  function mode at both levels, in series; in run 020 the engine's scan
-  inputs into the clusters met setup at global route, and one of them read
-  -7.9 ps of hold in the stage's report, so the two budgets leave little
-  room (`doc/integration.rst`).
-* The CI run took 23.1 minutes on a clean clone at commit 69fa3a7, with
-  three layout runs sharing the machine (27.9 minutes at 8c9c529, 25.5 at
-  ad954e1), against an aim of 20, mostly in the two mutant checks.
+  function mode at both levels, in series; run 021c misses output setup by
+  18.3 ps from `u_cluster3/scan_out[13]` (`doc/integration.rst`).
+* The CI run took 24.4 minutes on a clean clone at commit 079f6cd, beside
+  the top's sign-off run (23.1 minutes at 69fa3a7, 25.5 at ad954e1), against
+  an aim of 20, mostly in the two mutant checks.
 
 ## Layout of the repository
 
