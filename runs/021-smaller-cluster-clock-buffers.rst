@@ -259,7 +259,30 @@ The timing ECO on 021c's routed database (``make eco-top``, hold margin
 5 ps, on the sign-off extraction) repaired 179 slew violations with 25
 buffers and 177 hold endpoints with 28 buffers, and then crashed in setup
 repair (signal 11 in the global router's ``removeNet``, called from
-``UnbufferMove``), 30 moves in, at -205.8 ps. It left no database.
+``UnbufferMove``), 30 moves in. Run again with the setup repair keeping its
+buffers (``-skip_buffer_removal``, now the top's setting in
+``scripts/eco.mk``), it added 283 cells and resized 123, and routed clean
+in 11 minutes. Its database was signed off with the configuration's files
+pointed at the ECO variant (a copy of ``signoff/dfa_engine.toml``, not
+committed, since the top's flow does not end in its ECO yet):
+
+==========================================  ====================  ====================
+figure (sign-off)                           021c                  021c with its ECO
+==========================================  ====================  ====================
+setup at SS                                 -158.9 ps, 53         -168.6 ps, 23
+                                            endpoints, -1,410 ps  endpoints, -796 ps
+hold at FF (function mode)                  -42.2 ps, 115         -8.6 ps, 3 endpoints
+                                            endpoints             (from ``scan_in[6]``)
+removal in scan shift (SS)                  -60.1 ps              -60.1 ps
+output setup                                -18.3 ps              -19.5 ps
+data slew over 320 ps at SS                 42 pins, 471.1 ps     40 pins, 470.6 ps
+port skew (SS)                              144.7 ps              145.1 ps
+==========================================  ====================  ====================
+
+In that sign-off run ``rtl`` (7 of 7) and ``ir`` passed as well, with no
+pending rows to read.
+
+
 
 What this run leaves open at the top, and the causes seen
 ---------------------------------------------------------
@@ -274,8 +297,8 @@ What this run leaves open at the top, and the causes seen
 * Hold at FF on the sequencer's own paths, and the ring reset
   synchronizer's removal in scan shift, are left after the flow's two hold
   passes.
-* The ECO's setup repair crashes on this database; its move list can leave
-  out ``UnbufferMove``.
+* The top's flow does not end in its ECO yet, as the cluster's does; the
+  ECO took hold at FF from -42.2 to -8.6 ps on this database.
 
 CI: ``.ci/run`` on a clean clone of commit 079f6cd with an empty
 ``HOME``, beside the top's sign-off run: PASS in 24.4 minutes.

@@ -120,9 +120,12 @@ against a sequential one on random tables, guesses and lengths.
   flops behind the log's clock gates up to 160 ps after its earliest flops
   (278.7 to 438.6 ps at SS in its view); the ECO hangs the port registers
   that stand over 30 ps late one buffer higher (9 in run 021d).
-* The top's timing ECO (`make eco-top`) crashed in its setup repair on run
-  021c's database (signal 11 in the global router while a buffer was
-  removed); it now keeps its buffers. In run 014 it did not converge.
+* The top's flow does not end in its timing ECO yet, as the cluster's does.
+  On run 021c's database `make eco-top` crashed in its setup repair (signal
+  11 in the global router while a buffer was removed); keeping its buffers,
+  it routed clean and took hold at FF from -42.2 to -8.6 ps, with setup at
+  -168.6 ps on 23 endpoints (from -158.9 ps on 53), at sign-off on a copy
+  of the configuration pointed at the ECO variant (run 021c).
 * The top's setup miss into `u_egress.out_data` (-158.9 ps, run 021c) came
   with the channel's mouth cut free of rows; its paths were not read.
 * The top's port skew rose to 144.7 ps (run 021c) once its register trunk
