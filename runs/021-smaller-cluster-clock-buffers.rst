@@ -279,8 +279,11 @@ data slew over 320 ps at SS                 42 pins, 471.1 ps     40 pins, 470.6
 port skew (SS)                              144.7 ps              145.1 ps
 ==========================================  ====================  ====================
 
-In that sign-off run ``rtl`` (7 of 7) and ``ir`` passed as well, with no
-pending rows to read.
+That sign-off run (29 minutes) ended in SIGNOFF FAIL with 26 checks passed,
+among them DRC, LVS, rtl (7 of 7), ir, levels and mutants; it failed on
+slack, clocks and electrical as in the table, and on ``record``, which
+found no row for the copy's own name in ``runs/signoff.csv`` (the copy was
+run without ``--record``).
 
 
 
