@@ -304,4 +304,5 @@ What this run leaves open at the top, and the causes seen
   ECO took hold at FF from -42.2 to -8.6 ps on this database.
 
 CI: ``.ci/run`` on a clean clone of commit 079f6cd with an empty
-``HOME``, beside the top's sign-off run: PASS in 24.4 minutes.
+``HOME``, beside the top's sign-off run: PASS in 24.4 minutes; on a clean
+clone of commit 007311b: PASS in 23.6 minutes.

@@ -133,9 +133,10 @@ against a sequential one on random tables, guesses and lengths.
 * The cluster's scan ports carry the specification's 40% budget in
   function mode at both levels, in series; run 021c misses output setup by
   18.3 ps from `u_cluster3/scan_out[13]` (`doc/integration.rst`).
-* The CI run took 24.4 minutes on a clean clone at commit 079f6cd, beside
-  the top's sign-off run (23.1 minutes at 69fa3a7, 25.5 at ad954e1), against
-  an aim of 20, mostly in the two mutant checks.
+* The CI run took 23.6 minutes on a clean clone at commit 007311b, beside a
+  sign-off run of the top for its first ten minutes (24.4 minutes at
+  079f6cd, 23.1 at 69fa3a7, 25.5 at ad954e1), against an aim of 20, mostly
+  in the two mutant checks.
 
 ## Layout of the repository
 
