@@ -24,9 +24,31 @@ module dfa_egress (
   logic        take;
   logic        head_free;
 
+  // arrival stage
+  // The result assembler stands in the west column and this stage at the east edge, so a result crosses the die
+  // into the arrival register before it enters the two entries. A push is accepted only when the arrival register
+  // and the spare entry are both empty: the result in the arrival register then always finds an entry free in the
+  // next cycle. The assembler pushes at most every second cycle, so this costs no throughput.
+  logic        arrive_valid;
+  logic [63:0] arrive_data;
+  logic [6:0]  arrive_size;
+
   assign take = out_valid && out_ready;
   assign head_free = take || !out_valid;
-  assign push_room = !spare_valid;
+  assign push_room = !spare_valid && !arrive_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_data <= push_data;
+    arrive_size <= push_size;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -34,12 +56,12 @@ module dfa_egress (
       spare_valid <= 1'b0;
     end else begin
       if (head_free) begin
-        out_valid <= spare_valid || push_valid;
+        out_valid <= spare_valid || arrive_valid;
       end
       if (spare_valid) begin
         spare_valid <= !head_free;
       end else begin
-        spare_valid <= push_valid && !head_free;
+        spare_valid <= arrive_valid && !head_free;
       end
     end
   end
@@ -48,13 +70,13 @@ module dfa_egress (
     if (head_free && spare_valid) begin
       out_data <= spare_data;
       head_size <= spare_size;
-    end else if (head_free && push_valid) begin
-      out_data <= push_data;
-      head_size <= push_size;
+    end else if (head_free && arrive_valid) begin
+      out_data <= arrive_data;
+      head_size <= arrive_size;
     end
-    if (push_valid && !spare_valid) begin
-      spare_data <= push_data;
-      spare_size <= push_size;
+    if (arrive_valid && !spare_valid) begin
+      spare_data <= arrive_data;
+      spare_size <= arrive_size;
     end
   end
 
