@@ -22,7 +22,10 @@ TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk
 CLUSTER_VARIANT ?= eco
 CLUSTER_BASE = build/dfa_cluster/results/asap7/dfa_cluster/base
 CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/$(CLUSTER_VARIANT)
-TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/base
+# The top's layout ends in its ECO stage too; its stages up to routing stay in the base variant.
+TOP_BASE = build/dfa_engine/results/asap7/dfa_engine/base
+TOP_VARIANT ?= eco
+TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/$(TOP_VARIANT)
 
 # KLayout's DEF reader folds a wire's end segment that is shorter than half the wire width into the segment before
 # it, and the metal that OpenDB draws past their common point is then missing from the GDS. The merge log names
@@ -118,7 +121,7 @@ floorplan-top: synth-top
 place-top: synth-top
 	$(TOP) 2_1_floorplan
 	$(TOP) floorplan
-	$(TOP) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP) $(TOP_BASE)/3_3_place_gp.odb
 
 top: place-top
 	$(TOP) cts
@@ -126,9 +129,19 @@ top: place-top
 route-top: top
 	$(TOP) route
 
+# The top's ECO repairs hold at FF, moves far registers to a nearer leaf and hangs late port registers higher, delays
+# the reset synchronizers' asynchronous pins for removal in scan shift, and gives nets whose extracted slew is near
+# the limit a strong driver (flow/dfa_engine/eco_edits.tcl). It extracts the routed database itself.
+TOP_ECO_ODB = build/dfa_engine/results/asap7/dfa_engine/eco/6_final.odb
+
 final-top: route-top
 	$(TOP) finish
 	$(call stream_check,build/dfa_engine/logs/asap7/dfa_engine/base/6_1_merge.log)
+	$(MAKE) --no-print-directory $(TOP_ECO_ODB)
+
+$(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl \
+  flow/lib/eco_repairs.tcl flow/dfa_engine/eco_edits.tcl constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
+	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=5 ECO_SPEF_DIR=none
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine
@@ -311,11 +324,11 @@ LAYOUT_TARGETS = openroad -exit -no_init -no_splash -threads $(NUM_CORES) script
 check-layout-targets:
 	TARGET_LEVEL=dfa_cluster TARGET_ODB=$(CLUSTER_BASE)/3_place.odb $(LAYOUT_TARGETS)
 	TARGET_LEVEL=dfa_cluster TARGET_ODB=$(CLUSTER_RESULTS)/6_final.odb $(LAYOUT_TARGETS)
-	TARGET_LEVEL=dfa_engine TARGET_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb $(LAYOUT_TARGETS)
+	TARGET_LEVEL=dfa_engine TARGET_ODB=$(TOP_BASE)/$(TOP_STAGE).odb $(LAYOUT_TARGETS)
 
 check-layout-targets-negative:
 	WORK_DIR=build/layout_targets_negative CLUSTER_ODB=$(CLUSTER_BASE)/3_place.odb \
-	  TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb NUM_CORES=$(NUM_CORES) tests/layout_targets_negative.sh
+	  TOP_ODB=$(TOP_BASE)/$(TOP_STAGE).odb NUM_CORES=$(NUM_CORES) tests/layout_targets_negative.sh
 
 # the published pin order, from the routed top
 # Name the run, for example PIN_ORDER_RUN=015. Its flow commit is read from the run index, and a run that is not in the
@@ -356,7 +369,7 @@ ci-layout: ci-flow
 	$(MAKE) --no-print-directory check-floorplan-negative
 	signoff run signoff/dfa_cluster.toml -j 4 --early $(CLUSTER_BASE)/3_3_place_gp.odb --out $(SIGNOFF_CI)/dfa_cluster.early
 	$(MAKE) --no-print-directory synth-top ABSTRACT_SOURCE=3_place CLUSTER_VARIANT=base
-	signoff run signoff/dfa_engine.toml -j 4 --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_CI)/dfa_engine.early
+	signoff run signoff/dfa_engine.toml -j 4 --early $(TOP_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/dfa_engine.early
 
 # layout pictures
 images:

@@ -21,6 +21,9 @@ foreach cluster [macro_instances dfa_cluster {u_cluster[0-3]}] {
 level_macro_clock_pins $cluster_clock_pins BUFx16f_ASAP7_75t_L
 level_macro_clock_pins $cluster_ring_pins BUFx16f_ASAP7_75t_L
 estimate_parasitics -placement
+# Leaves of the register tree at the end of a long branch are fed again from its root (flow/lib/macro_clocks.tcl).
+refeed_late_leaves clk 40 60 BUFx16f_ASAP7_75t_L 60
+estimate_parasitics -placement
 shorten_register_trunk {^delaybuf_[0-9]+_clk$} [expr {$before - [mean_arrival $cluster_clock_pins]}]
 # The registers then stand level with the deepest flops of the clusters, not with their port registers: the trunk
 # is shortened until hold into and out of the clusters is even (flow/lib/macro_clocks.tcl), keeping 50 ps of setup

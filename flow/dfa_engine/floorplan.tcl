@@ -32,6 +32,29 @@ foreach cluster $clusters {
   place_macro_checked $cluster [lindex $column_left $column] [lindex $row_bottom $row] R0
 }
 
+# edge strips over the clusters
+# Between a cluster's north or south edge and the die's edge lies a strip of at most 1.1 um without rows, free on
+# the lower layers. The router ran long wires through it on M2: in run 021c the ring's return from u_cluster3 and
+# the north-east cluster's scan chains ran 170 um there, with 5.4 kOhm of wire, and up to 471 ps of slew at SS on
+# the buffers that they fed. The strips are blocked on M1 to M4, so that such wires cross the clusters on M6 and M7.
+# M5 stays open, because the clusters' ring and scan pins are M5 pins on these edges.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set strips 0
+foreach cluster $clusters {
+  set box [$cluster getBBox]
+  foreach {bottom top} [list [$die yMin] [$box yMin] [$box yMax] [$die yMax]] {
+    if {$top <= $bottom || $top - $bottom > 2 * [$block getDbUnitsPerMicron]} {
+      continue
+    }
+    foreach layer {M1 M2 M3 M4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $bottom [$box xMax] $top
+    }
+    incr strips
+  }
+}
+puts "edge strips over the clusters: $strips blocked on M1 to M4"
+
 # packet banks
 # Each bank stands at the height of its cluster. Banks 0 and 1 face east and banks 3 and 2 face west, both towards the logic between them.
 set bank_columns {0 {12.0 MY} 1 {12.0 MY} 2 {56.0 R0} 3 {56.0 R0}}

@@ -15,50 +15,61 @@ set_io_pin_constraint -region left:* -pin_names [port_names {clk rst_n}]
 set_io_pin_constraint -region bottom:2-$west_column -pin_names [port_names {ring_*}]
 # Scan pins stay over the west column too. Their buffers must not land in the egress strip, which is fenced and has
 # no free rows within reach beside the clusters.
-# The south-east cluster's scan inputs enter over the vertical channel instead: from the west column they would cross
-# two clusters, where no buffer can stand, and its chains start on its north edge, which faces the horizontal
-# channel. Over the channel their buffers stand in its rows, and the path runs down the channel to the crossing.
+# The eastern clusters' scan pins enter and leave over the vertical channel instead. From the west column they would
+# cross a cluster, where no buffer can stand: in run 021c the north-east cluster's chains ran 170 um over u_cluster1
+# and the south-east cluster's outputs as far, and their port buffers read up to 387 ps of slew at SS. The north-east
+# cluster's scan pins stand on its north edge a few um east of the channel, and the south-east cluster's chains start
+# and end on its north edge, which faces the horizontal channel. Over the vertical channel their port buffers stand
+# in its rows, and the path runs down the channel to the crossing.
 set block [ord::get_db_block]
 set core_bottom [[$block getCoreArea] yMin]
-set south_east NULL
-foreach cluster [macro_instances dfa_cluster {u_cluster[0-3]}] {
-  set box [$cluster getBBox]
-  if {[$box yMin] - $core_bottom < 2000 && ($south_east eq "NULL" || [$box xMin] > [[$south_east getBBox] xMin])} {
-    set south_east $cluster
-  }
-}
+set eastern {}
 set channel_left 0
-foreach cluster [macro_instances dfa_cluster {u_cluster[0-3]}] {
+set channel_right 1e12
+set clusters [macro_instances dfa_cluster {u_cluster[0-3]}]
+set east_edge 0
+foreach cluster $clusters {
+  set east_edge [expr {max($east_edge, [[$cluster getBBox] xMax])}]
+}
+foreach cluster $clusters {
   set box [$cluster getBBox]
-  if {[$box xMax] < [[$south_east getBBox] xMin]} {
-    set channel_left [expr {max($channel_left, [$box xMax])}]
+  if {[$box xMax] == $east_edge} {
+    lappend eastern $cluster
+    set channel_right [expr {min($channel_right, [$box xMin])}]
   }
 }
-set channel_right [[$south_east getBBox] xMin]
-set east_scan_inputs {}
+foreach cluster $clusters {
+  if {$cluster ni $eastern} {
+    set channel_left [expr {max($channel_left, [[$cluster getBBox] xMax])}]
+  }
+}
+if {[llength $eastern] != 2} {
+  utl::error FLW 31 "expected two eastern clusters, found [llength $eastern]"
+}
+set east_scan_pins {}
 foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm getInst] eq $south_east} {
-      lappend east_scan_inputs [$bterm getName]
+    if {[$iterm getInst] in $eastern} {
+      lappend east_scan_pins [$bterm getName]
     }
   }
 }
-if {[llength $east_scan_inputs] != 16} {
-  utl::error FLW 31 "expected 16 scan inputs of [$south_east getName], found [llength $east_scan_inputs]"
+if {[llength $east_scan_pins] != 64} {
+  utl::error FLW 32 "expected 64 scan pins of the eastern clusters, found [llength $east_scan_pins]"
 }
 set other_scan_pins {}
 foreach name [port_names {scan_* test_mode}] {
-  if {$name ni $east_scan_inputs} {
+  if {$name ni $east_scan_pins} {
     lappend other_scan_pins $name
   }
 }
 set_io_pin_constraint -region top:2-$west_column -pin_names $other_scan_pins
 set_io_pin_constraint -region top:[expr {[micron $channel_left] + 1.0}]-[expr {[micron $channel_right] - 1.0}] \
-  -pin_names $east_scan_inputs
-puts "[$south_east getName]: [llength $east_scan_inputs] scan inputs over the vertical channel"
+  -pin_names $east_scan_pins
+puts "[join [lmap cluster $eastern {$cluster getName}] { and }]: [llength $east_scan_pins] scan pins over the vertical channel"
 
 # ingress and egress order
 # The neighbouring blocks are given this order, so it is fixed here and not left to the pin placer. Data bits run

@@ -244,10 +244,8 @@ proc mean_register_arrival {pattern} {
 
 proc refeed_group_to_mean {inst_pattern buffer_cell spacing_um} {
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  set spacing [expr {int($spacing_um * $units)}]
   set leaves {}
+  set members {}
   foreach inst [$block getInsts] {
     if {![string match $inst_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
       continue
@@ -259,20 +257,41 @@ proc refeed_group_to_mean {inst_pattern buffer_cell spacing_um} {
     set driver [net_driver_iterm [$clock_pin getNet]]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       dict set leaves [[$driver getInst] getName] [$driver getInst]
+      lappend members $inst
     }
   }
   if {![dict size $leaves]} {
     utl::error FLW 55 "no leaf buffer clocks $inst_pattern"
   }
-  set root [register_tree_root [lindex [dict values $leaves] 0]]
+  set name [string map {\\ {} [ _ ] _ . _ / _ * {}} "clkbuf_feed_$inst_pattern"]
+  refeed_leaves_to_mean $name [dict values $leaves] $members $buffer_cell $spacing_um
+}
+
+# mean arrival at SS, in ps, of the clock pins of the given flops
+proc mean_arrival_of {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {[llength $insts] ? $sum / [llength $insts] : 0.0}]
+}
+
+# Leaf buffers fed from the register tree's root through one chain of buffers to their centroid, with buffers added
+# at the chain's end until their flops (members) are clocked at the mean arrival of all registers at SS.
+proc refeed_leaves_to_mean {name leaves members buffer_cell spacing_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set spacing [expr {int($spacing_um * $units)}]
+  set root [register_tree_root [lindex $leaves 0]]
   if {$root eq "NULL"} {
-    utl::error FLW 56 "no register tree root above the leaves of $inst_pattern"
+    utl::error FLW 56 "no register tree root above the leaves of $name"
   }
   set loads {}
   set old_nets {}
   set sum_x 0
   set sum_y 0
-  foreach leaf [dict values $leaves] {
+  foreach leaf $leaves {
     lappend loads [$leaf findITerm A]
     lappend old_nets [[$leaf findITerm A] getNet]
     lassign [$leaf getLocation] x y
@@ -281,12 +300,11 @@ proc refeed_group_to_mean {inst_pattern buffer_cell spacing_um} {
   }
   set end [nearest_row_point [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] [expr {25 * $units}]]
   if {$end eq {}} {
-    utl::error FLW 51 "no free row near the leaves of $inst_pattern"
+    utl::error FLW 51 "no free row near the leaves of $name"
   }
   lassign $end end_x end_y
   lassign [[[net_driver_iterm $root] getInst] getLocation] root_x root_y
   set points [chain_points $root_x $root_y $end_x $end_y $spacing]
-  set name [string map {\\ {} [ _ ] _ . _ / _ * {}} "clkbuf_feed_$inst_pattern"]
   set count [build_clock_chain $root $loads $points $master $name]
   # long-wire buffers left without loads go
   foreach net [lsort -unique $old_nets] {
@@ -305,7 +323,7 @@ proc refeed_group_to_mean {inst_pattern buffer_cell spacing_um} {
   # buffers at the chain's end until the group is clocked at the mean of all registers
   estimate_parasitics -placement
   set target [mean_register_arrival *]
-  set group [mean_register_arrival $inst_pattern]
+  set group [mean_arrival_of $members]
   set added 0
   while {$group < $target - 10.0 && $added < 12} {
     set last [$block findInst ${name}_[expr {$count + $added - 1}]]
@@ -323,10 +341,65 @@ proc refeed_group_to_mean {inst_pattern buffer_cell spacing_um} {
     [$buffer findITerm Y] connect $net
     incr added
     estimate_parasitics -placement
-    set group [mean_register_arrival $inst_pattern]
+    set group [mean_arrival_of $members]
   }
   utl::info FLW 52 [format "%d leaf buffers of %s fed from %s through %d buffers; their registers at %.1f ps, all registers at %.1f ps (SS)" \
-    [dict size $leaves] $inst_pattern [$root getName] [expr {$count + $added}] $group $target]
+    [llength $leaves] $name [$root getName] [expr {$count + $added}] $group $target]
+}
+
+# late leaves
+# The builder's branch points fall on the clusters, so its buffers stand in the west column and in the channels,
+# and a branch can reach its leaves over a long wire with a long-wire buffer on it. In run 021c ten leaves in the
+# vertical channel between u_cluster0 and u_cluster3 (167 sequencer registers beside u_cluster3's pins) were clocked
+# at 830 to 842 ps at SS, against a mean of 680 ps, through a 170 um branch from the west column. Leaves whose flops
+# arrive later than the mean by more than the margin are taken in groups, the leaves within group_um of each other,
+# and each group is fed from the register tree's root through a chain of its own (refeed_leaves_to_mean).
+proc refeed_late_leaves {clock_port margin_ps group_um buffer_cell spacing_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set target [mean_register_arrival *]
+  set late {}
+  foreach leaf [register_leaves [[$block findBTerm $clock_port] getNet]] {
+    set flops {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
+          [$inst findITerm CLK] eq $iterm} {
+        lappend flops $inst
+      }
+    }
+    if {[llength $flops] && [mean_arrival_of $flops] > $target + $margin_ps} {
+      lassign [$leaf getLocation] x y
+      lappend late [list $leaf $flops $x $y]
+    }
+  }
+  # groups: each late leaf joins the first group whose first leaf is within reach
+  set reach [expr {$group_um * $units}]
+  set groups {}
+  foreach item [lsort -integer -index 2 $late] {
+    lassign $item leaf flops x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] first_x first_y leaves members
+      if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+        lset groups $index [list $first_x $first_y [concat $leaves [list $leaf]] [concat $members $flops]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $leaf] $flops]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    lassign $group first_x first_y leaves members
+    refeed_leaves_to_mean clkbuf_late_${clock_port}_$index $leaves $members $buffer_cell $spacing_um
+    incr index
+  }
+  utl::info FLW 57 [format "%d leaves of %s later than the mean of %.1f ps by over %.0f ps, fed again in %d groups" \
+    [llength $late] $clock_port $target $margin_ps [llength $groups]]
 }
 
 # level clock pins

@@ -1,0 +1,161 @@
+# Repairs of a routed database that the resizer does not make, sourced by a level's ECO edits (flow/lib/eco.tcl).
+# Both read the parasitics that the ECO session has loaded, which are those of the routed database.
+
+# removal in scan shift
+# In scan shift test_mode passes each reset straight from its pin, which the tester drives on the shift clock with no
+# delay of its own, so the reset synchronizer's asynchronous pins meet a removal check against a clock that arrives
+# there later than at the mean of the port registers. The resizer's hold repair does not treat removal checks: run
+# 021c missed removal by 60.1 ps at SS on the ring reset synchronizer. Each asynchronous reset or set pin that the
+# given ports reach through buffers alone gets buffers in front of it until its removal slack under the shift
+# constraints is at least the margin at both corners.
+# OpenSTA cannot take back the function constraints' exceptions, among them the false hold paths from the reset pins,
+# so the count is found in a session of its own for each corner, on the database before the edits
+# (flow/lib/removal_count.tcl), and the same buffers are then inserted here.
+proc reset_async_pins {ports} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 70 "no reset port $port"
+    }
+    set front [list [$bterm getNet]]
+    while {[llength $front]} {
+      set front [lassign $front net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend front [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] in {RESETN SETN}} {
+          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 71 "no asynchronous pin behind $ports"
+  }
+  return $pins
+}
+
+# one buffer in front of the pins, one for each net that they are on
+proc insert_delay_buffers {pins buffer_cell name} {
+  set by_net [dict create]
+  foreach pin $pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+  set index 0
+  dict for {net loads} $by_net {
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] -buffer_name ${name}_$index \
+      -net_name ${name}_${index}_net
+    incr index
+  }
+}
+
+proc delay_reset_removal {shift_sdc ports margin_ps buffer_cell max_buffers} {
+  set count 0
+  set late {}
+  foreach corner {slow fast} libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    if {[info exists ::signoff_spef] && [dict size $::signoff_spef]} {
+      set spef [dict get $::signoff_spef $corner]
+    } else {
+      set spef $::env(EXTRACT_SPEF)
+    }
+    set env_vars [list REMOVAL_LIBS $libs REMOVAL_ODB $::env(ECO_SOURCE_ODB) REMOVAL_SPEF $spef REMOVAL_SDC $shift_sdc \
+      REMOVAL_PORTS $ports REMOVAL_MARGIN $margin_ps REMOVAL_CELL $buffer_cell REMOVAL_MAX $max_buffers]
+    foreach {name value} $env_vars {
+      set ::env($name) $value
+    }
+    set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 \
+      $::env(FLOW_LIB)/removal_count.tcl 2>@1} output]
+    foreach {name value} $env_vars {
+      unset ::env($name)
+    }
+    puts $output
+    if {$failed || ![regexp -line {^removal_count: (\d+) buffers for \{(.*)\}$} $output -> found pins]} {
+      utl::error FLW 73 "the removal count for the $corner corner failed"
+    }
+    set count [expr {max($count, $found)}]
+    foreach pin $pins {
+      if {$pin ni $late} {
+        lappend late $pin
+      }
+    }
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_delay_buffers $late $buffer_cell removal_delay_$index
+  }
+  utl::info FLW 74 "$count buffers in front of [llength $late] asynchronous pins behind $ports"
+  return $count
+}
+
+# strong drivers for slow nets
+# The resizer repairs slew on the global route's parasitics, and sign-off's extraction of the routed wires can read
+# more: in run 021c a 166 um net along the horizontal channel, driven by a BUFx3, reached 388 ps at SS against 320 ps.
+# Every net with a pin over the fraction of the limit, on the extraction, gets its driver raised to the strongest
+# buffer of its threshold flavour where the driver is a buffer, and a strong buffer behind any other driver.
+proc strengthen_slow_nets {limit_ps fraction} {
+  set block [ord::get_db_block]
+  set bound [expr {$limit_ps * $fraction}]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $bound} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set raised 0
+  set buffered 0
+  foreach net [dict values $nets] {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+      continue
+    }
+    if {[string match BUF* $master]} {
+      set strong BUFx16f_ASAP7_75t_$flavour
+      if {$master ne $strong} {
+        replace_cell [get_cells [$inst getName]] $strong
+        incr raised
+        utl::info FLW 75 "[$net getName]: driver [$inst getName] from $master to $strong"
+      }
+    } else {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {![llength $loads] || [llength [$net getBTerms]]} {
+        continue
+      }
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$flavour -load_pins [get_pins $loads] \
+        -buffer_name slew_buffer_$buffered -net_name slew_buffer_${buffered}_net
+      incr buffered
+      utl::info FLW 76 "[$net getName]: a BUFx16f behind [$inst getName] ($master)"
+    }
+  }
+  utl::info FLW 77 "[dict size $nets] nets over [format %.0f $bound] ps of slew: $raised drivers raised, $buffered buffers added"
+}
