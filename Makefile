@@ -15,6 +15,9 @@ CLUSTER = $(ORFS) NUM_CORES=$(CLUSTER_NUM_CORES) DESIGN_CONFIG=flow/dfa_cluster/
 # stage, its last, has little left to route. With the late side alone up to routing (DFA_LATE_BUDGETS_ONLY, runs 019
 # and 020) the ECO of run 021 added 261 cells at the top of lane 2's tile and its route kept 818 violations.
 CLUSTER_FLOW = $(CLUSTER)
+# The placement stages repair slew against Liberty's limit alone, and the 20% margin of the cluster's configuration
+# holds from the tree step on: the signed-off database (run 021d) was placed so (run 020) before the margin was set.
+CLUSTER_PLACE = $(CLUSTER_FLOW) SLEW_MARGIN=
 TOP_NUM_CORES ?= 12
 TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine
 # The cluster's layout ends in the ECO stage (scripts/eco.mk), whose flow variant holds the final database that the
@@ -48,19 +51,20 @@ all: top
 
 # cluster
 synth-cluster:
-	$(CLUSTER_FLOW) synth
+	$(CLUSTER_PLACE) synth
 
 # ORFS has no rule for 2_1_floorplan.sdc, which its floorplan target needs, so that step is made first
 floorplan-cluster:
-	$(CLUSTER_FLOW) 2_1_floorplan
-	$(CLUSTER_FLOW) floorplan
+	$(CLUSTER_PLACE) 2_1_floorplan
+	$(CLUSTER_PLACE) floorplan
 
 place-cluster:
-	$(CLUSTER_FLOW) 2_1_floorplan
-	$(CLUSTER_FLOW) floorplan
-	$(CLUSTER_FLOW) $(CLUSTER_BASE)/3_3_place_gp.odb
+	$(CLUSTER_PLACE) 2_1_floorplan
+	$(CLUSTER_PLACE) floorplan
+	$(CLUSTER_PLACE) $(CLUSTER_BASE)/3_3_place_gp.odb
 
 cluster: place-cluster
+	$(CLUSTER_PLACE) place
 	$(CLUSTER_FLOW) cts
 
 route-cluster: cluster
@@ -92,9 +96,9 @@ CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluste
 
 abstract-cluster:
 ifeq ($(CLUSTER_VARIANT),base)
-	$(CLUSTER_FLOW) 2_1_floorplan
-	$(CLUSTER_FLOW) floorplan
-	$(CLUSTER_FLOW) $(CLUSTER_BASE)/$(ABSTRACT_SOURCE).odb
+	$(CLUSTER_PLACE) 2_1_floorplan
+	$(CLUSTER_PLACE) floorplan
+	$(CLUSTER_PLACE) $(CLUSTER_BASE)/$(ABSTRACT_SOURCE).odb
 else
 	$(MAKE) --no-print-directory final-cluster
 endif

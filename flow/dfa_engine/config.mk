@@ -65,6 +65,11 @@ export PDN_TCL = flow/dfa_engine/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# The egress strip's fence holds the egress stage, whose arrival registers are pulled towards the west column. Its
+# overflow swings between 0.3 and 0.9 while the rest spreads, and at the stock step bound of 1.05 the placer's
+# divergence check stopped global placement at iteration 200 (GPL-0307, run 022, and at 1.04 too); with 1.03 it
+# converged.
+export MAX_PLACE_STEP_COEF = 1.03
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = flow/dfa_engine/pins.tcl
