@@ -276,6 +276,28 @@ proc mean_arrival_of {insts} {
   return [expr {[llength $insts] ? $sum / [llength $insts] : 0.0}]
 }
 
+# The legalizer keeps every cell out of a region but its group's, so the chain's buffers that stand inside the
+# region of the leaves' group join that group.
+proc join_region_group {leaf name} {
+  set group [$leaf getGroup]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    return
+  }
+  set region [$group getRegion]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ${name}_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
+
 # Leaf buffers fed from the register tree's root through one chain of buffers to their centroid, with buffers added
 # at the chain's end until their flops (members) are clocked at the mean arrival of all registers at SS.
 proc refeed_leaves_to_mean {name leaves members buffer_cell spacing_um} {
@@ -306,6 +328,7 @@ proc refeed_leaves_to_mean {name leaves members buffer_cell spacing_um} {
   lassign [[[net_driver_iterm $root] getInst] getLocation] root_x root_y
   set points [chain_points $root_x $root_y $end_x $end_y $spacing]
   set count [build_clock_chain $root $loads $points $master $name]
+  join_region_group [lindex $leaves 0] $name
   # long-wire buffers left without loads go
   foreach net [lsort -unique $old_nets] {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
@@ -340,6 +363,7 @@ proc refeed_leaves_to_mean {name leaves members buffer_cell spacing_um} {
     [$buffer findITerm A] connect $out
     [$buffer findITerm Y] connect $net
     incr added
+    join_region_group [lindex $leaves 0] $name
     estimate_parasitics -placement
     set group [mean_arrival_of $members]
   }
@@ -368,6 +392,10 @@ proc refeed_late_leaves {clock_port margin_ps group_um buffer_cell spacing_um} {
           [$inst findITerm CLK] eq $iterm} {
         lappend flops $inst
       }
+    }
+    # a leaf in a region's group (the egress strip's) is fed by that group's own chain (refeed_group_to_mean)
+    if {[$leaf getGroup] ne "NULL"} {
+      continue
     }
     if {[llength $flops] && [mean_arrival_of $flops] > $target + $margin_ps} {
       lassign [$leaf getLocation] x y
