@@ -327,6 +327,13 @@ proc refeed_leaves_to_mean {name leaves members buffer_cell spacing_um} {
   lassign $end end_x end_y
   lassign [[[net_driver_iterm $root] getInst] getLocation] root_x root_y
   set points [chain_points $root_x $root_y $end_x $end_y $spacing]
+  # The chain's first buffer stands beside the root's driver, so that the root net carries a short stub for each chain
+  # and not a wire to the chain's first point: with six chains so, run 022's tree step read every register 51 ps
+  # later at SS than before them.
+  set start [nearest_row_point $root_x $root_y [expr {5 * $units}]]
+  if {$start ne {}} {
+    set points [linsert $points 0 $start]
+  }
   set count [build_clock_chain $root $loads $points $master $name]
   join_region_group [lindex $leaves 0] $name
   # long-wire buffers left without loads go
