@@ -20,8 +20,10 @@ west       ``in_*``, ``clk``, ``rst_n``                 M4     ingress in one gr
 east       ``out_*``                                    M4     egress in one group
 south      ``ring_*``, ``ring_clk``, ``ring_rst_n``     M5     below the west column (x under 85.5 um)
 north      ``scan_*``, ``test_mode``                    M5     over the west column, and the scan
-                                                               inputs of cluster 3 over the vertical
-                                                               channel
+                                                               pins of clusters 2 and 3
+                                                               (``scan_in[79:48]``,
+                                                               ``scan_out[79:48]``) over the
+                                                               vertical channel
 =========  ===========================================  =====  =========================================
 
 The ingress and egress pins are published to the flow classifier and policy

@@ -66,7 +66,16 @@ the lanes together keeps a lane from starting the next packet while a rescan
 of the current packet can still reach it.
 
 **Egress.** The result assembler reads the packet's boundary records and
-sends one result per packet, in packet order.
+sends one result per packet, in packet order. The assembler stands in the
+west column and the egress stage at the east edge, so a result crosses the
+die into an arrival register of the egress stage before it enters the
+stage's two entries (the output register and a spare). The assembler may
+push only while the arrival register and the spare entry are both empty, so
+the result in the arrival register always finds an entry free. The
+assembler pushes at most every second cycle, so this costs no throughput;
+a result reaches ``out_valid`` one cycle later than without the arrival
+register. In run 021c the result's single-cycle crossing with the egress
+registers' enables behind it missed setup by 158.9 ps at SS.
 
 Lane
 ----
@@ -270,14 +279,29 @@ clock step (``flow/dfa_engine/clock.tcl``) then changes six things:
   of the register tree (three in run 020, from 41.7 to 44.2 um to 17.6 to
   25.0 um), since one such register read 84.3 ps of clock slew at TT in run
   015.
+* The builder's branch points fall on the clusters, so its buffers stand in
+  the west column and the channels, and a branch can reach its leaves over a
+  long wire. In run 021c ten leaves in the vertical channel beside
+  ``u_cluster3``'s pins (167 sequencer registers) were clocked at 830 to
+  842 ps at SS against a mean of 680 ps, through a 170 um branch from the
+  west column with a long-wire buffer on it. Leaves whose flops arrive more
+  than 40 ps after the mean are taken in groups of leaves within 60 um of
+  each other, and each group is fed from the register tree's root through a
+  chain of its own that ends at the mean, as the egress leaves are.
 
 ``ring_clk`` at the top drives 70 registers and the cluster pins through
 their chains. The flow's hold repair runs a second pass under the shift
-constraints, which sees the ring reset synchronizer's removal check in scan
-shift (its clock arrived 47 ps after the ring registers' mean in run 014,
-and five hand-placed buffers met it until run 015). The pass takes its own
-buffers out again where they cost function-mode setup (run 018). In run 020
-it found no miss left after the function-mode pass.
+constraints, and takes its own buffers out again where they cost
+function-mode setup (run 018). That pass reads the shift constraints over
+the function constraints, and OpenSTA cannot take back an exception, so
+the function mode's false hold paths from the reset pins stay loaded and
+the pass never sees the reset synchronizers' removal checks in scan shift:
+run 021c missed them by 60.1 ps on the ring reset synchronizer and by
+32.9 ps on the core's at SS. The top's ECO counts the buffers that these
+checks need in a session of its own for each corner, with the shift
+constraints alone, and puts them in front of the synchronizers' reset pins
+(``flow/lib/eco_repairs.tcl``); on run 021c's database that count was four
+at SS and five at FF.
 
 Insertion delay is the arrival at the register clock pins after the clock
 port, with extracted parasitics:
@@ -422,9 +446,20 @@ north      ``scan_*``, ``test_mode`` (M5), over   ``scan_*``, ``test_mode`` (M5)
            the west column                        strip
 =========  =====================================  ====================================================
 
-The scan inputs of cluster 3 (``scan_in[79:64]``) are the one exception.
-They enter on the north edge over the vertical channel, because from the
-west column they would cross two clusters, where no buffer can stand.
+The scan pins of the eastern clusters 2 and 3 (``scan_in[79:48]`` and
+``scan_out[79:48]``) are the one exception. They stand on the north edge
+over the vertical channel, because from the west column they would cross a
+cluster, where no buffer can stand: in run 021c, with only cluster 3's
+inputs there, cluster 2's chains ran 170 um over cluster 1 and cluster 3's
+outputs as far, and their port buffers read up to 387 ps of slew at SS.
+
+The strips between the clusters' north and south edges and the die's edge,
+0.58 and 1.07 um tall and without rows, are blocked on M1 to M4. The router
+had used them for long wires on M2 (run 021c: the ring's return from
+cluster 3 and cluster 2's scan chains, 170 um each with 5.4 kOhm of wire
+and up to 471 ps of slew on the buffers that they fed). Such wires now
+cross the clusters on M6 and M7. M5 stays open there, because the clusters'
+ring and scan pins are M5 pins on those edges.
 
 Cluster
 ~~~~~~~

@@ -29,3 +29,18 @@ utilization at placement                  56.0% (run 002), cells, taps and
 The outline holds the placed cells, taps and macros at 56% of the core and
 keeps the engine a 2:1 rectangle. The clock tree, hold buffers and repair
 bring the routed cluster to 60.1% (run 011).
+
+Changes after the freeze
+------------------------
+
+* Run 022, ``rtl/dfa_egress.sv``: an arrival register ahead of the egress
+  stage's two entries. Run 021c's sign-off run missed setup by 158.9 ps at
+  SS on 53 endpoints from ``u_result.phase`` to ``u_egress.out_data``: the
+  result assembler in the west column pushed into the egress stage at the
+  east edge, and its push also enabled the stage's 142 registers, in one
+  cycle. A push now needs the arrival register and the spare entry empty,
+  and the assembler pushes at most every second cycle, so throughput does
+  not change: the bench reads 10.74 bytes per cycle, a step of 1 cycle and a
+  verdict of 6 cycles, as before (``signoff run --only design,bench``). A
+  result reaches ``out_valid`` one cycle later. The cluster's RTL is
+  unchanged.

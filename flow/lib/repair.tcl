@@ -12,7 +12,10 @@ proc repair_timing_split {allowance args} {
 # hold in scan shift
 # The flow times function mode only. In scan shift both resets reach the flops as plain inputs and the shift paths
 # run from the scan ports, so shift-mode hold and removal misses first showed at sign-off (runs/014, runs/015). A
-# hold pass under the shift constraints repairs them, and the function constraints are read again after it.
+# hold pass under the shift constraints repairs the shift paths' hold, and the function constraints are read again
+# after it. The shift constraints are read over the function constraints, whose exceptions OpenSTA cannot take back,
+# so the false hold paths from the reset pins hide the removal checks here; the top's ECO repairs those in sessions
+# of their own (flow/lib/eco_repairs.tcl).
 # Setup in shift has a 10 ns period, so that pass cannot see what its buffers cost function-mode setup. On the scan
 # inputs into the clusters, which carry a 40% budget in both modes, its buffers took run 018 to -97.2 ps at global
 # route. Its buffers on function-mode paths that then miss setup are taken out again, and a shift hold miss that
