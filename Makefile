@@ -314,12 +314,20 @@ handoff-check-negative: $(call view_pair,fast) $(CLOCKS)/dfa_engine_SS.tsv
 	grep 'view_check: SS: [0-9]* figures, [1-9][0-9]* outside' $(VIEW_CHECK)/negative/SS.log
 
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
+# Every step runs even when one before it fails (a level's SIGNOFF FAIL verdict among them), so that one run gives
+# every result; each step's outcome is printed at the end, and the target fails if any step failed.
+SIGNOFF_STEPS = signoff-cluster signoff-top handoff flat-timing check-layout-targets scan-shift-cluster scan-shift-top \
+  four-state port-clocks handoff-check
+
 signoff:
-	$(MAKE) --no-print-directory signoff-cluster
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory flat-timing check-layout-targets scan-shift-cluster scan-shift-top four-state port-clocks \
-	  handoff-check
+	@mkdir -p build; rm -f build/signoff-steps.txt; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step started $$(date -u +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "signoff: $$step $$result $$(date -u +%H:%M:%S)" | tee -a build/signoff-steps.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # targets that the sign-off command does not measure
 TOP_STAGE ?= 3_place
