@@ -747,6 +747,7 @@ module dfa_engine_tb;
   frame_t current_frame;
   int output_remaining = 0;
   bit output_cut = 1'b0;
+  bit output_short = 1'b0;
   int unsigned ring_low_edges = 0;
   int unsigned stray_words = 0;
 
@@ -774,10 +775,11 @@ module dfa_engine_tb;
 
         // frame shape as the next device sees it
         if (ring_out_start) begin
-          if (output_remaining != 0 && !output_cut)
+          if (output_remaining != 0 && !output_cut && !output_short)
             fail($sformatf("ring_out frame cut short without a reset, header %h", ring_out_data));
           output_remaining = words_of(ring_out_data[15:12]);
           output_cut = 1'b0;
+          output_short = 1'b0;
         end else if (output_remaining != 0) begin
           if (output_cut) fail("ring_out continues a frame cut by a ring reset");
           output_remaining--;
@@ -801,6 +803,8 @@ module dfa_engine_tb;
           end else begin
             current_frame = pending_frames.pop_front();
             assembled = 0;
+            // a frame sent short is ended by the next header
+            output_short = current_frame.count < words_of(current_frame.header[15:12]);
             frame_header_out[current_frame.id] = ring_out_data;
             if ({ring_out_data[15:12], ring_out_data[9:0]} !== {current_frame.header[15:12], current_frame.header[9:0]})
               fail($sformatf("ring_out header %h for sent %h", ring_out_data, current_frame.header));
@@ -829,7 +833,7 @@ module dfa_engine_tb;
   int unsigned last_ctrl_write = 0;
   bit ignore_spacing = 1'b0;
 
-  function automatic int register_frame(input logic [15:0] header, input logic [63:0] value);
+  function automatic int register_frame(input logic [15:0] header, input logic [63:0] value, input int words = -1);
     frame_t frame;
     int id = next_frame;
     next_frame++;
@@ -842,14 +846,15 @@ module dfa_engine_tb;
     frame.id = id;
     frame.header = header;
     frame.value = value;
-    frame.count = words_of(header[15:12]);
+    frame.count = words < 0 ? words_of(header[15:12]) : words;
     pending_frames.push_back(frame);
     return id;
   endfunction
 
   // table and GUESS writes keep the row spacing and the wait after a CTRL write unless told otherwise
+  // fewer data words than the op carries send the frame short, and the next header ends it
   task automatic ring_send(input logic [3:0] op, input logic [8:0] address, input logic [63:0] value,
-                           output int id, input logic [2:0] flags = 3'b000, input int gap = 0);
+                           output int id, input logic [2:0] flags = 3'b000, input int gap = 0, input int words = -1);
     frame_t frame;
     bit table_op = op == OP_TRANS || op == OP_CLASS;
     bit ctrl_write = op == OP_WRITE && address == REG_CTRL;
@@ -859,9 +864,9 @@ module dfa_engine_tb;
     if ((table_op || (op == OP_WRITE && address == REG_GUESS)) && !ignore_spacing)
       while (ring_cycle - last_ctrl_write < ENABLE_CLEAR_WAIT) @(negedge ring_clk);
     if (ctrl_write && value[0]) allow_descriptors();
-    id = register_frame({op, flags, address}, value);
+    id = register_frame({op, flags, address}, value, words);
     frame.header = {op, flags, address};
-    frame.count = words_of(op);
+    frame.count = words < 0 ? words_of(op) : words;
     ring_in_valid = 1'b1;
     ring_in_start = 1'b1;
     ring_in_data = frame.header;
@@ -1719,6 +1724,83 @@ module dfa_engine_tb;
     drain(30000);
     stop_engine();
     check_counters();
+    test_row_effects();
+  endtask
+
+  // neutral bytes from the home state, in packets whose last taking lane is lane 0 of each cluster
+  task automatic neutral_packets(input logic [6:0] home);
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      int length = 16 * (lanes * cluster + 1);
+      for (int index = 0; index < length; index++) send_bytes[index] = neutral_byte;
+      send_legal(length, home);
+    end
+    for (int index = 0; index < 16 * total_lanes; index++) send_bytes[index] = neutral_byte;
+    send_legal(16 * total_lanes, home);
+    drain(20000);
+  endtask
+
+  // A class row changes the class map alone, and a row frame that a header cuts short changes nothing. Neutral bytes
+  // keep the home state, and each row under test would take it to the other state, where every byte stays. A wrong
+  // row in any lane thus moves the final state of a packet of neutral bytes.
+  task automatic test_row_effects();
+    logic [6:0] home, other;
+    logic [63:0] value;
+    logic [27:0] classes;
+    logic [15:0] read_value;
+    int home_row, neutral_row, neutral_entry, id;
+    clear_wanted();
+    home = 7'(random_range(0, 15));
+    other = 7'(home + 7'(random_range(1, 127)));
+    dfa_states.push_back(home);
+    dfa_states.push_back(other);
+    for (int klass = 0; klass < 32; klass++) begin
+      set_trans(home, klass, home, 1'b0);
+      set_trans(other, klass, other, 1'b0);
+    end
+    set_trans(home, 6, other, 1'b0);
+
+    // the class row numbered like the transition row {home, group 0} reads there as a step to the other state
+    home_row = 4 * int'(home);
+    neutral_row = (home_row + random_range(1, 63)) % 64;
+    neutral_entry = random_range(0, 1);
+    neutral_byte = 8'(4 * neutral_row + neutral_entry);
+    for (int entry = 0; entry < 4; entry++) set_class(8'(4 * neutral_row + entry), 0);
+    for (int entry = 0; entry < 4; entry++) set_class(8'(4 * home_row + entry), random_range(0, 31));
+    want_class[4 * home_row] = other;
+    guess_state = home;
+    load_rows();
+
+    // a class row written after the transition rows
+    write_class_row(home_row, EXPECT_ACCEPT, id);
+    check_refused(id, EXPECT_ACCEPT, "class row after the transition rows");
+    start_engine();
+    neutral_packets(home);
+
+    // a transition row cut short after three of its four data words by a read header
+    stop_engine();
+    value = trans_row_value(home_row);
+    value[7:0] = {1'b0, other};
+    ring_send(OP_TRANS, 9'(home_row), value, id, 3'b000, 0, 3);
+    reg_read(REG_ID, read_value);
+    check_refused(id, EXPECT_ACCEPT, "transition row cut short");
+    if (read_value[15:4] !== 12'hdf1) fail($sformatf("read behind a short row reads ID %h", read_value));
+    start_engine();
+    neutral_packets(home);
+
+    // a class row cut short after its first data word, which gives the neutral byte class 6
+    stop_engine();
+    value = class_row_value(neutral_row);
+    classes = {value[27:16], value[15:0]};
+    classes[7 * neutral_entry +: 7] = 7'd6;
+    value = {36'b0, classes[27:16], classes[15:0]};
+    ring_send(OP_CLASS, 9'(neutral_row), value, id, 3'b000, 0, 1);
+    reg_read(REG_ID, read_value);
+    check_refused(id, EXPECT_ACCEPT, "class row cut short");
+    start_engine();
+    neutral_packets(home);
+    stop_engine();
+    check_counters();
+    $display("row effects: neutral packets after a class row, a short transition row and a short class row");
   endtask
 
   task automatic test_core_reset();
