@@ -1367,10 +1367,11 @@ module dfa_engine_tb;
 
   // Every true path enters a chunk in A or B, so every first pass from G is wrong at its start. Lanes below target
   // have no true accept, and target has its first at byte 4 x segment + position of its chunk, behind its merge in
-  // segment target_merge. The other lanes merge in segment (packet + 17 x lane) modulo their segment count. Late
-  // packets merge from segment 40 on, at the last byte or never, and choose the accept themselves.
+  // segment target_merge. The other lanes merge in segment (packet + 17 x lane) modulo their segment count, or in
+  // segment 0 with quick set. Late packets merge from segment 40 on, at the last byte or never, and choose the accept
+  // themselves.
   task automatic deep_packet(input int length, input int target, input int segment, input int position, input bit late,
-                             input int target_merge = 0, input int packet = 0);
+                             input int target_merge = 0, input int packet = 0, input bit quick = 1'b0);
     int chunk = chunk_of(length);
     int taking = (length + chunk - 1) / chunk;
     int never_left = 3;
@@ -1390,7 +1391,9 @@ module dfa_engine_tb;
       if (kind == MEET_NEVER && (never_left == 0 || lane == target)) kind = MEET_LATE;
       if (kind == MEET_LAST && lane == target) kind = MEET_LATE;
       if (kind == MEET_NEVER) never_left--;
-      if (kind == MEET_EARLY)
+      if (kind == MEET_EARLY && lane != target && quick)
+        merge_at = random_range(0, 3);
+      else if (kind == MEET_EARLY)
         merge_at = 4 * (lane == target ? target_merge : (packet + 17 * lane) % segments) + random_range(0, 3);
       else if (kind == MEET_LATE)
         merge_at = 4 * random_range(segments > 44 ? 40 : segments / 2, segments - 1) + random_range(0, 3);
@@ -1462,6 +1465,33 @@ module dfa_engine_tb;
     end
     drain(100000);
     $display("deep: %0d packets with a logged first accept in %0d cycles", packets, cycle - begin_cycle);
+    test_log_sweep();
+  endtask
+
+  // Every log entry past the first in every lane that rescans, in all four clusters, holds in turn the first logged
+  // accept of its chunk at position 3, so that a lost or inverted bit of the entry shows in the result's offset. Each
+  // rescan meets the log in segment 0, which keeps the packets short.
+  task automatic test_log_sweep();
+    int unsigned begin_cycle;
+    int entries = chunk_of(4096) / 4;
+    int packets = 0;
+    stop_engine();
+    build_deep_dfa(1);
+    load_rows();
+    start_engine();
+    ready_percent = 100;
+    gap_percent = 0;
+    begin_cycle = cycle;
+    for (int entry = 1; entry < entries; entry++) begin
+      int chunk = 16 * ((4 * entry + 8 + 15) / 16);
+      if (chunk > chunk_of(4096)) chunk = chunk_of(4096);
+      for (int lane = 1; lane < total_lanes; lane++) begin
+        deep_packet(total_lanes * chunk, lane, entry, 3, 1'b0, 0, packets, 1'b1);
+        packets++;
+      end
+    end
+    drain(100000);
+    $display("log sweep: %0d packets, one for each lane and log entry, in %0d cycles", packets, cycle - begin_cycle);
   endtask
 
   task automatic test_backpressure();
@@ -2010,7 +2040,7 @@ module dfa_engine_tb;
     #1;
     case (test_name)
       "sweep_core": limit_us = 1500;
-      "sweep_ring", "core_reset", "ring_reset", "ring": limit_us = 800;
+      "sweep_ring", "core_reset", "ring_reset", "ring", "rounds": limit_us = 800;
       default: limit_us = 400;
     endcase
     #(real'(limit_us) * 1000.0);
