@@ -27,7 +27,7 @@ define eco_stage
 	  ECO_SOURCE_ODB=$(2)/results/asap7/$(1)/base/$(ECO_SOURCE).odb ECO_SPEF_DIR=$(call eco_spef,$(1)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$(1))" \
-	  ECO_EDITS_TCL=$(wildcard flow/$(1)/eco_edits.tcl)
+	  ECO_EDITS_TCL=$(wildcard flow/$(1)/eco_edits.tcl) ECO_REPAIR_EDITS_TCL=$(wildcard flow/$(1)/eco_repair_edits.tcl)
 	cp $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc
 	$(ORFS) NUM_CORES=$(3) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(call stream_check,$(2)/logs/asap7/$(1)/$(ECO_VARIANT)/6_1_merge.log)

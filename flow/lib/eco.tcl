@@ -135,6 +135,10 @@ repair_design_helper
 # Timing repair reads the extraction again: on the global route's parasitics the hold repair of run 021d's second ECO
 # left -7.8 ps at FF on the extracted result. The new buffers' nets have no parasitics there, and are short.
 read_before_parasitics
+# edits of the level's own that add cells, on the extraction, after the slew repair: made ahead of the incremental
+# global route, their new nets have no route there, and the global route's parasitics then stopped run 022's ECO
+# (EST-0005)
+source_env_var_if_exists ECO_REPAIR_EDITS_TCL
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}[env_var_or_empty ECO_SETUP_ARGS]
 

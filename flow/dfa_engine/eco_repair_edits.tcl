@@ -1,0 +1,9 @@
+source $::env(FLOW_LIB)/eco_repairs.tcl
+
+# removal in scan shift
+# Run 021c missed removal at the ring reset synchronizer by 60.1 ps at SS in scan shift (flow/lib/eco_repairs.tcl).
+delay_reset_removal $::env(SHIFT_SDC) {rst_n ring_rst_n} 10 BUFx2_ASAP7_75t_R 8
+
+# data slew on the extraction
+# 320 ps is the cell library's max_transition, the limit that sign-off applies.
+strengthen_slow_nets 320 0.9
