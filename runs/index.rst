@@ -45,6 +45,8 @@ run    level        commit        stage reached       WNS      TNS      hold    
 021    dfa_engine   6a6a2ca       global route, stop  n/a      n/a      n/a     GRT-0113  n/a    n/a    n/a     n/a
 021b   dfa_engine   38cca1a       detail route, stop  -14.6    n/a      +7.9    0         70     n/a    n/a     n/a
 021c   dfa_engine   079f6cd       sign-off, FAIL      -158.9   -1410    -42.2   0         0      25294  3507    81.3%
+022    dfa_engine   fa779c4       sign-off, FAIL      -23.1    -46.9    +1.8    0         0      n/a    3289    n/a
+rel    both         fa779c4       release run         -23.1    -46.9    +1.8    0         0      n/a    n/a     n/a
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -69,5 +71,6 @@ Records:
 * ``019-cluster-eco-final.rst``: the cluster ECO as the layout's last step and its sign-off run.
 * ``020-clean-rebuild.rst``: both levels rebuilt from an empty build folder; the cluster's lane 2 window and the top's channel mouth stop detailed routing.
 * ``021-smaller-cluster-clock-buffers.rst``: the cluster's tree from BUFx4 and BUFx8, both budgets in its main flow and a smaller ECO, signed off (021d); the top's trunk balanced on the cluster ports and its channel mouth free of cells, routed clean (021c), and its sign-off run.
+* ``022-egress-stage-and-edge-strips.rst``: the egress arrival register, eastern scan pins over the channel, blocked edge strips, refed late leaves and the top's ECO as its last stage; the release run.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

@@ -7,3 +7,8 @@ delay_reset_removal $::env(SHIFT_SDC) {rst_n ring_rst_n} 10 BUFx2_ASAP7_75t_R 8
 # data slew on the extraction
 # 320 ps is the cell library's max_transition, the limit that sign-off applies.
 strengthen_slow_nets 320 0.9
+
+# the worst setup paths, called after the timing repair (flow/lib/eco.tcl)
+proc eco_after_setup_repair {} {
+  strengthen_setup_paths 10 200
+}

@@ -141,6 +141,10 @@ read_before_parasitics
 source_env_var_if_exists ECO_REPAIR_EDITS_TCL
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}[env_var_or_empty ECO_SETUP_ARGS]
+# a level's own step after the timing repair, where its repair edits define one
+if {[info commands eco_after_setup_repair] ne ""} {
+  eco_after_setup_repair
+}
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
 set locked {}

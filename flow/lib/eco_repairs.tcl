@@ -151,11 +151,48 @@ proc strengthen_slow_nets {limit_ps fraction} {
       if {![llength $loads] || [llength [$net getBTerms]]} {
         continue
       }
+      # The buffer stands beside the driver, so that the long wire hangs on the buffer: placed by its loads, two such
+      # buffers of run 022 left the wire on the weak driver and read up to 428 ps on their own inputs.
+      lassign [$driver getAvgXY] found x y
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
       insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$flavour -load_pins [get_pins $loads] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name slew_buffer_$buffered -net_name slew_buffer_${buffered}_net
       incr buffered
       utl::info FLW 76 "[$net getName]: a BUFx16f behind [$inst getName] ($master)"
     }
   }
   utl::info FLW 77 "[dict size $nets] nets over [format %.0f $bound] ps of slew: $raised drivers raised, $buffered buffers added"
+}
+
+# strong buffers on the worst setup paths
+# The timing repair can leave a few long paths short: in run 022 three endpoints from the sequencer's result slot to
+# the egress arrival register, 400 um across the die, missed by up to 23.1 ps at SS behind BUFx3 repeaters that drove
+# 25 to 32 fF each. Every buffer on a path whose setup slack at the slow corner is below the margin, clock buffers
+# and hold buffers aside, is raised to the strongest buffer of its threshold flavour.
+proc strengthen_setup_paths {margin_ps max_paths} {
+  set raised 0
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count $max_paths \
+      -endpoint_path_count 1] {
+    incr ends
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> flavour] || [string match clkbuf* $name] || [string match hold* $name]} {
+        continue
+      }
+      set strong BUFx16f_ASAP7_75t_$flavour
+      if {$master ne $strong} {
+        replace_cell [get_cells $name] $strong
+        incr raised
+        utl::info FLW 78 "$name from $master to $strong"
+      }
+    }
+  }
+  utl::info FLW 79 "$ends setup path ends below $margin_ps ps: $raised buffers raised"
 }

@@ -8,33 +8,40 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: the cluster is signed off; the top is not.** `dfa_cluster`
-has a `signoff run` that ends in SIGNOFF PASS (run 021d, 29 checks, on its
-ECO's database; `runs/021-smaller-cluster-clock-buffers.rst`). `dfa_engine`
-was routed clean on that cluster (run 021c) and its sign-off run ends in
-SIGNOFF FAIL with 23 checks passing, among them DRC, LVS, equivalence, the
-register names, static IR drop, the bench and gate simulation on the routed
-netlist; it misses setup (-158.9 ps at SS), hold (-42.2 ps at FF), removal in
-scan shift (-60.1 ps), output setup (-18.3 ps), port skew (144.7 ps) and
-data slew (42 pins). Those items stand in `signoff/pending` with their best
-figures, and the top's sign-off run is not yet from a clean checkout. The
-RTL is frozen (`runs/rtl-freeze.rst`).
+**Status: Release 1.0 at commit fa779c4. The cluster is signed off; the
+top is not.** The release run, `make signoff` on a clean clone with an
+empty `build/` (236 minutes, `runs/022-egress-stage-and-edge-strips.rst`),
+ends in SIGNOFF PASS for `dfa_cluster` (30 checks) and SIGNOFF FAIL for
+`dfa_engine` (27 checks passed). The top misses setup by 23.1 ps at SS on 3
+endpoints (`u_sequencer.result_slot` to the egress arrival register) and
+data slew on 9 pins up to 427.8 ps; hold, removal in scan shift, output
+setup, port skew, clock-pin slew, IR drop, DRC, LVS, equivalence and the
+bench on the routed netlist pass. The release's top reproduces run 022 to
+the same figures. Of the project's own checks, flat timing (-59.4 ps setup
+at SS, -4.0 ps hold at FF) and the hand-off check fail; the hand-off views,
+layout targets, scan shift, four-state and port clocks pass. The ECO fixes
+written after the release (slew buffers beside their drivers, strong
+buffers on the worst setup paths: +3.4 ps in static timing on run 022's
+database) have not been run through the flow. `signoff run --release` was
+not run. The RTL changed once after its freeze, in egress
+(`runs/rtl-freeze.rst`).
 
-![dfa_engine routed (run 021c): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-021c-routed.png)
+![dfa_engine routed (run 021c; run 022's picture is not made yet): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-021c-routed.png)
 
 ## Targets and results
 
 Each row names the run that gave its figures (`runs/index.rst` gives the
 commit). Cluster figures are the sign-off command's, with extracted
-parasitics (run 021d, signed off). Top figures are from run 021c's sign-off
-run, which rests on the cluster's Liberty views, and flat timing from run
-015 (`make flat-timing` was not run on runs 021c and 021d). The SRAM views
+parasitics (run 021d, signed off). Top figures are from run 022's sign-off
+run, which the release run reproduces, and rest on the cluster's Liberty
+views; flat timing is the release run's. Rows not updated in this session
+still name the run of their figures. The SRAM views
 are typical only, derated by 10%, so every figure that crosses an SRAM is an
 estimate. Only the cluster's figures are signed off.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: -158.9 ps setup (SS), -42.2 ps hold (FF), -60.1 ps removal in scan shift (SS) | runs 021d, 021c |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: -23.1 ps setup at SS on 3 endpoints, hold +1.8 ps at FF, removal in scan shift met | runs 021d, 022 and the release run |
 | throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; the same bench runs pass on the routed netlists of both levels (gate simulation), where the figure itself is not recorded | runs 021d, 021c (bench, gatesim) |
 | lane step | 1 cycle per byte | 1.00 on the RTL; the bench passes on the routed netlists | runs 021d, 021c |
 | final state to successor's verdict | at most 7 cycles | 6 on the RTL; the bench passes on the routed netlists | runs 021d, 021c |
@@ -49,9 +56,9 @@ estimate. Only the cluster's figures are signed off.
 | die area | cluster 16,871 um2, top 95,555 um2 | 16,870.5 and 95,554.4 um2 | runs 021d, 021c |
 | SRAMs | 53 | 53 | run 001 |
 | static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 0.89% | runs 021d, 021c |
-| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins pass, 42 data pins up to 471.1 ps | runs 021d, 021c |
-| timing with extracted parasitics, flat across levels | met | not run on runs 021c and 021d; run 015: -61.7 ps setup (SS), hold -23.5 ps (SS) from `scan_in`, -40.5 ps (FF) on the ring into `u_cluster0` | run 015 (`make flat-timing`) |
-| skew at port registers | 50 ps | cluster 42.5 ps; top 144.7 ps, 5 of 230 registers over | runs 021d, 021c |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins pass, 9 pins over, up to 427.8 ps | runs 021d, 022 |
+| timing with extracted parasitics, flat across levels | met | release run: -59.4 ps setup at SS (5 endpoints), -4.0 ps hold at FF (12 endpoints) | release run (`make flat-timing`) |
+| skew at port registers | 50 ps | cluster 42.5 ps; top passes at sign-off (ingress 33.5, egress 4.5, scan 31.6 ps spread at SS) | runs 021d, release run (`make port-clocks`) |
 
 ### Closed and open
 
@@ -99,20 +106,24 @@ against a sequential one on random tables, guesses and lengths.
 
 ### Known weaknesses
 
-* Mutants that survive the bench, from a run of the CI's checks at the RTL
-  freeze (both bars met: `dfa_engine` 28 of 30 and 18 of 20, `dfa_cluster`
-  28 of 30 and 16 of 20 in run 011): among them the log's reset clear of one
-  entry, a logged accept position bit of one entry, and bit 8 of a lane's
-  last-byte index, which is always 0 at 4 lanes. The lists are in each run's
-  `mutants/mutants.csv`.
-* Surviving mutants of run 021d's sign-off run (both bars met) include a
-  lane's last-byte index bit 8, which is always 0 at 4 lanes, the ring's
-  output start flag and a lane's report kind bit; the lists are in each
-  run's `mutants/mutants.csv`.
-* Flat timing, with both levels' parasitics on every loaded net, was last
-  run on run 015: hold -23.5 ps at SS and -24.9 ps at TT from `scan_in`,
-  -40.5 ps at FF on the ring into `u_cluster0`. It has not been run on runs
-  021c and 021d.
+* Mutants that survive the bench after its tests of class rows, short row
+  frames and the log sweep (`--only bench,mutants` on both levels:
+  `dfa_cluster` 28 of 30 and 18 of 20, `dfa_engine` 29 of 30 and 18 of 20).
+  By reading the RTL, none of the survivors changes the engine's ports: bit
+  8 of a lane's last-byte index is always 0 at 4 lanes; extra bytes fed
+  after a lane's last byte are cleared by its finish; a segment position
+  written without a step is read only behind an accept bit that a step
+  wrote; a report kind bit that toggles after finish is read only with a
+  valid report; a log entry's accept left after reset is past the chunk's
+  last entry until a first pass rewrites it; a converged lane reported as a
+  new final state carries the same state; a word flush flag kept over reset
+  falls at the second reset edge. Three of them change the cluster's own
+  ports, which only a bench of the cluster alone would see; there is none.
+* The log sweep uses position 3 only, so a position bit stuck at 1 is
+  caught in one cluster per lane and entry.
+* Flat timing fails in the release run: -59.4 ps of setup at SS on 5
+  endpoints and -4.0 ps of hold at FF on 12; its paths were not read in
+  this session. The hand-off check fails too, also not read.
 * The cluster's hold slack is thin: +0.85 ps at sign-off (run 021d), after
   an ECO that repairs hold only below 3 ps, since larger ECOs left routing
   violations (runs 021, 021d).
@@ -120,19 +131,14 @@ against a sequential one on random tables, guesses and lengths.
   flops behind the log's clock gates up to 160 ps after its earliest flops
   (278.7 to 438.6 ps at SS in its view); the ECO hangs the port registers
   that stand over 30 ps late one buffer higher (9 in run 021d).
-* The top's flow does not end in its timing ECO yet, as the cluster's does.
-  On run 021c's database `make eco-top` crashed in its setup repair (signal
-  11 in the global router while a buffer was removed); keeping its buffers,
-  it routed clean and took hold at FF from -42.2 to -8.6 ps, with setup at
-  -168.6 ps on 23 endpoints (from -158.9 ps on 53), at sign-off on a copy
-  of the configuration pointed at the ECO variant (run 021c).
-* The top's setup miss into `u_egress.out_data` (-158.9 ps, run 021c) came
-  with the channel's mouth cut free of rows; its paths were not read.
-* The top's port skew rose to 144.7 ps (run 021c) once its register trunk
-  was shortened by 150 ps to even hold on the cluster ports.
+* The top's ECO fixes written after the release (slew buffers beside
+  their drivers, strong buffers on the worst setup paths) have not been run
+  through the flow; the late-leaf clock chain can still cross a cluster
+  with no buffer (245 um in run 022).
 * The cluster's scan ports carry the specification's 40% budget in
-  function mode at both levels, in series; run 021c misses output setup by
-  18.3 ps from `u_cluster3/scan_out[13]` (`doc/integration.rst`).
+  function mode at both levels, in series; output setup passes at the top
+  since the eastern clusters' scan pins stand over the vertical channel
+  (run 022).
 * The CI run took 23.6 minutes on a clean clone at commit 007311b, beside a
   sign-off run of the top for its first ten minutes (24.4 minutes at
   079f6cd, 23.1 at 69fa3a7, 25.5 at ad954e1), against an aim of 20, mostly
