@@ -36,30 +36,174 @@ proc nearest_row_point {x y reach} {
   return {}
 }
 
-# points for a chain of buffers from a driver to an end point, in dbu, along an L through free rows, one every
-# spacing dbu, the end point last
-proc chain_points {driver_x driver_y end_x end_y spacing} {
+# samples every spacing dbu along a path of corner points, each moved to the nearest free row within reach_um: the
+# points and the number of samples that found no row
+proc path_samples {path spacing {reach_um 5}} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  # the bend of the L is where a cell may stand, so that the chain runs along a channel and not over a block
-  if {[point_on_row $end_x $driver_y]} {
-    set path [list $driver_x $driver_y $end_x $driver_y $end_x $end_y]
-  } else {
-    set path [list $driver_x $driver_y $driver_x $end_y $end_x $end_y]
-  }
   set points {}
+  set missed 0
   set travelled 0
-  foreach {x0 y0 x1 y1} [list {*}[lrange $path 0 3] {*}[lrange $path 2 5]] {
+  for {set corner 0} {$corner + 3 < [llength $path]} {incr corner 2} {
+    lassign [lrange $path $corner [expr {$corner + 3}]] x0 y0 x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     for {set along [expr {$spacing - $travelled}]} {$along < $length} {incr along $spacing} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : ($x1 < $x0 ? -1 : 0)) * $along}]
       set y [expr {$y0 + ($y1 > $y0 ? 1 : ($y1 < $y0 ? -1 : 0)) * $along}]
-      set point [nearest_row_point $x $y [expr {5 * $units}]]
+      set point [nearest_row_point $x $y [expr {$reach_um * $units}]]
       if {$point ne {}} {
         lappend points $point
+      } else {
+        incr missed
       }
     }
     set travelled [expr {($travelled + $length) % $spacing}]
   }
+  return [list $points $missed]
+}
+
+# the shortest path around the macros from one point to another, on a grid of step_um, as corner points in dbu from
+# the first point to the last; empty where no path is found
+proc row_path {from_x from_y to_x to_y step_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set step [expr {int($step_um * $units)}]
+  set die [$block getDieArea]
+  set origin_x [$die xMin]
+  set origin_y [$die yMin]
+  set columns [expr {([$die xMax] - $origin_x) / $step}]
+  set lines [expr {([$die yMax] - $origin_y) / $step}]
+  # cells outside every macro, where a wire may run on the lower layers and a buffer stand nearby
+  array set free {}
+  for {set line 0} {$line < $lines} {incr line} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set free($column,$line) 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set first_column [expr {max(0, int(ceil(double([$box xMin] - $origin_x) / $step - 0.5)))}]
+    set last_column [expr {min($columns - 1, int(floor(double([$box xMax] - $origin_x) / $step - 0.5)))}]
+    set first_line [expr {max(0, int(ceil(double([$box yMin] - $origin_y) / $step - 0.5)))}]
+    set last_line [expr {min($lines - 1, int(floor(double([$box yMax] - $origin_y) / $step - 0.5)))}]
+    for {set line $first_line} {$line <= $last_line} {incr line} {
+      for {set column $first_column} {$column <= $last_column} {incr column} {
+        unset -nocomplain free($column,$line)
+      }
+    }
+  }
+  # the free cells nearest the two points
+  set ends {}
+  foreach {x y} [list $from_x $from_y $to_x $to_y] {
+    set column [expr {($x - $origin_x) / $step}]
+    set line [expr {($y - $origin_y) / $step}]
+    set found {}
+    for {set reach 0} {$reach <= 10 && $found eq {}} {incr reach} {
+      for {set dx -$reach} {$dx <= $reach && $found eq {}} {incr dx} {
+        for {set dy -$reach} {$dy <= $reach} {incr dy} {
+          if {[info exists free([expr {$column + $dx}],[expr {$line + $dy}])]} {
+            set found [list [expr {$column + $dx}] [expr {$line + $dy}]]
+            break
+          }
+        }
+      }
+    }
+    if {$found eq {}} {
+      return {}
+    }
+    lappend ends $found
+  }
+  lassign $ends start goal
+  # breadth first from the start
+  array set previous [list [join $start ,] -]
+  set queue [list $start]
+  set head 0
+  set goal_key [join $goal ,]
+  while {$head < [llength $queue] && ![info exists previous($goal_key)]} {
+    lassign [lindex $queue $head] column line
+    incr head
+    foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+      set key [expr {$column + $dx}],[expr {$line + $dy}]
+      if {[info exists free($key)] && ![info exists previous($key)]} {
+        set previous($key) $column,$line
+        lappend queue [list [expr {$column + $dx}] [expr {$line + $dy}]]
+      }
+    }
+  }
+  if {![info exists previous($goal_key)]} {
+    return {}
+  }
+  set cells {}
+  for {set key $goal_key} {$key ne "-"} {set key $previous($key)} {
+    set cells [linsert $cells 0 [split $key ,]]
+  }
+  # corner points at the cells' centres, where the direction changes
+  set path [list $from_x $from_y]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] column line
+    if {$index > 0 && $index < $count - 1} {
+      lassign [lindex $cells [expr {$index - 1}]] before_column before_line
+      lassign [lindex $cells [expr {$index + 1}]] after_column after_line
+      if {$after_column - $column == $column - $before_column && $after_line - $line == $line - $before_line} {
+        continue
+      }
+    }
+    lappend path [expr {$origin_x + $column * $step + $step / 2}] [expr {$origin_y + $line * $step + $step / 2}]
+  }
+  lappend path $to_x $to_y
+  # the segments from the points to their cells are made upright or level, so that samples fall on them
+  set square {}
+  foreach {x y} $path {
+    if {[llength $square] >= 2} {
+      lassign [lrange $square end-1 end] last_x last_y
+      if {$x != $last_x && $y != $last_y} {
+        lappend square $x $last_y
+      }
+    }
+    lappend square $x $y
+  }
+  return $square
+}
+
+# points for a chain of buffers from a driver to an end point, in dbu, one every spacing dbu along a path through free
+# rows, the end point last
+# The path is an L whose bend is where a cell may stand, so that the chain runs along a channel and not over a block.
+# Where a sample of that L finds no free row within 5 um, the other L is taken, and where that misses too, the
+# shortest path around the macros on a 2 um grid, its samples taking the nearest free row within 12 um: in run 022 the bends of both L's of one late-leaf chain fell on
+# a macro, the L over u_cluster1 was taken, and its first buffer drove 245 um of wire (341 ps of slew at SS).
+proc chain_points {driver_x driver_y end_x end_y spacing} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set along_first [list $driver_x $driver_y $end_x $driver_y $end_x $end_y]
+  set upright_first [list $driver_x $driver_y $driver_x $end_y $end_x $end_y]
+  if {[point_on_row $end_x $driver_y]} {
+    set candidates [list $along_first $upright_first]
+  } else {
+    set candidates [list $upright_first $along_first]
+  }
+  set chosen {}
+  foreach path $candidates {
+    lassign [path_samples $path $spacing] points missed
+    if {!$missed} {
+      set chosen $points
+      break
+    }
+  }
+  if {$chosen eq {} && $missed} {
+    set path [row_path $driver_x $driver_y $end_x $end_y 2]
+    if {$path ne {}} {
+      lassign [path_samples $path $spacing 12] chosen missed
+      utl::info FLW 80 [format "chain to (%.1f, %.1f) around the macros: %d corners, %d samples, %d without a row" \
+        [expr {double($end_x) / $units}] [expr {double($end_y) / $units}] [expr {[llength $path] / 2}] [llength $chosen] $missed]
+    } else {
+      lassign [path_samples [lindex $candidates 0] $spacing] chosen missed
+      utl::warn FLW 81 [format "no path around the macros to (%.1f, %.1f): %d samples without a row" \
+        [expr {double($end_x) / $units}] [expr {double($end_y) / $units}] $missed]
+    }
+  }
+  set points $chosen
   # the last sample is dropped when it falls within a third of the spacing of the end point
   if {[llength $points]} {
     lassign [lindex $points end] x y
