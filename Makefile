@@ -144,7 +144,7 @@ final-top: route-top
 	$(MAKE) --no-print-directory $(TOP_ECO_ODB)
 
 $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl \
-  flow/lib/eco_repairs.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
+  flow/lib/eco_repairs.tcl flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
 	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=5 ECO_SPEF_DIR=none
 
 signoff-top: final-top

@@ -10,5 +10,6 @@ strengthen_slow_nets 320 0.9
 
 # the worst setup paths, called after the timing repair (flow/lib/eco.tcl)
 proc eco_after_setup_repair {} {
+  place_hold_buffers_by_loads $::placed 30
   strengthen_setup_paths 10 200
 }

@@ -1,5 +1,6 @@
 # Repairs of a routed database that the resizer does not make, sourced by a level's ECO edits (flow/lib/eco.tcl).
-# Both read the parasitics that the ECO session has loaded, which are those of the routed database.
+# They read the parasitics that the ECO session has loaded, which are those of the routed database.
+source $::env(FLOW_LIB)/macro_clocks.tcl
 
 # removal in scan shift
 # In scan shift test_mode passes each reset straight from its pin, which the tester drives on the shift clock with no
@@ -97,6 +98,7 @@ proc delay_reset_removal {shift_sdc ports margin_ps buffer_cell max_buffers} {
 # more: in run 021c a 166 um net along the horizontal channel, driven by a BUFx3, reached 388 ps at SS against 320 ps.
 # Every net with a pin over the fraction of the limit, on the extraction, gets its driver raised to the strongest
 # buffer of its threshold flavour where the driver is a buffer, and a strong buffer behind any other driver.
+# A driver that is a hardened block's pin gets a strong buffer beside the pin.
 proc strengthen_slow_nets {limit_ps fraction} {
   set block [ord::get_db_block]
   set bound [expr {$limit_ps * $fraction}]
@@ -131,6 +133,29 @@ proc strengthen_slow_nets {limit_ps fraction} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    # A hardened block's output pin gets a strong buffer on the free row nearest the pin: in run 022 five nets from
+    # u_cluster3's pins to buffers 90 um away in the horizontal channel read up to 361 ps at SS.
+    if {[[$inst getMaster] isBlock]} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      lassign [$driver getAvgXY] found x y
+      set point [nearest_row_point $x $y [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
+      if {![llength $loads] || [llength [$net getBTerms]] || $point eq {}} {
+        utl::warn FLW 82 "[$net getName]: no buffer for the pin [$inst getName]/[[$driver getMTerm] getName]"
+        continue
+      }
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins [get_pins $loads] \
+        -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
+        -buffer_name slew_buffer_$buffered -net_name slew_buffer_${buffered}_net
+      incr buffered
+      utl::info FLW 83 "[$net getName]: a BUFx16f beside the pin [$inst getName]/[[$driver getMTerm] getName]"
+      continue
+    }
     if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
       continue
     }
@@ -195,4 +220,64 @@ proc strengthen_setup_paths {margin_ps max_paths} {
     }
   }
   utl::info FLW 79 "$ends setup path ends below $margin_ps ps: $raised buffers raised"
+}
+
+# hold buffers beside their loads
+# The hold repair places its buffers by the driver of the net that it splits, so a buffer on a long net drives the
+# whole wire: in run 022 hold11275, a BUFx2 in the horizontal channel, drove 154 um to
+# u_sequencer.reported_offset[11][1] (365 ps of slew at SS). Each hold buffer that this ECO added (named hold*, and
+# not in the database before the edits) whose loads' centre lies over reach_um away is moved to the free row nearest
+# that centre, so that the wire hangs on the net's driver again, as before the repair, and the buffer's output is
+# short. The legalization after the repair places it.
+proc place_hold_buffers_by_loads {before reach_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set moved 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || [dict exists $before $name]} {
+      continue
+    }
+    incr checked
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      incr count
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {!$count} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) <= $reach_um * $units} {
+      continue
+    }
+    set point [nearest_row_point $centre_x $centre_y [expr {20 * $units}]]
+    if {$point eq {}} {
+      utl::warn FLW 84 "$name: no free row near its loads"
+      continue
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    incr moved
+    utl::info FLW 85 [format "%s moved %.1f um to its loads" $name \
+      [expr {double(abs($centre_x - $x) + abs($centre_y - $y)) / $units}]]
+  }
+  utl::info FLW 86 "$checked hold buffers added, $moved moved to their loads"
 }
