@@ -195,9 +195,48 @@ proc strengthen_slow_nets {limit_ps fraction} {
 # the egress arrival register, 400 um across the die, missed by up to 23.1 ps at SS behind BUFx3 repeaters that drove
 # 25 to 32 fF each. Every buffer on a path whose setup slack at the slow corner is below the margin, clock buffers
 # and hold buffers aside, is raised to the strongest buffer of its threshold flavour.
+# The clock network is left alone: a path from an input port counts from its reference register's clock pin, so its
+# pins include the clock tree's buffers up to that register, and the first ECO with this step raised the four
+# buffers of the clock trunk behind the clk port.
+proc clock_network_instances {} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "CLOCK" || [[$bterm getNet] getSigType] eq "CLOCK" || [$bterm getName] in {clk ring_clk}} {
+      lappend front [$bterm getNet]
+    }
+  }
+  while {[llength $front]} {
+    set front [lassign $front net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $members [$inst getName]]} {
+        continue
+      }
+      dict set members [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return $members
+}
+
 proc strengthen_setup_paths {margin_ps max_paths} {
   set raised 0
   set ends 0
+  set clock_cells [clock_network_instances]
+  utl::info FLW 87 "[dict size $clock_cells] cells in the clock network are left as they are"
   foreach path_end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count $max_paths \
       -endpoint_path_count 1] {
     incr ends
@@ -208,7 +247,8 @@ proc strengthen_setup_paths {margin_ps max_paths} {
       }
       set name [get_full_name $inst]
       set master [get_property $inst ref_name]
-      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> flavour] || [string match clkbuf* $name] || [string match hold* $name]} {
+      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> flavour] || [dict exists $clock_cells $name] ||
+          [string match clkbuf* $name] || [string match hold* $name]} {
         continue
       }
       set strong BUFx16f_ASAP7_75t_$flavour
