@@ -136,6 +136,10 @@ route-top: top
 # The top's ECO repairs hold at FF, moves far registers to a nearer leaf and hangs late port registers higher, delays
 # the reset synchronizers' asynchronous pins for removal in scan shift, and gives nets whose extracted slew is near
 # the limit a strong driver (flow/dfa_engine/eco_edits.tcl). It extracts the routed database itself.
+# Its hold margin is 10 ps: the top times the clusters through their views, and flat timing of the release run read
+# hold at FF 6.8 ps worse than the top's sign-off (u_cluster2/report_state[25] to u_sequencer.reported_state[11][4],
+# -4.0 ps flat against +2.8 ps with the views), with the ECO's margin at 5 ps.
+TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_ODB = build/dfa_engine/results/asap7/dfa_engine/eco/6_final.odb
 
 final-top: route-top
@@ -145,7 +149,7 @@ final-top: route-top
 
 $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl \
   flow/lib/eco_repairs.tcl flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
-	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=5 ECO_SPEF_DIR=none
+	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine
