@@ -1,6 +1,9 @@
 if {[info commands register_leaves] eq ""} {
   source $::env(FLOW_LIB)/sram_clocks.tcl
 }
+if {[info commands nearest_row_point] eq ""} {
+  source $::env(FLOW_LIB)/macro_clocks.tcl
+}
 
 # far register sinks
 # The tree builder clusters sinks by distance alone, so a leaf can reach across a fence or a channel to a register
@@ -180,4 +183,82 @@ proc port_registers {bterms} {
     set front $next
   }
   return $registers
+}
+
+# useful skew on a register group
+# The registers whose names match the pattern take their clock through count buffers of the given cell, one chain for
+# each leaf net that they hang on, standing at their centre and in their region's group. In run 022 the paths from
+# the sequencer's result slots to the egress arrival registers, 400 um across the die, missed setup by up to 44 ps at
+# SS after the ECO: the arrival registers stand in the egress strip, whose registers are all fed at the mean arrival
+# of the register tree (105 ps before the sequencer's registers), while their own paths on to the egress output
+# registers kept 608 ps of setup and the paths into them 47 ps of hold at SS.
+proc delay_register_clocks {pattern buffer_cell count} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 88 "no cell $buffer_cell"
+  }
+  set by_net [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend by_net [[$clock_pin getNet] getName] $clock_pin
+  }
+  if {![dict size $by_net]} {
+    utl::error FLW 89 "no register matches $pattern"
+  }
+  set index 0
+  set registers 0
+  dict for {net_name pins} $by_net {
+    set net [$block findNet $net_name]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set point [nearest_row_point [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}] [expr {20 * $units}]]
+    if {$point eq {}} {
+      utl::error FLW 90 "no free row near the registers on $net_name"
+    }
+    set group [[[lindex $pins 0] getInst] getGroup]
+    set created {}
+    set feed $net
+    for {set step 0} {$step < $count} {incr step} {
+      set buffer [odb::dbInst_create $block $master clkbuf_skew_${index}_$step]
+      $buffer setLocation {*}$point
+      $buffer setPlacementStatus PLACED
+      if {$group ne "NULL"} {
+        $group addInst $buffer
+      }
+      set out [odb::dbNet_create $block clkbuf_skew_${index}_${step}_net]
+      $out setSigType CLOCK
+      lappend created $out
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $out
+      set feed $out
+    }
+    # An ECO holds the clock nets, so the hold is lifted for the move alone.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $feed
+    }
+    $net setDoNotTouch $held
+    # the new clock nets are held too, once connected
+    foreach out $created {
+      $out setDoNotTouch $held
+    }
+    incr registers [llength $pins]
+    incr index
+  }
+  utl::info FLW 91 "$registers registers of $pattern clocked through $count $buffer_cell on $index leaf nets"
 }

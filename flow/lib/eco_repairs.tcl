@@ -251,6 +251,13 @@ proc strengthen_setup_paths {margin_ps max_paths} {
           [string match clkbuf* $name] || [string match hold* $name]} {
         continue
       }
+      # A buffer on an input port's net stays: its larger input would load the port's driver, which the constraints
+      # set weak, and a static trial on run 022's ECO result lost 7.7 ps on u_cluster3/scan_in[11] so.
+      set db_inst [[ord::get_db_block] findInst $name]
+      set input_net [[$db_inst findITerm A] getNet]
+      if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} {
+        continue
+      }
       set strong BUFx16f_ASAP7_75t_$flavour
       if {$master ne $strong} {
         replace_cell [get_cells $name] $strong
