@@ -388,8 +388,14 @@ ci-layout: ci-flow
 	signoff run signoff/dfa_engine.toml -j 4 --early $(TOP_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/dfa_engine.early
 
 # layout pictures
+# save_image of each level's final database, then at most 256 colours (scripts/png_palette.py), as in runs/
 images:
-	IMAGE_ODB=$(CLUSTER_BASE)/$(STAGE).odb IMAGE_PNG=build/dfa_cluster.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/image.tcl
+	IMAGE_ODB=$(CLUSTER_RESULTS)/6_final.odb IMAGE_PNG=build/dfa_cluster-full.png IMAGE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/image.tcl
+	python3 scripts/png_palette.py build/dfa_cluster-full.png build/dfa_cluster.png
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=build/dfa_engine-full.png IMAGE_RESOLUTION=0.476 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/image.tcl
+	python3 scripts/png_palette.py build/dfa_engine-full.png build/dfa_engine.png
 
 clean:
 	rm -rf build/dfa_cluster build/dfa_engine
