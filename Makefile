@@ -25,9 +25,9 @@ TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk
 CLUSTER_VARIANT ?= eco
 CLUSTER_BASE = build/dfa_cluster/results/asap7/dfa_cluster/base
 CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/$(CLUSTER_VARIANT)
-# The top's layout ends in its ECO stage too; its stages up to routing stay in the base variant.
+# The top's layout ends in its second ECO round (variant eco2); its stages up to routing stay in the base variant.
 TOP_BASE = build/dfa_engine/results/asap7/dfa_engine/base
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= eco2
 TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/$(TOP_VARIANT)
 
 # KLayout's DEF reader folds a wire's end segment that is shorter than half the wire width into the segment before
@@ -142,14 +142,27 @@ route-top: top
 TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_ODB = build/dfa_engine/results/asap7/dfa_engine/eco/6_final.odb
 
+TOP_ECO2_ODB = build/dfa_engine/results/asap7/dfa_engine/eco2/6_final.odb
+TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl flow/lib/eco_repairs.tcl \
+  flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl \
+  constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
+
 final-top: route-top
 	$(TOP) finish
 	$(call stream_check,build/dfa_engine/logs/asap7/dfa_engine/base/6_1_merge.log)
-	$(MAKE) --no-print-directory $(TOP_ECO_ODB)
+	$(MAKE) --no-print-directory $(TOP_ECO2_ODB)
 
-$(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl \
-  flow/lib/eco_repairs.tcl flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
+$(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
+
+# The second round starts from the first's routed result, whose extraction now holds the nets that the first added:
+# the first round repairs on the extraction of the database before it, on which its new nets have no parasitics, and
+# in a trial on run 022's routed database it routed setup 40 ps below what it saw, and slew over the limit on the
+# input of a hold buffer that it had moved and of a buffer that it had raised. The second round leaves out the clock
+# edits ahead of the repair, which the first has made.
+$(TOP_ECO2_ODB): $(TOP_ECO_ODB) $(TOP_ECO_INPUTS)
+	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco2 ECO_SOURCE_VARIANT=eco ECO_OWN_EDITS=0 \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine

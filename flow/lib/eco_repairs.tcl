@@ -98,11 +98,29 @@ proc delay_reset_removal {shift_sdc ports margin_ps buffer_cell max_buffers} {
 # more: in run 021c a 166 um net along the horizontal channel, driven by a BUFx3, reached 388 ps at SS against 320 ps.
 # Every net with a pin over the fraction of the limit, on the extraction, gets its driver raised to the strongest
 # buffer of its threshold flavour where the driver is a buffer, and a strong buffer behind any other driver.
-# A driver that is a hardened block's pin gets a strong buffer beside the pin.
+# A driver that is a hardened block's pin gets a strong buffer beside the pin. A raised buffer loads its own input net
+# more, so the nets are read again after each pass, up to three, each net treated once: in run 022's ECO
+# place7313, raised to a BUFx16f, took its input from u_cluster3 from under the bound to 334 ps at SS.
 proc strengthen_slow_nets {limit_ps fraction} {
+  set done [dict create]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set handled [strengthen_slow_nets_pass $limit_ps $fraction $done]
+    if {![llength $handled]} {
+      break
+    }
+    foreach name $handled {
+      dict set done $name 1
+    }
+  }
+}
+
+proc strengthen_slow_nets_pass {limit_ps fraction done} {
   set block [ord::get_db_block]
   set bound [expr {$limit_ps * $fraction}]
   set nets [dict create]
+  if {![info exists ::slew_buffers]} {
+    set ::slew_buffers 0
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -111,6 +129,9 @@ proc strengthen_slow_nets {limit_ps fraction} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {[dict exists $done [$net getName]]} {
         continue
       }
       set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
@@ -151,7 +172,8 @@ proc strengthen_slow_nets {limit_ps fraction} {
       set units [[ord::get_db_block] getDbUnitsPerMicron]
       insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins [get_pins $loads] \
         -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
-        -buffer_name slew_buffer_$buffered -net_name slew_buffer_${buffered}_net
+        -buffer_name slew_buffer_$::slew_buffers -net_name slew_buffer_${::slew_buffers}_net
+      incr ::slew_buffers
       incr buffered
       utl::info FLW 83 "[$net getName]: a BUFx16f beside the pin [$inst getName]/[[$driver getMTerm] getName]"
       continue
@@ -182,12 +204,14 @@ proc strengthen_slow_nets {limit_ps fraction} {
       set units [[ord::get_db_block] getDbUnitsPerMicron]
       insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$flavour -load_pins [get_pins $loads] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name slew_buffer_$buffered -net_name slew_buffer_${buffered}_net
+        -buffer_name slew_buffer_$::slew_buffers -net_name slew_buffer_${::slew_buffers}_net
+      incr ::slew_buffers
       incr buffered
       utl::info FLW 76 "[$net getName]: a BUFx16f behind [$inst getName] ($master)"
     }
   }
   utl::info FLW 77 "[dict size $nets] nets over [format %.0f $bound] ps of slew: $raised drivers raised, $buffered buffers added"
+  return [dict keys $nets]
 }
 
 # strong buffers on the worst setup paths
