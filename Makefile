@@ -159,9 +159,9 @@ $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
 # the first round repairs on the extraction of the database before it, on which its new nets have no parasitics, and
 # in a trial on run 022's routed database it routed setup 40 ps below what it saw, and slew over the limit on the
 # input of a hold buffer that it had moved and of a buffer that it had raised. The second round leaves out the clock
-# edits ahead of the repair, which the first has made.
+# edits ahead of the repair, which the first has made, and the slew repair on global routes (flow/lib/eco.tcl).
 $(TOP_ECO2_ODB): $(TOP_ECO_ODB) $(TOP_ECO_INPUTS)
-	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco2 ECO_SOURCE_VARIANT=eco ECO_OWN_EDITS=0 \
+	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco2 ECO_SOURCE_VARIANT=eco ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
 
 signoff-top: final-top

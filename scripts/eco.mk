@@ -7,6 +7,8 @@ ECO_SOURCE ?= 6_final
 ECO_SOURCE_VARIANT ?= base
 # 0 leaves out the level's own edits ahead of the repair (flow/LEVEL/eco_edits.tcl), for a round after the first
 ECO_OWN_EDITS ?= 1
+# 0 leaves out the slew repair on global routes (flow/lib/eco.tcl), for a round after the first
+ECO_REPAIR_DESIGN ?= 1
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
 # Routing left data slews up to 9% over Liberty's limit in run 006, so repair keeps 20% in hand.
@@ -30,7 +32,7 @@ define eco_stage
 	  RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_ODB=$(2)/results/asap7/$(1)/$(ECO_SOURCE_VARIANT)/$(ECO_SOURCE).odb ECO_SPEF_DIR=$(call eco_spef,$(1)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$(1))" \
+	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$(1))" ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  ECO_EDITS_TCL=$(if $(filter 1,$(ECO_OWN_EDITS)),$(wildcard flow/$(1)/eco_edits.tcl)) ECO_REPAIR_EDITS_TCL=$(wildcard flow/$(1)/eco_repair_edits.tcl)
 	cp $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc
 	$(ORFS) NUM_CORES=$(3) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -129,9 +129,16 @@ source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 # repair_design reads no extracted parasitics (EST-0027), and with wire load models it passed a net of run 021d at
 # 366 ps of slew on its routed wire (net2709, 22 loads, 27 um from its driver) that sign-off failed on 22 pins. It
-# repairs on the global route's parasitics instead.
-estimate_parasitics -global_routing
-repair_design_helper
+# repairs on the global route's parasitics instead. A round that starts from an ECO's result leaves it out
+# (ECO_REPAIR_DESIGN 0): the global routes of the nets that the first round resized reach their old pins there
+# (EST-0026), and the second round on run 022's result stopped with RSZ-0074; its slews are the extraction's, which
+# strengthen_slow_nets reads (flow/lib/eco_repairs.tcl).
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) ne "0"} {
+  estimate_parasitics -global_routing
+  repair_design_helper
+} else {
+  utl::info FLW 92 "the slew repair on global routes is left out in this round"
+}
 # Timing repair reads the extraction again: on the global route's parasitics the hold repair of run 021d's second ECO
 # left -7.8 ps at FF on the extracted result. The new buffers' nets have no parasitics there, and are short.
 read_before_parasitics
