@@ -289,6 +289,14 @@ clock step (``flow/dfa_engine/clock.tcl``) then changes six things:
   each other, and each group is fed from the register tree's root through a
   chain of its own that ends at the mean, as the egress leaves are.
 
+A chain runs along an L whose bend stands on a free row. Where a sample of
+the L finds no free row within 5 um, the other L is taken, and where that
+misses too, the shortest path around the macros on a 2 um grid. In run 022
+both bends of one late-leaf chain fell on the record memory and the west
+column's banks, the chain took the L over ``u_cluster1`` with no buffer
+on it, and its first buffer drove 245 um (341 ps of slew at SS). In run 023
+that chain has a buffer every 60 um around the record memory.
+
 ``ring_clk`` at the top drives 70 registers and the cluster pins through
 their chains. The flow's hold repair runs a second pass under the shift
 constraints, and takes its own buffers out again where they cost
@@ -302,6 +310,18 @@ checks need in a session of its own for each corner, with the shift
 constraints alone, and puts them in front of the synchronizers' reset pins
 (``flow/lib/eco_repairs.tcl``); on run 021c's database that count was four
 at SS and five at FF.
+
+The top's ECO also clocks the 69 egress arrival registers through one BUFx4
+more than the strip's other registers. Their inputs come from the
+sequencer's result slots across the die, launched about 105 ps after the
+strip's registers are clocked, while their outputs go on to the egress
+output registers beside them with over 600 ps of setup to spare (run 022).
+The ECO runs twice. The first round repairs on the extraction of the
+routed database, on which the nets that it adds have no parasitics, and the
+second repairs its routed result again, with the clock edits and the slew
+repair on global routes left out. Both keep 10 ps of hold at FF, because
+the cluster views read hold out of the clusters 6.8 ps better than flat
+timing (release run).
 
 Insertion delay is the arrival at the register clock pins after the clock
 port, with extracted parasitics:
