@@ -172,14 +172,15 @@ ci-flow: place-cluster
 	$(MAKE) --no-print-directory check-floorplan LEVEL=dfa_cluster
 
 check-floorplan:
-	CHECK_LEVEL=$(LEVEL) CHECK_ODB=build/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE).odb CHECK_CONFIG=flow/$(LEVEL)/config.mk \
+	FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=$(LEVEL) CHECK_ODB=build/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE).odb CHECK_CONFIG=flow/$(LEVEL)/config.mk \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # The check must fail on settings that route the cluster above M5.
 check-floorplan-negative:
 	sed 's/^export MAX_ROUTING_LAYER = M5/export MAX_ROUTING_LAYER = M7/' flow/dfa_cluster/config.mk > build/check_negative.mk
-	! CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_BASE)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	! FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_BASE)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > build/check_negative.log 2>&1
+	grep -q '^MISS  MAX_ROUTING_LAYER M7 is M5' build/check_negative.log
 
 # hand-off views of both levels, from their routed databases and the sign-off run's extraction
 # The sign-off run extracts each level once per corner, so the views, parasitics and constraints are all timed on what

@@ -108,6 +108,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/dfa_engine/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route_repair.tcl
+# Detailed routing stops after its 17th pass. Run 023 reached 2 markers by the 16th pass (45 minutes) and 1 by the
+# 32nd, and then spent over 35 minutes in its 49th pass on that one; the ECO's detailed route, which follows, clears
+# what is left.
+export DETAILED_ROUTE_END_ITERATION = 17
 
 # layout
 # The cluster's own GDS is merged in, and the SRAMs are abstracts without layout.
