@@ -6,9 +6,12 @@ the chip between the flow classifier and the policy engine. It contains four
 placed instances of ``dfa_cluster``. Its signals are routed on M2 to M7, and
 its supply mesh on M8 and M9, whose M9 straps are the supply pins. The
 ports, fields and protocols are given in the Interface chapter. The figures
-below are those of the top's run 015 and the cluster's run 011, with
-extracted parasitics. Neither level is signed off yet, and the misses that
-touch the boundary are listed at the end.
+below are those of the release run, a complete ``make signoff`` on a clean
+checkout of commit fa779c4 with the top's layout of run 022 and the
+cluster's of run 021d, with extracted parasitics, unless another run is
+named. In the release run ``dfa_cluster`` signs off (SIGNOFF PASS, 30
+checks) and ``dfa_engine`` does not (SIGNOFF FAIL, 27 checks passed). The
+misses are listed at the end.
 
 Pins
 ----
@@ -60,17 +63,18 @@ therefore come straight from a register in the policy engine.
 =======================================  =====  =================  =============  ===============  ===============
 ports                                    dir    inside             outside (max)  setup slack, SS  hold slack, FF
 =======================================  =====  =================  =============  ===============  ===============
-``in_valid``, ``in_first``, ``in_data``  in     pin register       0.45 ns        +135.9 ps        +4.7 ps
-``in_ready``                             out    register           0.45 ns        +344.7 ps        +65.4 ps
-``out_ready``                            in     logic into the     0.5 ns         -0.3 ps          +14.8 ps
+``in_valid``, ``in_first``, ``in_data``  in     pin register       0.45 ns        +98.4 ps         +10.2 ps
+``in_ready``                             out    register           0.45 ns        +303.8 ps        +87.9 ps
+``out_ready``                            in     logic into the     0.5 ns         +8.9 ps          +16.2 ps
                                                 output register
-``out_valid``, ``out_data``              out    register           0.5 ns         +259.7 ps        +53.5 ps
+``out_valid``, ``out_data``              out    register           0.5 ns         +258.4 ps        +42.0 ps
 =======================================  =====  =================  =============  ===============  ===============
 
 The budget is the delay outside the engine, counted from the mean clock
 arrival at the engine's port registers. The minimum delay outside is 0 for
 every port. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs
-with a 4 fF load. The slacks are those of the sign-off of run 015.
+with a 4 fF load. The slacks are those of the top's sign-off in the
+release run.
 
 .. include:: pin_order.rst
 
@@ -95,101 +99,104 @@ blocks' registers at that arrival, which comes after the clock pin by:
 ==============  ====================  ====================  ====================
 clock           SS                    TT                    FF
 ==============  ====================  ====================  ====================
-``clk``         646.5 ps              506.9 ps              430.2 ps
-``ring_clk``    317.1 ps              236.0 ps              190.4 ps
+``clk``         663.5 ps              519.2 ps              438.9 ps
+``ring_clk``    322.9 ps              239.9 ps              193.2 ps
 ==============  ====================  ====================  ====================
 
-These are the means over all registers of each clock in run 015. The
-budgets count from the register nearest that mean, which lies within 0.1 ps
-of it at every corner.
+These are the means over all registers of each clock in the release run
+(``make port-clocks``). The budgets count from the register nearest that
+mean, which lies within 0.1 ps of it at every corner.
 
 Clock arrival at each interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make port-clocks`` measures the clock arrival at the port registers of
 every interface on each level's routed database, with the sign-off
-extraction and the functional constraints, one corner a session. The top's
-figures are of run 015 and the cluster's of the database of run 006, whose
-sign-off run is run 011.
+extraction and the functional constraints, one corner a session. The
+figures below are those of the release run, on the top's database of run
+022 and the cluster's of run 021d.
 
 An arrival counts from the clock edge at the port and includes the
-``BUFx2_ASAP7_75t_R`` driver that the constraints place on each clock port,
-which takes 19.3 to 23.3 ps on ``clk`` and 15.2 to 20.0 ps on ``ring_clk``
-at SS. A register's arrival is the midpoint of its early and late arrival.
-SRAMs, clusters and clock gates are left out. The port registers of an
-interface are found from the fan-out of its input ports and the fan-in of
-its output ports. The top's ``scan_in`` bits 16 to 79 end on cluster pins
-and are counted in the cluster's table. Skew is the latest arrival less the
+``BUFx2_ASAP7_75t_R`` driver that the constraints place on each clock port.
+In the worst paths of the release run's sign-off at SS that driver takes
+11.1 to 13.3 ps on ``clk`` and 17.9 to 25.0 ps on ``ring_clk``. A
+register's arrival is the midpoint of its early and late arrival. SRAMs,
+clusters and clock gates are left out. The port registers of an interface
+are found from the fan-out of its input ports and the fan-in of its output
+ports. The top's scan port paths that end on cluster pins (72 in the release
+run) are left to the cluster's table. Skew is the latest arrival less the
 earliest among the interface's registers, and offset is the largest distance
-of one of them from the mean of all registers of the clock. All times are
-in ps.
+of one of them from the mean of all registers of the clock. All times are in
+ps.
 
-``dfa_engine``, run 015, with the means of all registers given above:
+``dfa_engine``, release run, with the means of all registers given above:
 
 =========  ============  ======  =========  =====  =====  =====  =====  ======
 interface  clock         corner  registers  min    mean   max    skew   offset
 =========  ============  ======  =========  =====  =====  =====  =====  ======
-ingress    ``clk``       SS      131        607.9  640.1  654.8  47.0   38.6
-ingress    ``clk``       TT      131        472.5  501.6  516.1  43.6   34.4
-ingress    ``clk``       FF      131        398.0  426.0  440.9  42.9   32.2
-egress     ``clk``       SS      71         639.4  641.2  642.5  3.1    7.1
-egress     ``clk``       TT      71         494.8  496.8  498.1  3.3    12.1
-egress     ``clk``       FF      71         414.2  416.4  417.8  3.6    16.0
-ring       ``ring_clk``  SS      36         315.8  317.0  318.3  2.5    1.3
-ring       ``ring_clk``  TT      36         234.7  235.9  237.2  2.6    1.3
-ring       ``ring_clk``  FF      36         189.0  190.3  191.7  2.7    1.4
-scan       ``clk``       SS      30         607.9  640.6  700.3  92.5   53.8
-scan       ``clk``       TT      30         472.5  501.6  553.9  81.5   47.0
-scan       ``clk``       FF      30         398.0  425.3  473.3  75.3   43.1
-scan       ``ring_clk``  SS      2          316.5  316.6  316.7  0.2    0.6
-scan       ``ring_clk``  TT      2          235.4  235.6  235.7  0.4    0.6
-scan       ``ring_clk``  FF      2          189.7  189.9  190.2  0.4    0.7
+ingress    ``clk``       SS      131        642.1  661.5  675.6  33.5   21.4
+ingress    ``clk``       TT      131        501.5  518.0  529.4  28.0   17.7
+ingress    ``clk``       FF      131        422.9  438.4  448.6  25.8   16.0
+egress     ``clk``       SS      71         647.9  651.0  652.4  4.5    15.6
+egress     ``clk``       TT      71         502.6  505.8  507.1  4.5    16.6
+egress     ``clk``       FF      71         420.8  424.2  425.5  4.7    18.1
+ring       ``ring_clk``  SS      36         319.8  323.2  324.8  5.0    3.1
+ring       ``ring_clk``  TT      36         236.8  240.2  241.9  5.1    3.1
+ring       ``ring_clk``  FF      36         189.9  193.4  195.2  5.3    3.3
+scan       ``clk``       SS      30         642.6  658.1  674.2  31.6   20.9
+scan       ``clk``       TT      30         498.4  514.9  528.8  30.4   20.8
+scan       ``clk``       FF      30         418.2  435.3  454.3  36.1   20.7
+scan       ``ring_clk``  SS      2          322.0  323.4  324.8  2.8    1.9
+scan       ``ring_clk``  TT      2          238.9  240.4  241.9  3.0    2.0
+scan       ``ring_clk``  FF      2          191.9  193.6  195.2  3.3    2.0
 =========  ============  ======  =========  =====  =====  =====  =====  ======
 
-``dfa_cluster``, database of run 006, where the rows of all registers give
-the mean from which the cluster's budgets count:
+``dfa_cluster``, release run, where the rows of all registers give the mean
+from which the cluster's budgets count:
 
 =============  ============  ======  =========  =====  =====  =====  =====  ======
 interface      clock         corner  registers  min    mean   max    skew   offset
 =============  ============  ======  =========  =====  =====  =====  =====  ======
-all registers  ``clk``       SS      5124       302.2  352.9  418.1  115.9  65.2
-all registers  ``clk``       TT      5124       220.5  259.6  320.6  100.2  61.0
-all registers  ``clk``       FF      5124       177.6  210.7  270.0  92.4   59.3
-all registers  ``ring_clk``  SS      100        72.1   74.6   77.8   5.6    3.1
-all registers  ``ring_clk``  TT      100        52.1   54.7   57.7   5.6    3.0
-all registers  ``ring_clk``  FF      100        41.0   43.8   46.8   5.8    3.0
-feed           ``clk``       SS      141        336.1  343.3  356.0  19.9   16.8
-feed           ``clk``       TT      141        243.0  251.3  262.1  19.1   16.6
-feed           ``clk``       FF      141        194.1  203.5  213.4  19.3   16.6
-order          ``clk``       SS      72         336.2  343.5  355.8  19.6   16.7
-order          ``clk``       TT      72         242.6  251.6  261.9  19.3   17.0
-order          ``clk``       FF      72         193.7  203.9  213.2  19.5   17.0
-report         ``clk``       SS      81         336.2  345.1  354.4  18.2   16.7
-report         ``clk``       TT      81         243.2  252.8  260.9  17.7   16.4
-report         ``clk``       FF      81         194.4  205.0  212.6  18.3   16.3
-ring           ``ring_clk``  SS      19         72.2   73.8   77.5   5.3    2.9
-ring           ``ring_clk``  TT      19         52.5   54.0   57.4   4.9    2.7
-ring           ``ring_clk``  FF      19         41.7   43.2   46.5   4.8    2.7
-scan           ``clk``       SS      30         323.0  349.1  374.2  51.2   29.9
-scan           ``clk``       TT      30         232.0  256.4  277.3  45.3   27.6
-scan           ``clk``       FF      30         185.0  207.8  228.2  43.3   25.7
-scan           ``ring_clk``  SS      2          74.9   75.6   76.2   1.3    1.6
-scan           ``ring_clk``  TT      2          55.0   55.6   56.2   1.2    1.5
-scan           ``ring_clk``  FF      2          44.3   44.8   45.4   1.1    1.6
-reset          ``clk``       SS      1          340.6  340.6  340.6  0.0    12.3
-reset          ``clk``       TT      1          248.4  248.4  248.4  0.0    11.2
-reset          ``clk``       FF      1          200.6  200.6  200.6  0.0    10.1
-reset          ``ring_clk``  SS      1          75.2   75.2   75.2   0.0    0.6
-reset          ``ring_clk``  TT      1          55.3   55.3   55.3   0.0    0.6
-reset          ``ring_clk``  FF      1          44.5   44.5   44.5   0.0    0.7
+all registers  ``clk``       SS      5124       349.2  395.4  515.0  165.8  119.7
+all registers  ``clk``       TT      5124       246.0  284.0  380.8  134.9  96.8
+all registers  ``clk``       FF      5124       189.7  222.8  306.2  116.5  83.4
+all registers  ``ring_clk``  SS      100        77.9   80.6   82.7   4.8    2.7
+all registers  ``ring_clk``  TT      100        56.1   58.5   60.2   4.1    2.4
+all registers  ``ring_clk``  FF      100        43.6   45.8   47.3   3.8    2.3
+feed           ``clk``       SS      141        371.1  383.9  400.9  29.8   24.3
+feed           ``clk``       TT      141        262.0  272.6  281.3  19.3   22.0
+feed           ``clk``       FF      141        202.2  211.8  216.2  14.0   20.6
+order          ``clk``       SS      72         370.2  384.5  402.1  32.0   25.2
+order          ``clk``       TT      72         261.0  272.1  282.6  21.6   23.0
+order          ``clk``       FF      72         201.3  210.7  217.6  16.3   21.5
+report         ``clk``       SS      81         370.4  382.2  406.9  36.5   25.0
+report         ``clk``       TT      81         261.3  271.0  285.5  24.3   22.7
+report         ``clk``       FF      81         201.5  210.4  219.5  17.9   21.3
+ring           ``ring_clk``  SS      19         78.0   79.6   81.1   3.1    2.6
+ring           ``ring_clk``  TT      19         56.2   57.7   58.8   2.6    2.3
+ring           ``ring_clk``  FF      19         43.6   45.2   46.2   2.6    2.2
+scan           ``clk``       SS      30         352.7  389.7  430.0  77.3   42.7
+scan           ``clk``       TT      30         252.9  280.4  321.4  68.6   37.4
+scan           ``clk``       FF      30         197.9  220.3  261.0  63.2   38.2
+scan           ``ring_clk``  SS      2          80.9   81.3   81.6   0.8    1.0
+scan           ``ring_clk``  TT      2          58.8   58.9   59.1   0.3    0.6
+scan           ``ring_clk``  FF      2          46.1   46.1   46.1   0.0    0.3
+reset          ``clk``       SS      1          376.0  376.0  376.0  0.0    19.4
+reset          ``clk``       TT      1          265.5  265.5  265.5  0.0    18.5
+reset          ``clk``       FF      1          205.1  205.1  205.1  0.0    17.7
+reset          ``ring_clk``  SS      1          80.5   80.5   80.5   0.0    0.1
+reset          ``ring_clk``  TT      1          58.6   58.6   58.6   0.0    0.1
+reset          ``ring_clk``  FF      1          46.1   46.1   46.1   0.0    0.3
 =============  ============  ======  =========  =====  =====  =====  =====  ======
 
 The specification places port registers within 30 ps of the mean arrival,
-and the sign-off checks 50 ps on ``clk``. Every cluster interface is within
-30 ps. At the top the ingress registers stand up to 38.6 ps from the mean at
-SS and the scan registers up to 53.8 ps, the latter at
-``u_sequencer.record_offset[13][3]``, which also exceeds the sign-off's
-50 ps.
+and the sign-off checks 50 ps on ``clk``. At the top every interface is
+within 21.4 ps at every corner. In the cluster the feed, order, report, ring
+and reset registers are within 25.2 ps. The cluster's scan registers stand
+up to 42.7 ps from the mean at SS, 37.4 ps at TT and 38.2 ps at FF, which is
+over the specification's 30 ps and within the sign-off's 50 ps. The
+cluster's sign-off reads its worst port register at SS 42.5 ps from the
+mean (``g_lane[1].u_lane.u_words.g_slot[0].word_q[66]`` at 352.7 ps).
 
 Resets
 ------
@@ -220,7 +227,8 @@ overlap in any order.
 
 In function mode the reset pins have no clock budget. Each is bounded by
 1.0 ns to its synchronizer and has no hold check, and the release meets
-recovery with 194.6 ps (``rst_n``) and 514.8 ps (``ring_rst_n``) at SS. In
+recovery with 79.3 ps (``rst_n``) and 454.6 ps (``ring_rst_n``) at SS in
+the release run. In
 scan shift ``test_mode`` bypasses both synchronizers, so each reset pin
 drives its flops as a plain input on the shift clock, and the tester holds
 both pins high while it shifts.
@@ -245,8 +253,8 @@ ports                                           clock         function (max)   s
 Each budget is the delay outside the engine in both directions, counted
 from the mean arrival of its clock at the engine's port registers, with a
 minimum of 0. In shift every port has 40% of the 10 ns period. The ring
-ports meet their budgets with 2,755 ps of setup slack or more at SS and
-10.1 ps of hold slack at FF (run 015).
+ports meet their budgets with 2,747 ps of setup slack or more at SS and
+14.0 ps of hold slack at FF (release run).
 
 Cluster instances
 -----------------
@@ -341,22 +349,27 @@ clusters (361.2 to 409.0 ps), so the clusters' outputs must hold longer than
 a minimum of 0 allows. ``u_cluster0``'s ring port registers are clocked at
 325.4 ps against 190.4 ps for the top's ring registers, so the ring inputs
 of the first cluster arrive before its clock. These arrivals are from
-``make flat-timing`` on run 015. The early budgets also hold if a later top
-brings its port registers to the clusters' arrival, as the specification
-intends, because they only ask more of the cluster.
+``make flat-timing`` on run 015. The flat timing of the release run shows
+the same order with a smaller offset on ``clk``. At FF the top's port
+registers that face the clusters are clocked at 443.7 ps on average, 21.9 to
+43.1 ps after those of the four clusters (400.6 to 421.8 ps), and
+``u_cluster0``'s ring port registers at 310.5 ps against 193.2 ps for the
+top's ring registers. The early budgets also hold if a later top brings its
+port registers to the clusters' arrival, as the specification intends,
+because they only ask more of the cluster.
 
-The cluster's routed database of run 006 was built against minimums of 0.
-Timed alone against the present budgets, it misses hold on these ports,
-which the cluster's ECO stage must repair:
+The cluster of the release run is built and signed off against these
+minimums. Its own sign-off reads this hold slack on the ports that have a
+negative minimum:
 
-==================  ======================  ======================
-ports               FF worst, violating     SS worst, violating
-==================  ======================  ======================
-``feed_req_*``      +13.6 ps, 0 of 9        +68.8 ps, 0 of 9
-``report_*``        -4.4 ps, 28 of 81       +42.1 ps, 0 of 81
-``ring_in_*``       -32.4 ps, 19 of 19      -11.1 ps, 12 of 19
-``ring_rst_n``      -28.7 ps, 1 of 1        +2.4 ps, 0 of 1
-==================  ======================  ======================
+==================  ==============  ==============
+ports               FF worst        SS worst
+==================  ==============  ==============
+``feed_req_*``      +12.1 ps        +64.6 ps
+``report_*``        +0.8 ps         +29.9 ps
+``ring_in_*``       +8.6 ps         +78.5 ps
+``ring_rst_n``      +20.8 ps        +103.7 ps
+==================  ==============  ==============
 
 The scan ports miss their late budgets in every context, because each
 cluster scan pin is wired straight to an engine scan port. The engine's
@@ -370,8 +383,8 @@ measured.
 
 The top drives every cluster clock pin from a ``BUFx16f_ASAP7_75t_L``,
 while the cluster's constraints model a ``BUFx2_ASAP7_75t_R``. At the
-cluster's first clock loads the contexts compare with that model as
-follows:
+cluster's first clock loads the contexts of run 015, with the cluster of
+run 011, compare with that model as follows:
 
 ==============  ======  ===================================  ===================================
 clock pin       corner  own constraints                      four placed contexts
@@ -387,10 +400,12 @@ clock pin       corner  own constraints                      four placed context
 The ``clk`` slews are at the far end of the pin's net (``clkbuf_0_clk``),
 and insertion is the mean register arrival less the arrival there. Every
 context is faster than the model on ``clk``, and the hold inside a cluster
-is +3.2 ps at FF in context against +2.2 ps in the cluster's own sign-off.
-On ``ring_clk`` the top's wire gives ``u_cluster0`` and ``u_cluster3``
-37.5 to 49.1 ps, above the model, and the ring's internal hold in context
-is still +10.7 ps at FF. The clock pins need no budget of their own,
+was +3.2 ps at FF in context against +2.2 ps in the cluster's own sign-off
+(run 015 and run 011). In the release run's flat timing the hold inside
+each cluster is +1.2 ps at FF, as in the cluster's own sign-off.
+On ``ring_clk`` the top's wire gives ``u_cluster0`` and ``u_cluster3`` 37.5
+to 49.1 ps, above the model, and the ring's internal hold in context is
+still +10.7 ps at FF (run 015). The clock pins need no budget of their own,
 because every port budget counts from the mean register arrival.
 
 Scan
@@ -404,39 +419,41 @@ each group of 16, chains 0 to 14 hold ``clk`` flops and chain 15 holds
 ============  ============================  ==========================
 level         ``clk`` chains (flops)        ``ring_clk`` chain (flops)
 ============  ============================  ==========================
-top           14 of 246, 1 of 240           68
+top           14 of 249, 1 of 246           68
 each cluster  14 of 341, 1 of 338           100
 ============  ============================  ==========================
 
-The chains hold 24,600 flops in all. Every scan flop has only an inverted
-output, so every flop inverts, and a bit leaves a chain with an odd number
-of flops inverted. The reset synchronizers are the only flops outside the
-chains. ``scan_en`` also drives the test enable of the clusters' clock
-gates.
+The chains hold 24,648 flops in all (release run). Every scan flop has only
+an inverted output, so every flop inverts, and a bit leaves a chain with an
+odd number of flops inverted. The reset synchronizers are the only flops
+outside the chains. ``scan_en`` also drives the test enable of the clusters'
+clock gates.
 
 To shift, the tester holds ``scan_en``, ``test_mode``, ``rst_n`` and
 ``ring_rst_n`` high and drives the 100 MHz shift clock into ``clk`` and
-``ring_clk``. The scan shift simulation of run 015 shifts every chain of the
-routed netlists of both levels.
+``ring_clk``. The scan shift simulation of the release run shifts every
+chain of the routed netlists of both levels without a mismatch.
 
 Supply
 ------
 
 The engine has one supply, VDD and VSS. Its pins are the M9 straps of its
-mesh, 1.6 um wide, a VDD and a VSS strap 0.4 um apart in every 10.0 um,
-across the whole die (43 VDD and 44 VSS shapes). The chip's grid must
-connect to every one. The mesh layers and the drop inside the engine are
-given in the specification, section Supply.
+mesh, 1.6 um wide, a VDD and a VSS strap 0.4 um apart in every 5.0 um,
+across the whole die (87 VDD and 87 VSS shapes in the release run's
+abstract). The chip's grid must connect to every one. The mesh layers and
+the drop inside the engine are given in the specification, section Supply.
 
 The specification's static IR drop limit of 3% per rail is shared out as
 2.0% in the top up to the cluster pins and 1.0% inside a cluster, both with
 the supplies ideal at the engine's M9 pins. The engine's own share is
 therefore the whole 3%, and no drop is allowed for the chip's grid ahead of
 the engine's pins within it. Any drop there must be budgeted at chip level.
+The release run reads 1.58% (VDD) and 1.62% (VSS) in the top and 0.54% and
+0.57% in the cluster.
 
-The engine draws 323.1 mW at TT on the sustained workload (run 015). This
-figure and the drop rest on the SRAM power that the specification gives,
-so they are estimates.
+The engine draws 319.1 mW at TT on the sustained workload (release run).
+This figure and the drop rest on the SRAM power that the specification
+gives, so they are estimates.
 
 Views
 -----
@@ -448,8 +465,8 @@ flat timing. ``dfa_cluster`` is handed over in the same form.
 ``build/handoff/dfa_engine`` and ``build/handoff/dfa_cluster`` from each
 level's routed database (``6_final``) and its sign-off run's extraction.
 None of them is kept in the repository. The figures in this section are
-from the views of top run 015 and of the cluster database of run 006, whose
-sign-off run is run 011.
+from the views of the release run, built from the top's layout of run 022
+and the cluster's of run 021d.
 
 ====================  ==============================  ======  ======
 view                  file                            corner  mode
@@ -508,8 +525,8 @@ with ``read_liberty -max dfa_engine_slow_late.lib`` and
 ``read_liberty -min dfa_engine_slow_early.lib`` in OpenSTA. A tool that
 takes one view for each corner must be given the late view. Its hold
 figures at the engine's outputs are then optimistic by the difference
-between the late and early clock-to-output arcs, about 114 ps at SS and
-72 ps at FF (``in_ready``).
+between the late and early clock-to-output arcs, about 122 ps at SS and
+76 ps at FF (``in_ready``).
 
 The views carry the engine's own on-chip variation, 5% early and late on
 cells and nets and 10% on the SRAMs that have only a typical view, as the
@@ -532,9 +549,21 @@ flat from the netlist, parasitics and shift constraints.
 
 The engine's views time the clusters by the cluster views that the top was
 built and signed off with, from the cluster's flow results
-(``dfa_cluster_CORNER.lib``). Those are single nominal views without
-derates, of which the top's sign-off derates only the delay arcs. The
-cluster's hand-off pair is written by the same script as the engine's.
+(``dfa_cluster_CORNER.lib``). The cluster's hand-off pair is written by the
+same script as the engine's.
+
+The cluster views hold scalar setup and hold checks, written at the
+cluster's own input slew of zero and with the capture clock at the late
+derate. They therefore read setup at the cluster inputs better than flat
+timing does, and the top's sign-off and the engine's views inherit this.
+On the scan inputs the difference is about 68 ps at SS, of which about
+33 ps is the on-chip variation of the cluster's clock tree that the views
+leave out, and about 35 ps comes from the 136 ps slew at the top's pin into
+the cluster's first buffer. In the release run the top's sign-off reads
++10.9 ps of setup from ``scan_in[27]`` into ``u_cluster0`` at SS, where
+flat timing reads -59.4 ps. Hold out of the clusters reads about 6.8 ps
+better in the views than in flat timing, so the top's ECO keeps 10 ps of
+hold at FF.
 
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,70 +600,65 @@ fail against the SS figures.
 =========  =============  ==========  ==========  ==========  ==========
 interface  check          view, SS    sign-off    view, FF    sign-off
 =========  =============  ==========  ==========  ==========  ==========
-ingress    input setup    138.4       135.9       329.7       327.5
-ingress    input hold     43.4        42.3        4.0         4.7
-ingress    output setup   346.0       344.7       435.6       435.5
-ingress    output hold    140.1       138.6       65.1        65.4
-egress     input setup    0.8         -0.3        196.9       195.8
-egress     input hold     45.1        45.0        14.9        14.8
-egress     output setup   259.6       259.7       376.2       377.3
-egress     output hold    135.1       132.9       54.2        53.5
-ring       input setup    2758.3      2755.2      2864.1      2862.7
-ring       input hold     43.1        43.1        9.8         10.1
-ring       output setup   2839.7      2839.3      2904.4      2904.3
-ring       output hold    92.4        88.9        43.6        42.1
-scan       input setup    11.5        19.8        218.5       216.7
-scan       input hold     -24.3       -23.4       -31.3       -30.5
-scan       output setup   -2.1        -1.6        180.4       181.7
-scan       output hold    95.6        94.7        38.6        40.0
+ingress    input setup    99.1        98.4        302.3       301.8
+ingress    input hold     71.8        71.7        10.2        10.2
+ingress    output setup   304.9       303.8       409.5       409.1
+ingress    output hold    174.3       173.7       87.6        87.9
+egress     input setup    9.4         8.9         209.0       208.6
+egress     input hold     61.3        60.7        16.7        16.2
+egress     output setup   259.6       258.4       379.2       378.7
+egress     output hold    101.1       100.0       42.0        42.0
+ring       input setup    2750.5      2747.1      2860.9      2859.0
+ring       input hold     55.9        56.2        13.4        14.0
+ring       output setup   2776.3      2776.3      2882.8      2883.1
+ring       output hold    94.5        90.9        45.1        43.4
+scan       input setup    -0.3        10.9        193.7       201.6
+scan       input hold     17.3        17.3        7.2         7.1
+scan       output setup   42.3        42.1        200.0       200.0
+scan       output hold    82.4        82.6        29.2        28.7
 =========  =============  ==========  ==========  ==========  ==========
 
-Slacks are in ps, for top run 015 and its sign-off run, and 31 of the 32
-figures agree within 5 ps. The scan inputs of the clusters miss at SS. The
-view is 8.4 ps pessimistic for the interface and 13.9 ps for
-``scan_in[27]`` alone (11.5 against 25.4 ps), while the same paths agree
-within 2 ps at FF. These ports drive 18.7 fF of wire ahead of their input
-buffers, which a Liberty pin can hold only as a capacitance, but the
-difference was not traced to its cause. The typical pair was only read, and
-the cluster's pair was not compared with the cluster's own sign-off.
+Slacks are in ps, for the views and the top's sign-off of the release run,
+and 30 of the 32 figures agree within 5 ps. The two misses are the setup of
+the clusters' scan inputs, where the views are the more pessimistic. At SS
+the view reads -0.3 ps on ``scan_in[75]``, which the sign-off reads at
++11.7 ps (its worst is +10.9 ps on ``scan_in[27]``), and at FF the view
+reads 193.7 ps against 201.6 ps on ``scan_in[75]``. The cause of this
+difference was not traced. Both figures are optimistic against flat timing
+for the reason given under Timing views. The check reads and times the slow
+and fast pairs only, and the cluster's pair was not compared with the
+cluster's own sign-off.
 
 Open at hand-off
 ----------------
 
-These items are open at hand-off, each with the run that shows it:
+These items are open at hand-off, all from the release run unless another
+run is named:
 
 =====================================  ====================================================================
 item                                   state
 =====================================  ====================================================================
-``out_ready`` budget                   -0.3 ps of setup slack at SS into the egress stage (run 015)
-port register offset                   ingress registers up to 38.6 ps and scan registers up to 53.8 ps
-                                       from the mean arrival at SS, against the specification's 30 ps, and
-                                       the scan figure over the sign-off's 50 ps as well (run 015)
-scan ports                             hold -23.5 ps at SS from ``scan_in`` ports (3 endpoints), and output
-                                       setup -1.6 ps into ``scan_out[71]`` (run 015)
-ring into ``u_cluster0``               hold -33.0 ps at FF from ``u_ring_entry`` into the cluster's ring
-                                       inputs, 70 endpoints, in the top's sign-off (run 015)
-cluster early budgets                  the cluster's database of run 006 predates them and, timed alone,
-                                       misses hold at FF by 32.4 ps on ``ring_in_*``, 28.7 ps on
-                                       ``ring_rst_n`` and 4.4 ps on ``report_*``, for its ECO to repair
+top setup                              -23.1 ps at SS on 3 endpoints, from ``u_sequencer.result_slot[0]``
+                                       to ``u_egress.arrive_data[43]`` across the die
+top data slew                          9 pins over the 320 ps limit at SS, up to 427.8 ps
+flat timing                            setup at SS -59.4 ps from ``scan_in[27]`` and -40.5 ps from
+                                       ``scan_in[75]`` into scan flops of ``u_cluster0`` and
+                                       ``u_cluster3`` (5 endpoints with the top's three setup misses),
+                                       and hold -4.0 ps at FF out of the clusters, worst
+                                       ``u_cluster2/report_state[25]`` to
+                                       ``u_sequencer.reported_state[11][4]`` (12 endpoints, function
+                                       and shift mode)
+hand-off views                         the slow views read the clusters' scan inputs 11.3 ps below the
+                                       sign-off at SS (-0.3 against +10.9 ps) and 8.0 ps below it at FF,
+                                       over the 5 ps tolerance
+cluster scan port registers            up to 42.7 ps from the mean arrival at SS, against the
+                                       specification's 30 ps
 cluster scan budgets                   missed late in every context, up to 724.1 ps against 0.4 ns
-                                       (``scan_out[14:0]`` of ``u_cluster3``, SS), because they stand in
-                                       series with the engine's own scan budgets
-reset in shift                         removal -7.5 ps at FF at the core reset synchronizer (run 015)
-IR drop                                top 4.9% (VDD) and 4.3% (VSS) at the record memory against 2.0%,
-                                       3.0% at the southern clusters (run 015)
-flat timing                            hold -23.5 ps at SS and -24.9 ps at TT from the ``scan_in`` ports,
-                                       -40.5 ps at FF on the ring into ``u_cluster0``, and setup -61.7 ps
-                                       at SS into the record memory, as in the top's sign-off
-                                       (``make flat-timing`` on the netlists of run 015)
-hand-off views                         the slow views read the clusters' scan inputs 8.4 ps below the
-                                       sign-off at SS, over the 5 ps tolerance (run 015)
+                                       (``scan_out[14:0]`` of ``u_cluster3``, SS, run 015), because they
+                                       stand in series with the engine's own scan budgets
 =====================================  ====================================================================
 
-The flat hold of -102.2 ps at SS that the first flat timing of run 015 gave is
-withdrawn. That session counted the top's port budgets from a cluster
-register and lost the cluster half of the parasitics on the nets across the
-cluster pins. Flat timing now counts them from the top's own registers, as
+Flat timing counts the top's port budgets from the top's own registers, as
 its sign-off does, and joins both levels' parasitics at the cluster pins.
 The sign-off misses among these items are listed in the sign-off's pending
 list with their run records.
