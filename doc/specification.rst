@@ -324,44 +324,44 @@ the cluster views read hold out of the clusters 6.8 ps better than flat
 timing (release run).
 
 Insertion delay is the arrival at the register clock pins after the clock
-port, with extracted parasitics:
+port, with extracted parasitics, as ``make port-clocks`` measures it in the
+release run (the top's layout of run 022, the cluster's of run 021d):
 
-===================================  ======  ======================  ======================  ======================
-registers                            run     SS min, mean, max (ps)  TT min, mean, max (ps)  FF min, mean, max (ps)
-===================================  ======  ======================  ======================  ======================
-``dfa_engine``, ``clk``              015     597.1, 646.5, 762.7     462.4, 506.9, 609.3     388.0, 430.2, 525.1
-``dfa_engine``, ``ring_clk``         015     315.5, 317.1, 318.3     234.4, 236.0, 237.2     188.7, 190.4, 191.7
-``dfa_cluster`` port registers,      011     mean 352.8              mean 259.5              mean 210.7
-``clk``, from the cluster's pin
-``dfa_cluster`` port registers,      011     mean 74.6               mean 54.7               mean 43.8
-``ring_clk``
-===================================  ======  ======================  ======================  ======================
+===================================  =======  ======================  ======================  ======================
+registers                            run      SS min, mean, max (ps)  TT min, mean, max (ps)  FF min, mean, max (ps)
+===================================  =======  ======================  ======================  ======================
+``dfa_engine``, ``clk``              release  634.4, 663.5, 728.4     487.3, 519.2, 579.8     405.3, 438.9, 498.4
+``dfa_engine``, ``ring_clk``         release  319.6, 322.9, 324.8     236.6, 239.9, 241.9     189.7, 193.2, 195.2
+``dfa_cluster``, ``clk``, from the   release  349.2, 395.4, 515.0     246.0, 284.0, 380.8     189.7, 222.8, 306.2
+cluster's pin
+``dfa_cluster``, ``ring_clk``        release  77.9, 80.6, 82.7        56.1, 58.5, 60.2        43.6, 45.8, 47.3
+===================================  =======  ======================  ======================  ======================
 
 Port registers must lie within 30 ps of their mean arrival, and the
-sign-off checks 50 ps. The cluster's are within 29.8 ps at SS (run 011). At
-the top one port register of 230 stands 53.8 ps from the mean at SS, and the
-others are within 50 ps (run 015).
+sign-off checks 50 ps. In the release run the top's 231 ``clk`` port
+registers are within 21.3 ps of the mean at SS. The cluster's 323 are
+within 42.5 ps, and only its scan port registers stand more than 30 ps from
+the mean (up to 42.7 ps at SS).
 
-The flat timing of run 015 gives the arrival at the clusters' port
+The flat timing of the release run gives the arrival at the clusters' port
 registers in place. The plan brings them to the arrival of the top's port
 registers. As built, they arrive earlier:
 
 =================  ===================  ===================
 port registers     SS, mean (ps)        FF, mean (ps)
 =================  ===================  ===================
-``u_cluster0``     529.4                351.8
-``u_cluster1``     593.3                396.2
-``u_cluster2``     589.6                393.2
-``u_cluster3``     525.8                348.6
-top, facing them   656.2                439.7
+``u_cluster0``     644.0                406.9
+``u_cluster1``     654.7                421.8
+``u_cluster2``     626.8                400.6
+``u_cluster3``     640.0                405.2
+top, facing them   669.1                443.7
 =================  ===================  ===================
 
-The top's port registers therefore stand 62.9 to 130.4 ps after the
-clusters' at SS and 43.5 to 91.1 ps at FF, with the southern clusters
-earliest. Paths out of the clusters lose the difference in hold, and the
-flat run reads -23.3 ps at SS and -41.3 ps at FF on them. That run left
-1.15% of the loaded nets without parasitics, so its figures are provisional.
-The cause of the difference is open.
+The top's port registers therefore stand 14.4 to 42.2 ps after the
+clusters' at SS and 21.9 to 43.1 ps at FF, with ``u_cluster2`` earliest.
+Paths out of the clusters lose the difference in hold, and the flat run
+reads +50.5 ps at SS and -4.0 ps at FF on them (release run). Every loaded
+net has parasitics in that run. The cause of the difference is open.
 
 Resets
 ~~~~~~
