@@ -384,9 +384,9 @@ clock only. ``SDFHx*`` has only a QN output, so chains invert from cell to
 cell. The reset synchronizers are bypassed by ``test_mode`` and are the only
 flops outside the chains. In ``func`` the constraints hold ``scan_en`` and
 ``test_mode`` at 0, and in ``shift`` at 1. As stitched, a cluster's chains
-hold 341 flops at most (100 in its ``ring_clk`` chain) and the top's 246
-(68), as read from the routed netlists by the scan shift simulation of
-run 015.
+hold 341 flops at most (100 in its ``ring_clk`` chain) and the top's 249
+(68 in its ``ring_clk`` chains), as read from the routed netlists by the scan
+shift simulation of the release run.
 
 Floorplan
 ---------
@@ -537,17 +537,19 @@ level      layer    shape                width (um)  gap (um)  pitch (um)  offse
 both       M1, M2   rails on the rows    0.018                 0.54        0
 cluster    M5       VDD and VSS straps   0.12        0.072     2.976       1.5
 top        M5       VDD and VSS straps   0.12        0.072     5.4         0.3
-top        M8       VDD and VSS straps   0.6         0.4       10.0        5.0
-top        M9       VDD and VSS straps   1.6         0.4       10.0        5.0
+top        M8       VDD and VSS straps   0.6         0.4       5.0         2.5
+top        M9       VDD and VSS straps   1.6         0.4       5.0         2.5
 =========  =======  ===================  ==========  ========  ==========  ===========
 
 The vias run M1 to M2, M2 to M5, M4 to M5 at the SRAMs, and at the top M5 to
 M8 (cut pitch 0.078 um) and M8 to M9 (cut pitch 0.114 um), with explicit cut
 pitches because the generator's default arrays break the cut spacing above
-M6. The engine's supply pins are its M9 straps (43 VDD and 44 VSS shapes).
+M6. The engine's supply pins are its M9 straps (87 VDD and 87 VSS shapes,
+release run).
 The cluster's are its M5 straps (54 shapes each).
 
-The top's straps stand every 10 um. At 20 um the first routed top read 6.9%
+The top's VDD and VSS straps alternate every 5 um on M8 and M9. At twice
+that pitch the first routed top read 6.9%
 of drop at the record memory, which only one M8 strap crossed (run 014). M8
 is 0.6 um wide because an M5-to-M8 via stack under a 1.6 um strap leaves M6
 pads 1.6 um tall, over the rule's 0.64 um (M6.W.2, run 014). M9 carries the
