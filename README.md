@@ -174,7 +174,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model self-test, the four-state check and its negative test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the cluster through global placement with the floorplan check, and `signoff run --early` on both levels |
 | `make synth-cluster`, `make synth-top` | synthesis |
 | `make place-cluster`, `make place-top` | through global placement |
-| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read |
+| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the second of two ECO rounds (flow variant `eco2`) |
 | `make signoff-cluster`, `make signoff-top` | a level to GDS and its whole `signoff run` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views, flat timing and the project's own checks |
 | `make handoff` | for each level: GDS, LEF abstract, routed netlist, parasitics per corner, constraints per mode, and a late and early Liberty pair per corner, in `build/handoff` |
@@ -183,6 +183,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make scan-shift-cluster`, `make scan-shift-top`, `make four-state` | scan shift through every chain, and the four-state run from an unknown start; each has a `-negative` target |
 | `make eco-cluster`, `make eco-top` | the timing ECO on a level's routed database, as a flow variant |
 | `make pin-order PIN_ORDER_RUN=NNN` | the published pin order, from the routed top of the named run |
+| `make images` | pictures of both levels' final databases, at most 256 colours, as committed in `runs/` |
 | `make port-clocks` | clock arrival and skew at the port registers of every interface of both levels, per corner |
 | `make handoff-check` | the engine's hand-off views read into OpenSTA and OpenROAD, and one instance timed by them against the sign-off figures at the ports; `-negative` shows it failing on the wrong corner |
 
