@@ -8,23 +8,30 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: Release 1.0 at commit fa779c4. The cluster is signed off; the
-top is not.** The release run, `make signoff` on a clean clone with an
-empty `build/` (236 minutes, `runs/022-egress-stage-and-edge-strips.rst`),
-ends in SIGNOFF PASS for `dfa_cluster` (30 checks) and SIGNOFF FAIL for
+**Status: Release 1.0 at commit fa779c4 signs off the cluster and not the
+top.** The release run, `make signoff` on a clean clone with an empty
+`build/` (236 minutes, `runs/022-egress-stage-and-edge-strips.rst`), ends
+in SIGNOFF PASS for `dfa_cluster` (30 checks) and SIGNOFF FAIL for
 `dfa_engine` (27 checks passed). The top misses setup by 23.1 ps at SS on 3
 endpoints (`u_sequencer.result_slot` to the egress arrival register) and
-data slew on 9 pins up to 427.8 ps; hold, removal in scan shift, output
+data slew on 9 pins up to 427.8 ps. Hold, removal in scan shift, output
 setup, port skew, clock-pin slew, IR drop, DRC, LVS, equivalence and the
-bench on the routed netlist pass. The release's top reproduces run 022 to
-the same figures. Of the project's own checks, flat timing (-59.4 ps setup
-at SS, -4.0 ps hold at FF) and the hand-off check fail; the hand-off views,
-layout targets, scan shift, four-state and port clocks pass. The ECO fixes
-written after the release (slew buffers beside their drivers, strong
-buffers on the worst setup paths: +3.4 ps in static timing on run 022's
-database) have not been run through the flow. `signoff run --release` was
-not run. The RTL changed once after its freeze, in egress
-(`runs/rtl-freeze.rst`).
+bench on the routed netlist pass. Of the project's own checks, flat timing
+and the hand-off check fail. Their cause is the cluster views, whose
+scalar checks read the scan inputs' setup about 68 ps and the hold out of
+the clusters 6.8 ps better than flat timing. The hand-off views, layout
+targets, scan shift, four-state and port clocks pass.
+
+Run 023 (`runs/023-chains-around-macros-and-eco-rounds.rst`) rebuilds the
+top from its tree step with a fix for each of the release's misses: clock
+chains around the macros, a clock buffer on the egress arrival registers,
+and the ECO in two rounds with slew buffers at their drivers and block
+pins, setup strengthening and 10 ps of hold. A trial of the ECO on run
+022's routed database left -0.7 ps of setup and one slew (the chain that
+run 023 now builds around the macros) on the flow's extraction. Run 023 is
+routed, and its ECO and sign-off run were not finished at this commit.
+`signoff run --release` was not run. The RTL changed once after its
+freeze, in egress (`runs/rtl-freeze.rst`).
 
 ![dfa_engine routed (run 021c; run 022's picture is not made yet): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-021c-routed.png)
 
@@ -62,23 +69,19 @@ estimate. Only the cluster's figures are signed off.
 
 ### Closed and open
 
-Closed: the specification, both levels' RTL (frozen), the reference model,
-the testbench with all runs passing on the RTL and on the routed netlists,
-100% line and branch coverage of the cluster, scan inserted and shifted
-through every chain at both levels, the cluster signed off from its flow
-with the ECO as its layout's last step (run 021d), register names kept in
-the top's synthesis and proved on its routed netlist, the top's static IR
-drop (0.89%), its clock-pin slews, and its detailed routing, now clean with
-the channel's mouth free of cells (run 021c).
+Closed: the specification, both levels' RTL (frozen, with one recorded
+change in egress), the reference model, the testbench with all runs
+passing on the RTL and on the routed netlists, 100% line and branch
+coverage of the cluster, scan inserted and shifted through every chain at
+both levels, the cluster signed off from its flow with the ECO as its
+layout's last step (run 021d, again in the release run), register names
+kept in the top's synthesis and proved on its routed netlist, and a
+`make signoff` from a clean checkout (the release run).
 
-Open: everything in `signoff/pending` (the top's setup, hold, removal,
-output setup, port skew and data slew, and the hand-off check's scan input
-figure); a `make signoff` from a clean checkout, which has not been run
-(the top's layout of run 021c was built on cluster views of an earlier
-stage of the same cluster flow, and finished on its final views); the
-hand-off views, flat timing, port clocks, pin order and scan shift on the
-databases of runs 021c and 021d (they were last built on run 015's); the
-release.
+Open: everything in `signoff/pending` (the top's setup and data slew, flat
+timing and the hand-off check), the sign-off of run 023, the pin order
+(last generated on run 015, whose pins have not moved) and
+`signoff run --release`.
 
 ## Verification
 
@@ -121,9 +124,14 @@ against a sequential one on random tables, guesses and lengths.
   ports, which only a bench of the cluster alone would see; there is none.
 * The log sweep uses position 3 only, so a position bit stuck at 1 is
   caught in one cluster per lane and entry.
-* Flat timing fails in the release run: -59.4 ps of setup at SS on 5
-  endpoints and -4.0 ps of hold at FF on 12; its paths were not read in
-  this session. The hand-off check fails too, also not read.
+* The cluster views are written by OpenSTA's timing model with scalar
+  setup and hold checks, at the cluster's own zero input slew and with the
+  capture clock at the late derate. The top's sign-off therefore reads the
+  scan inputs' setup about 68 ps better than flat timing (`scan_in[27]`:
+  +10.9 ps against -59.4 ps at SS, release run) and the hold out of the
+  clusters 6.8 ps better. The scan input paths are SI pins in function
+  mode, and no fix for them was made. The top's ECO keeps 10 ps of hold for
+  the hold gap.
 * The cluster's hold slack is thin: +0.85 ps at sign-off (run 021d), after
   an ECO that repairs hold only below 3 ps, since larger ECOs left routing
   violations (runs 021, 021d).
@@ -131,10 +139,10 @@ against a sequential one on random tables, guesses and lengths.
   flops behind the log's clock gates up to 160 ps after its earliest flops
   (278.7 to 438.6 ps at SS in its view); the ECO hangs the port registers
   that stand over 30 ps late one buffer higher (9 in run 021d).
-* The top's ECO fixes written after the release (slew buffers beside
-  their drivers, strong buffers on the worst setup paths) have not been run
-  through the flow; the late-leaf clock chain can still cross a cluster
-  with no buffer (245 um in run 022).
+* The top's detailed route stops after 17 passes with markers left (2 in
+  run 023), for the ECO's detailed route to clear.
+* The cluster's ECO was not run again after `flow/lib/eco.tcl` changed for
+  the top's second round. Its code path for the cluster is unchanged.
 * The cluster's scan ports carry the specification's 40% budget in
   function mode at both levels, in series; output setup passes at the top
   since the eastern clusters' scan pins stand over the vertical channel
