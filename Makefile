@@ -25,9 +25,9 @@ TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk
 CLUSTER_VARIANT ?= eco
 CLUSTER_BASE = build/dfa_cluster/results/asap7/dfa_cluster/base
 CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/$(CLUSTER_VARIANT)
-# The top's layout ends in its ECO stage too; its stages up to routing stay in the base variant.
+# The top's layout ends in its second ECO round (variant eco2); its stages up to routing stay in the base variant.
 TOP_BASE = build/dfa_engine/results/asap7/dfa_engine/base
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= eco2
 TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/$(TOP_VARIANT)
 
 # KLayout's DEF reader folds a wire's end segment that is shorter than half the wire width into the segment before
@@ -136,16 +136,33 @@ route-top: top
 # The top's ECO repairs hold at FF, moves far registers to a nearer leaf and hangs late port registers higher, delays
 # the reset synchronizers' asynchronous pins for removal in scan shift, and gives nets whose extracted slew is near
 # the limit a strong driver (flow/dfa_engine/eco_edits.tcl). It extracts the routed database itself.
+# Its hold margin is 10 ps: the top times the clusters through their views, and flat timing of the release run read
+# hold at FF 6.8 ps worse than the top's sign-off (u_cluster2/report_state[25] to u_sequencer.reported_state[11][4],
+# -4.0 ps flat against +2.8 ps with the views), with the ECO's margin at 5 ps.
+TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_ODB = build/dfa_engine/results/asap7/dfa_engine/eco/6_final.odb
+
+TOP_ECO2_ODB = build/dfa_engine/results/asap7/dfa_engine/eco2/6_final.odb
+TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl flow/lib/eco_repairs.tcl \
+  flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl \
+  constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
 
 final-top: route-top
 	$(TOP) finish
 	$(call stream_check,build/dfa_engine/logs/asap7/dfa_engine/base/6_1_merge.log)
-	$(MAKE) --no-print-directory $(TOP_ECO_ODB)
+	$(MAKE) --no-print-directory $(TOP_ECO2_ODB)
 
-$(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl \
-  flow/lib/eco_repairs.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
-	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=5 ECO_SPEF_DIR=none
+$(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
+	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
+
+# The second round starts from the first's routed result, whose extraction now holds the nets that the first added:
+# the first round repairs on the extraction of the database before it, on which its new nets have no parasitics, and
+# in a trial on run 022's routed database it routed setup 40 ps below what it saw, and slew over the limit on the
+# input of a hold buffer that it had moved and of a buffer that it had raised. The second round leaves out the clock
+# edits ahead of the repair, which the first has made, and the slew repair on global routes (flow/lib/eco.tcl).
+$(TOP_ECO2_ODB): $(TOP_ECO_ODB) $(TOP_ECO_INPUTS)
+	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco2 ECO_SOURCE_VARIANT=eco ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine
@@ -155,14 +172,15 @@ ci-flow: place-cluster
 	$(MAKE) --no-print-directory check-floorplan LEVEL=dfa_cluster
 
 check-floorplan:
-	CHECK_LEVEL=$(LEVEL) CHECK_ODB=build/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE).odb CHECK_CONFIG=flow/$(LEVEL)/config.mk \
+	FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=$(LEVEL) CHECK_ODB=build/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE).odb CHECK_CONFIG=flow/$(LEVEL)/config.mk \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # The check must fail on settings that route the cluster above M5.
 check-floorplan-negative:
 	sed 's/^export MAX_ROUTING_LAYER = M5/export MAX_ROUTING_LAYER = M7/' flow/dfa_cluster/config.mk > build/check_negative.mk
-	! CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_BASE)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	! FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_BASE)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > build/check_negative.log 2>&1
+	grep -q '^MISS  MAX_ROUTING_LAYER M7 is M5' build/check_negative.log
 
 # hand-off views of both levels, from their routed databases and the sign-off run's extraction
 # The sign-off run extracts each level once per corner, so the views, parasitics and constraints are all timed on what
@@ -384,8 +402,14 @@ ci-layout: ci-flow
 	signoff run signoff/dfa_engine.toml -j 4 --early $(TOP_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/dfa_engine.early
 
 # layout pictures
+# save_image of each level's final database, then at most 256 colours (scripts/png_palette.py), as in runs/
 images:
-	IMAGE_ODB=$(CLUSTER_BASE)/$(STAGE).odb IMAGE_PNG=build/dfa_cluster.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/image.tcl
+	IMAGE_ODB=$(CLUSTER_RESULTS)/6_final.odb IMAGE_PNG=build/dfa_cluster-full.png IMAGE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/image.tcl
+	python3 scripts/png_palette.py build/dfa_cluster-full.png build/dfa_cluster.png
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=build/dfa_engine-full.png IMAGE_RESOLUTION=0.476 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/lib/image.tcl
+	python3 scripts/png_palette.py build/dfa_engine-full.png build/dfa_engine.png
 
 clean:
 	rm -rf build/dfa_cluster build/dfa_engine

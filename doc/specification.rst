@@ -289,6 +289,14 @@ clock step (``flow/dfa_engine/clock.tcl``) then changes six things:
   each other, and each group is fed from the register tree's root through a
   chain of its own that ends at the mean, as the egress leaves are.
 
+A chain runs along an L whose bend stands on a free row. Where a sample of
+the L finds no free row within 5 um, the other L is taken, and where that
+misses too, the shortest path around the macros on a 2 um grid. In run 022
+both bends of one late-leaf chain fell on the record memory and the west
+column's banks, the chain took the L over ``u_cluster1`` with no buffer
+on it, and its first buffer drove 245 um (341 ps of slew at SS). In run 023
+that chain has a buffer every 60 um around the record memory.
+
 ``ring_clk`` at the top drives 70 registers and the cluster pins through
 their chains. The flow's hold repair runs a second pass under the shift
 constraints, and takes its own buffers out again where they cost
@@ -303,45 +311,57 @@ constraints alone, and puts them in front of the synchronizers' reset pins
 (``flow/lib/eco_repairs.tcl``); on run 021c's database that count was four
 at SS and five at FF.
 
-Insertion delay is the arrival at the register clock pins after the clock
-port, with extracted parasitics:
+The top's ECO also clocks the 69 egress arrival registers through one BUFx4
+more than the strip's other registers. Their inputs come from the
+sequencer's result slots across the die, launched about 105 ps after the
+strip's registers are clocked, while their outputs go on to the egress
+output registers beside them with over 600 ps of setup to spare (run 022).
+The ECO runs twice. The first round repairs on the extraction of the
+routed database, on which the nets that it adds have no parasitics, and the
+second repairs its routed result again, with the clock edits and the slew
+repair on global routes left out. Both keep 10 ps of hold at FF, because
+the cluster views read hold out of the clusters 6.8 ps better than flat
+timing (release run).
 
-===================================  ======  ======================  ======================  ======================
-registers                            run     SS min, mean, max (ps)  TT min, mean, max (ps)  FF min, mean, max (ps)
-===================================  ======  ======================  ======================  ======================
-``dfa_engine``, ``clk``              015     597.1, 646.5, 762.7     462.4, 506.9, 609.3     388.0, 430.2, 525.1
-``dfa_engine``, ``ring_clk``         015     315.5, 317.1, 318.3     234.4, 236.0, 237.2     188.7, 190.4, 191.7
-``dfa_cluster`` port registers,      011     mean 352.8              mean 259.5              mean 210.7
-``clk``, from the cluster's pin
-``dfa_cluster`` port registers,      011     mean 74.6               mean 54.7               mean 43.8
-``ring_clk``
-===================================  ======  ======================  ======================  ======================
+Insertion delay is the arrival at the register clock pins after the clock
+port, with extracted parasitics, as ``make port-clocks`` measures it in the
+release run (the top's layout of run 022, the cluster's of run 021d):
+
+===================================  =======  ======================  ======================  ======================
+registers                            run      SS min, mean, max (ps)  TT min, mean, max (ps)  FF min, mean, max (ps)
+===================================  =======  ======================  ======================  ======================
+``dfa_engine``, ``clk``              release  634.4, 663.5, 728.4     487.3, 519.2, 579.8     405.3, 438.9, 498.4
+``dfa_engine``, ``ring_clk``         release  319.6, 322.9, 324.8     236.6, 239.9, 241.9     189.7, 193.2, 195.2
+``dfa_cluster``, ``clk``, from the   release  349.2, 395.4, 515.0     246.0, 284.0, 380.8     189.7, 222.8, 306.2
+cluster's pin
+``dfa_cluster``, ``ring_clk``        release  77.9, 80.6, 82.7        56.1, 58.5, 60.2        43.6, 45.8, 47.3
+===================================  =======  ======================  ======================  ======================
 
 Port registers must lie within 30 ps of their mean arrival, and the
-sign-off checks 50 ps. The cluster's are within 29.8 ps at SS (run 011). At
-the top one port register of 230 stands 53.8 ps from the mean at SS, and the
-others are within 50 ps (run 015).
+sign-off checks 50 ps. In the release run the top's 231 ``clk`` port
+registers are within 21.3 ps of the mean at SS. The cluster's 323 are
+within 42.5 ps, and only its scan port registers stand more than 30 ps from
+the mean (up to 42.7 ps at SS).
 
-The flat timing of run 015 gives the arrival at the clusters' port
+The flat timing of the release run gives the arrival at the clusters' port
 registers in place. The plan brings them to the arrival of the top's port
 registers. As built, they arrive earlier:
 
 =================  ===================  ===================
 port registers     SS, mean (ps)        FF, mean (ps)
 =================  ===================  ===================
-``u_cluster0``     529.4                351.8
-``u_cluster1``     593.3                396.2
-``u_cluster2``     589.6                393.2
-``u_cluster3``     525.8                348.6
-top, facing them   656.2                439.7
+``u_cluster0``     644.0                406.9
+``u_cluster1``     654.7                421.8
+``u_cluster2``     626.8                400.6
+``u_cluster3``     640.0                405.2
+top, facing them   669.1                443.7
 =================  ===================  ===================
 
-The top's port registers therefore stand 62.9 to 130.4 ps after the
-clusters' at SS and 43.5 to 91.1 ps at FF, with the southern clusters
-earliest. Paths out of the clusters lose the difference in hold, and the
-flat run reads -23.3 ps at SS and -41.3 ps at FF on them. That run left
-1.15% of the loaded nets without parasitics, so its figures are provisional.
-The cause of the difference is open.
+The top's port registers therefore stand 14.4 to 42.2 ps after the
+clusters' at SS and 21.9 to 43.1 ps at FF, with ``u_cluster2`` earliest.
+Paths out of the clusters lose the difference in hold, and the flat run
+reads +50.5 ps at SS and -4.0 ps at FF on them (release run). Every loaded
+net has parasitics in that run. The cause of the difference is open.
 
 Resets
 ~~~~~~
@@ -364,9 +384,9 @@ clock only. ``SDFHx*`` has only a QN output, so chains invert from cell to
 cell. The reset synchronizers are bypassed by ``test_mode`` and are the only
 flops outside the chains. In ``func`` the constraints hold ``scan_en`` and
 ``test_mode`` at 0, and in ``shift`` at 1. As stitched, a cluster's chains
-hold 341 flops at most (100 in its ``ring_clk`` chain) and the top's 246
-(68), as read from the routed netlists by the scan shift simulation of
-run 015.
+hold 341 flops at most (100 in its ``ring_clk`` chain) and the top's 249
+(68 in its ``ring_clk`` chains), as read from the routed netlists by the scan
+shift simulation of the release run.
 
 Floorplan
 ---------
@@ -517,17 +537,19 @@ level      layer    shape                width (um)  gap (um)  pitch (um)  offse
 both       M1, M2   rails on the rows    0.018                 0.54        0
 cluster    M5       VDD and VSS straps   0.12        0.072     2.976       1.5
 top        M5       VDD and VSS straps   0.12        0.072     5.4         0.3
-top        M8       VDD and VSS straps   0.6         0.4       10.0        5.0
-top        M9       VDD and VSS straps   1.6         0.4       10.0        5.0
+top        M8       VDD and VSS straps   0.6         0.4       5.0         2.5
+top        M9       VDD and VSS straps   1.6         0.4       5.0         2.5
 =========  =======  ===================  ==========  ========  ==========  ===========
 
 The vias run M1 to M2, M2 to M5, M4 to M5 at the SRAMs, and at the top M5 to
 M8 (cut pitch 0.078 um) and M8 to M9 (cut pitch 0.114 um), with explicit cut
 pitches because the generator's default arrays break the cut spacing above
-M6. The engine's supply pins are its M9 straps (43 VDD and 44 VSS shapes).
+M6. The engine's supply pins are its M9 straps (87 VDD and 87 VSS shapes,
+release run).
 The cluster's are its M5 straps (54 shapes each).
 
-The top's straps stand every 10 um. At 20 um the first routed top read 6.9%
+The top's VDD and VSS straps alternate every 5 um on M8 and M9. At twice
+that pitch the first routed top read 6.9%
 of drop at the record memory, which only one M8 strap crossed (run 014). M8
 is 0.6 um wide because an M5-to-M8 via stack under a 1.6 um strap leaves M6
 pads 1.6 um tall, over the rule's 0.64 um (M6.W.2, run 014). M9 carries the
