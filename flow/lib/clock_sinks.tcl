@@ -230,6 +230,9 @@ proc delay_register_clocks {pattern buffer_cell count} {
     }
     set group [[[lindex $pins 0] getInst] getGroup]
     set created {}
+    # An ECO holds the clock nets, so the hold is lifted for the edit alone.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set feed $net
     for {set step 0} {$step < $count} {incr step} {
       set buffer [odb::dbInst_create $block $master clkbuf_skew_${index}_$step]
@@ -245,9 +248,6 @@ proc delay_register_clocks {pattern buffer_cell count} {
       [$buffer findITerm Y] connect $out
       set feed $out
     }
-    # An ECO holds the clock nets, so the hold is lifted for the move alone.
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
     foreach pin $pins {
       $pin disconnect
       $pin connect $feed
