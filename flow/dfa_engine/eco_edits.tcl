@@ -16,10 +16,3 @@ for {set chain 0} {$chain < 80} {incr chain} {
 }
 hoist_late_port_registers $clk_ports 30
 
-# useful skew on the egress arrival registers
-# Run 022's paths from the sequencer's result slots to the egress arrival registers missed setup by up to 44 ps at SS
-# after its ECO: the strip's registers are fed at the register tree's mean, 105 ps before the sequencer's, while the
-# paths out of the arrival registers kept 608 ps of setup (flow/lib/clock_sinks.tcl). One BUFx4 on their clock took
-# the worst of them from -44.4 to -12.2 ps in static timing of that result, and hold into them at SS from 46.7 to 19.3
-# ps; the hold repair that follows treats the fast corner.
-delay_register_clocks {u_egress.arrive_*} BUFx4_ASAP7_75t_L 1

@@ -1,4 +1,17 @@
 source $::env(FLOW_LIB)/eco_repairs.tcl
+source $::env(FLOW_LIB)/clock_sinks.tcl
+
+# useful skew on the egress arrival registers
+# Run 022's paths from the sequencer's result slots to the egress arrival registers missed setup by up to 44 ps at SS
+# after its ECO: the strip's registers are fed at the register tree's mean, 105 ps before the sequencer's, while the
+# paths out of the arrival registers kept 608 ps of setup (flow/lib/clock_sinks.tcl). One BUFx4 on their clock
+# took the worst of them from -44.4 to -12.2 ps in static timing of that result, and hold into them at SS from 46.7 to 19.3
+# ps; the hold repair that follows treats the fast corner. It adds cells, so it runs here and not ahead of the
+# incremental global route, whose parasitics its new nets would lack (EST-0005). The first round alone makes it, as
+# the round that runs the level's own edits.
+if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
+  delay_register_clocks {u_egress.arrive_*} BUFx4_ASAP7_75t_L 1
+}
 
 # removal in scan shift
 # Run 021c missed removal at the ring reset synchronizer by 60.1 ps at SS in scan shift (flow/lib/eco_repairs.tcl).
@@ -11,7 +24,7 @@ strengthen_slow_nets 320 0.9
 # the worst setup paths, called after the timing repair (flow/lib/eco.tcl)
 # The margin is 40 ps, since the nets that the ECO adds have no parasitics until it has routed them: the first ECO
 # with this step saw 3 endpoints under 10 ps and routed 12 under 0, down to -44.4 ps. On that result, 40 ps and the
-# arrival registers' clock buffer (flow/dfa_engine/eco_edits.tcl) reached -0.1 ps in static timing.
+# arrival registers' clock buffer (above) reached -0.1 ps in static timing.
 proc eco_after_setup_repair {} {
   place_hold_buffers_by_loads $::placed 30
   strengthen_setup_paths 40 400
