@@ -144,3 +144,32 @@ finish ran on the routed database. The cluster's ECO was not rerun with
 the changed ``eco.tcl``. Its code path is unchanged for the cluster (no
 second round, no edits after the repair), and a clean ``make`` would run
 it again.
+
+The first ECO round stopped twice on its own edits, each fixed in the
+flow. The arrival registers' clock buffer joined a held clock net
+(ODB-0373), and then, made ahead of the incremental global route, left
+new nets without routes (EST-0005), as run 022's cell-adding edits had. It
+now runs among the repair edits, in the first round alone.
+
+The third try of the first round was stopped in its detailed route, which
+did not converge:
+
+==========================  =====================  =====================
+first ECO round             run 022                run 023
+==========================  =====================  =====================
+hold margin at FF           5 ps                   10 ps
+hold before repair (FF)     -20.1 ps               -37.9 ps, 422
+                                                   endpoints
+cells added, resized        248, 136               618, 198
+nets to route               752                    1,541
+detailed route              0 markers after one    704 markers from the
+                            run                    16th to the 29th pass
+==========================  =====================  =====================
+
+The markers' places were not read, since the report is written only when
+the route ends. The 704 held still for 14 passes, which points to a fault
+of access at some of the new or moved cells rather than to crowding, but
+that is not established. Run 023 has no ECO result and no sign-off run.
+The next run should read the markers (a route stopped after a few passes
+writes them), try the first round at a hold margin of 5 ps with the
+arrival registers' clock buffer, and compare.

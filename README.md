@@ -29,7 +29,9 @@ and the ECO in two rounds with slew buffers at their drivers and block
 pins, setup strengthening and 10 ps of hold. A trial of the ECO on run
 022's routed database left -0.7 ps of setup and one slew (the chain that
 run 023 now builds around the macros) on the flow's extraction. Run 023 is
-routed, and its ECO and sign-off run were not finished at this commit.
+routed (2 markers after 17 passes). Its first ECO round, at the new 10 ps
+hold margin, added 618 cells, and its detailed route held 704 markers for
+14 passes, so it was stopped. Run 023 has no sign-off run.
 `signoff run --release` was not run. The RTL changed once after its
 freeze, in egress (`runs/rtl-freeze.rst`).
 
@@ -79,7 +81,8 @@ kept in the top's synthesis and proved on its routed netlist, and a
 `make signoff` from a clean checkout (the release run).
 
 Open: everything in `signoff/pending` (the top's setup and data slew, flat
-timing and the hand-off check), the sign-off of run 023, the pin order
+timing and the hand-off check), run 023's ECO, whose detailed route did
+not converge, and its sign-off, the pin order
 (last generated on run 015, whose pins have not moved) and
 `signoff run --release`.
 
@@ -140,7 +143,8 @@ against a sequential one on random tables, guesses and lengths.
   (278.7 to 438.6 ps at SS in its view); the ECO hangs the port registers
   that stand over 30 ps late one buffer higher (9 in run 021d).
 * The top's detailed route stops after 17 passes with markers left (2 in
-  run 023), for the ECO's detailed route to clear.
+  run 023), for the ECO's detailed route to clear. In run 023 that route
+  did not converge (704 markers), so the stop is not yet shown to work.
 * The cluster's ECO was not run again after `flow/lib/eco.tcl` changed for
   the top's second round. Its code path for the cluster is unchanged.
 * The cluster's scan ports carry the specification's 40% budget in
