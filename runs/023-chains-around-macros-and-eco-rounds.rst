@@ -128,6 +128,11 @@ detailed route      0 markers,         2 markers after
                     25 passes          17 passes
 ==================  =================  =================
 
+.. image:: dfa_engine-023-routed.png
+
+The picture shows run 023's routed database before its ECO
+(``make images``' commands on the base variant, ``scripts/png_palette.py``).
+
 Detailed routing was stopped once. Its first try reached 2 markers by its
 16th pass and 1 by its 32nd, and then spent over 35 minutes in its 49th
 pass without a line of log, so the top now stops after 17 passes

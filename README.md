@@ -35,7 +35,7 @@ hold margin, added 618 cells, and its detailed route held 704 markers for
 `signoff run --release` was not run. The RTL changed once after its
 freeze, in egress (`runs/rtl-freeze.rst`).
 
-![dfa_engine routed (run 021c; run 022's picture is not made yet): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-021c-routed.png)
+![dfa_engine routed, before its ECO (run 023): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-023-routed.png)
 
 ## Targets and results
 
