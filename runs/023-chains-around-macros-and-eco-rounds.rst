@@ -28,7 +28,7 @@ data slew, 9 pins up to         ``slew_buffer_0`` and ``slew_buffer_1``, the ECO
                                 and drove 245 um with no buffer (341 ps)
 flat timing, setup -59.4 ps     ``scan_in[27]`` and ``scan_in[75]`` to the SI pins of log registers deep in
 at SS (5 endpoints, 3 of them   ``u_cluster0`` and ``u_cluster3``, in function mode. The top reads +10.9 ps there
-the top's own setup misses)      through the cluster's slow view. The view's constraints are scalars: the view of
+the top's own setup misses)     through the cluster's slow view. The view's constraints are scalars: the view of
                                 ``scan_in[11]`` gives 32.2 ps of setup, where the cluster's own timing of the same
                                 path gives 65.3 ps (pin to SI 342.2 ps, capture clock 316.5 ps at the early
                                 derate, setup 39.6 ps); 32.2 ps is what the capture clock at the late derate
