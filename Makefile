@@ -136,10 +136,11 @@ route-top: top
 # The top's ECO repairs hold at FF, moves far registers to a nearer leaf and hangs late port registers higher, delays
 # the reset synchronizers' asynchronous pins for removal in scan shift, and gives nets whose extracted slew is near
 # the limit a strong driver (flow/dfa_engine/eco_edits.tcl). It extracts the routed database itself.
-# Its hold margin is 10 ps: the top times the clusters through their views, and flat timing of the release run read
-# hold at FF 6.8 ps worse than the top's sign-off (u_cluster2/report_state[25] to u_sequencer.reported_state[11][4],
-# -4.0 ps flat against +2.8 ps with the views), with the ECO's margin at 5 ps.
-TOP_ECO_HOLD_MARGIN = 10
+# Its hold margin is 5 ps. At 10 ps, for the 6.8 ps by which flat timing of the release run read hold at FF worse than
+# the top's sign-off (u_cluster2/report_state[25] to u_sequencer.reported_state[11][4], -4.0 ps flat against +2.8 ps
+# with the views), run 023's first round added 618 cells against 316 at 5 ps, most in the strip between the west
+# SRAMs and the clusters, and its detailed route did not converge; flat hold out of the clusters is then left short.
+TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_ODB = build/dfa_engine/results/asap7/dfa_engine/eco/6_final.odb
 
 TOP_ECO2_ODB = build/dfa_engine/results/asap7/dfa_engine/eco2/6_final.odb

@@ -101,6 +101,15 @@ proc delay_reset_removal {shift_sdc ports margin_ps buffer_cell max_buffers} {
 # A driver that is a hardened block's pin gets a strong buffer beside the pin. A raised buffer loads its own input net
 # more, so the nets are read again after each pass, up to three, each net treated once: in run 022's ECO
 # place7313, raised to a BUFx16f, took its input from u_cluster3 from under the bound to 334 ps at SS.
+# The strong buffer is ECO_STRONG_BUFFER (a BUFx size without its flavour, BUFx16f unless set).
+proc strong_buffer {flavour} {
+  set size BUFx16f
+  if {[info exists ::env(ECO_STRONG_BUFFER)] && $::env(ECO_STRONG_BUFFER) ne ""} {
+    set size $::env(ECO_STRONG_BUFFER)
+  }
+  return ${size}_ASAP7_75t_$flavour
+}
+
 proc strengthen_slow_nets {limit_ps fraction} {
   set done [dict create]
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -170,19 +179,19 @@ proc strengthen_slow_nets_pass {limit_ps fraction done} {
         continue
       }
       set units [[ord::get_db_block] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins [get_pins $loads] \
+      insert_buffer -buffer_cell [strong_buffer R] -load_pins [get_pins $loads] \
         -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
         -buffer_name slew_buffer_$::slew_buffers -net_name slew_buffer_${::slew_buffers}_net
       incr ::slew_buffers
       incr buffered
-      utl::info FLW 83 "[$net getName]: a BUFx16f beside the pin [$inst getName]/[[$driver getMTerm] getName]"
+      utl::info FLW 83 "[$net getName]: a [strong_buffer R] beside the pin [$inst getName]/[[$driver getMTerm] getName]"
       continue
     }
     if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
       continue
     }
     if {[string match BUF* $master]} {
-      set strong BUFx16f_ASAP7_75t_$flavour
+      set strong [strong_buffer $flavour]
       if {$master ne $strong} {
         replace_cell [get_cells [$inst getName]] $strong
         incr raised
@@ -202,12 +211,12 @@ proc strengthen_slow_nets_pass {limit_ps fraction done} {
       # buffers of run 022 left the wire on the weak driver and read up to 428 ps on their own inputs.
       lassign [$driver getAvgXY] found x y
       set units [[ord::get_db_block] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$flavour -load_pins [get_pins $loads] \
+      insert_buffer -buffer_cell [strong_buffer $flavour] -load_pins [get_pins $loads] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name slew_buffer_$::slew_buffers -net_name slew_buffer_${::slew_buffers}_net
       incr ::slew_buffers
       incr buffered
-      utl::info FLW 76 "[$net getName]: a BUFx16f behind [$inst getName] ($master)"
+      utl::info FLW 76 "[$net getName]: a [strong_buffer $flavour] behind [$inst getName] ($master)"
     }
   }
   utl::info FLW 77 "[dict size $nets] nets over [format %.0f $bound] ps of slew: $raised drivers raised, $buffered buffers added"
@@ -282,7 +291,7 @@ proc strengthen_setup_paths {margin_ps max_paths} {
       if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} {
         continue
       }
-      set strong BUFx16f_ASAP7_75t_$flavour
+      set strong [strong_buffer $flavour]
       if {$master ne $strong} {
         replace_cell [get_cells $name] $strong
         incr raised
