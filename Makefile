@@ -161,9 +161,11 @@ $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
 # in a trial on run 022's routed database it routed setup 40 ps below what it saw, and slew over the limit on the
 # input of a hold buffer that it had moved and of a buffer that it had raised. The second round leaves out the clock
 # edits ahead of the repair, which the first has made, and the slew repair on global routes (flow/lib/eco.tcl).
+# Its setup step raises buffers to BUFx16f: the first round's BUFx8 left run 023's paths from the sequencer's result
+# slots to the egress arrival registers, 400 um across the die, at -65.9 ps at SS, behind BUFx8 stages of 120 to 175 ps.
 $(TOP_ECO2_ODB): $(TOP_ECO_ODB) $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco2 ECO_SOURCE_VARIANT=eco ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine

@@ -16,6 +16,8 @@ ECO_SETUP_MARGIN ?= 0
 # detailed route held 704 markers for 14 passes, and at a 5 ps hold margin it stopped on a pin without access
 # (DRT-1231). With BUFx8 the same round read 24 markers after its fourth pass.
 ECO_STRONG_BUFFER ?= BUFx8
+# the setup step's, where it differs
+ECO_SETUP_STRONG_BUFFER ?= $(ECO_STRONG_BUFFER)
 # Routing left data slews up to 9% over Liberty's limit in run 006, so repair keeps 20% in hand.
 ECO_SLEW_MARGIN ?= 20
 ECO_CLUSTER_HOME ?= build/dfa_cluster
@@ -38,7 +40,7 @@ define eco_stage
 	  ECO_SOURCE_ODB=$(2)/results/asap7/$(1)/$(ECO_SOURCE_VARIANT)/$(ECO_SOURCE).odb ECO_SPEF_DIR=$(call eco_spef,$(1)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$(1))" ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
-	  ECO_STRONG_BUFFER=$(ECO_STRONG_BUFFER) \
+	  ECO_STRONG_BUFFER=$(ECO_STRONG_BUFFER) ECO_SETUP_STRONG_BUFFER=$(ECO_SETUP_STRONG_BUFFER) \
 	  ECO_EDITS_TCL=$(if $(filter 1,$(ECO_OWN_EDITS)),$(wildcard flow/$(1)/eco_edits.tcl)) ECO_REPAIR_EDITS_TCL=$(wildcard flow/$(1)/eco_repair_edits.tcl)
 	cp $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc
 	$(ORFS) NUM_CORES=$(3) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -110,6 +110,14 @@ proc strong_buffer {flavour} {
   return ${size}_ASAP7_75t_$flavour
 }
 
+# The setup step's strong buffer is ECO_SETUP_STRONG_BUFFER where set, and the same otherwise.
+proc setup_strong_buffer {flavour} {
+  if {[info exists ::env(ECO_SETUP_STRONG_BUFFER)] && $::env(ECO_SETUP_STRONG_BUFFER) ne ""} {
+    return $::env(ECO_SETUP_STRONG_BUFFER)_ASAP7_75t_$flavour
+  }
+  return [strong_buffer $flavour]
+}
+
 proc strengthen_slow_nets {limit_ps fraction} {
   set done [dict create]
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -291,7 +299,7 @@ proc strengthen_setup_paths {margin_ps max_paths} {
       if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} {
         continue
       }
-      set strong [strong_buffer $flavour]
+      set strong [setup_strong_buffer $flavour]
       if {$master ne $strong} {
         replace_cell [get_cells $name] $strong
         incr raised
