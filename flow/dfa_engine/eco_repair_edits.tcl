@@ -19,7 +19,15 @@ delay_reset_removal $::env(SHIFT_SDC) {rst_n ring_rst_n} 10 BUFx2_ASAP7_75t_R 8
 
 # data slew on the extraction
 # 320 ps is the cell library's max_transition, the limit that sign-off applies.
-strengthen_slow_nets 320 0.9
+# Later rounds raise a driver that is already the strong buffer once more, to BUFx16f, and move input buffers that
+# stand far from their ports to them: the first round keeps to BUFx8, since with BUFx16f its detailed route did not
+# converge (scripts/eco.mk), and the later rounds treat the few nets that it leaves.
+if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
+  strengthen_slow_nets 320 0.9
+} else {
+  place_port_buffers 320 0.9 30
+  strengthen_slow_nets 320 0.9 BUFx16f
+}
 
 # the worst setup paths, called after the timing repair (flow/lib/eco.tcl)
 # The margin is 40 ps, since the nets that the ECO adds have no parasitics until it has routed them: the first ECO

@@ -118,10 +118,13 @@ proc setup_strong_buffer {flavour} {
   return [strong_buffer $flavour]
 }
 
-proc strengthen_slow_nets {limit_ps fraction} {
+# A round may name a last size (last_size, a BUFx size without its flavour): a driver that is already the strong buffer
+# is then raised to it. In run 023's second round 13 of 28 slow nets had the first round's BUFx8 as their driver and
+# were left, and one of them read 328.3 ps at sign-off (place7286, 186 um to u_sequencer.reported_offset[12][8]).
+proc strengthen_slow_nets {limit_ps fraction {last_size ""}} {
   set done [dict create]
   for {set pass 1} {$pass <= 3} {incr pass} {
-    set handled [strengthen_slow_nets_pass $limit_ps $fraction $done]
+    set handled [strengthen_slow_nets_pass $limit_ps $fraction $done $last_size]
     if {![llength $handled]} {
       break
     }
@@ -131,7 +134,7 @@ proc strengthen_slow_nets {limit_ps fraction} {
   }
 }
 
-proc strengthen_slow_nets_pass {limit_ps fraction done} {
+proc strengthen_slow_nets_pass {limit_ps fraction done {last_size ""}} {
   set block [ord::get_db_block]
   set bound [expr {$limit_ps * $fraction}]
   set nets [dict create]
@@ -200,6 +203,9 @@ proc strengthen_slow_nets_pass {limit_ps fraction done} {
     }
     if {[string match BUF* $master]} {
       set strong [strong_buffer $flavour]
+      if {$master eq $strong && $last_size ne ""} {
+        set strong ${last_size}_ASAP7_75t_$flavour
+      }
       if {$master ne $strong} {
         replace_cell [get_cells [$inst getName]] $strong
         incr raised
@@ -368,4 +374,61 @@ proc place_hold_buffers_by_loads {before reach_um} {
       [expr {double(abs($centre_x - $x) + abs($centre_y - $y)) / $units}]]
   }
   utl::info FLW 86 "$checked hold buffers added, $moved moved to their loads"
+}
+
+# input buffers beside their ports
+# The flow places a port's input buffer by its loads, so the port's own net, which the constraints drive by a weak
+# cell, can run far: run 023's input214 stood 133 um from the pin scan_in[17] and read 327.2 ps of slew at SS at
+# sign-off. Each input buffer whose input pin reads over the fraction of the limit on the extraction, and which stands
+# over reach_um from its port's pin, is moved to the free row nearest the pin and raised to the strong buffer, since
+# its own net then carries the long wire, which the extraction does not yet hold.
+proc place_port_buffers {limit_ps fraction reach_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bound [expr {$limit_ps * $fraction}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match input* [$inst getName]] || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+      continue
+    }
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew <= $bound} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance <= $reach_um * $units} {
+      continue
+    }
+    set point [nearest_row_point $pin_x $pin_y [expr {20 * $units}]]
+    if {$point eq {}} {
+      utl::warn FLW 94 "[$inst getName]: no free row near the pin [$bterm getName]"
+      continue
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    set strong [strong_buffer $flavour]
+    if {$master ne $strong} {
+      replace_cell [get_cells [$inst getName]] $strong
+    }
+    incr moved
+    utl::info FLW 93 [format "%s (%.0f ps) moved %.1f um to the pin %s, %s" [$inst getName] $slew \
+      [expr {double($distance) / $units}] [$bterm getName] $strong]
+  }
+  return $moved
 }
