@@ -25,9 +25,9 @@ TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk
 CLUSTER_VARIANT ?= eco
 CLUSTER_BASE = build/dfa_cluster/results/asap7/dfa_cluster/base
 CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/$(CLUSTER_VARIANT)
-# The top's layout ends in its second ECO round (variant eco2); its stages up to routing stay in the base variant.
+# The top's layout ends in its third ECO round (variant eco3); its stages up to routing stay in the base variant.
 TOP_BASE = build/dfa_engine/results/asap7/dfa_engine/base
-TOP_VARIANT ?= eco2
+TOP_VARIANT ?= eco3
 TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/$(TOP_VARIANT)
 
 # KLayout's DEF reader folds a wire's end segment that is shorter than half the wire width into the segment before
@@ -144,6 +144,7 @@ TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_ODB = build/dfa_engine/results/asap7/dfa_engine/eco/6_final.odb
 
 TOP_ECO2_ODB = build/dfa_engine/results/asap7/dfa_engine/eco2/6_final.odb
+TOP_ECO3_ODB = build/dfa_engine/results/asap7/dfa_engine/eco3/6_final.odb
 TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl flow/lib/eco_repairs.tcl \
   flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl \
   constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
@@ -151,7 +152,7 @@ TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl 
 final-top: route-top
 	$(TOP) finish
 	$(call stream_check,build/dfa_engine/logs/asap7/dfa_engine/base/6_1_merge.log)
-	$(MAKE) --no-print-directory $(TOP_ECO2_ODB)
+	$(MAKE) --no-print-directory $(TOP_ECO3_ODB)
 
 $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
@@ -166,6 +167,13 @@ $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
 $(TOP_ECO2_ODB): $(TOP_ECO_ODB) $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco2 ECO_SOURCE_VARIANT=eco ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f
+
+# The third round is the second's, with repeaters first on the long nets whose slew is over the bound
+# (flow/dfa_engine/eco_repair_edits.tcl): run 023's second round rerouted a 200 um net from a BUFx8 onto more
+# resistance, and it read 385.2 ps at SS at sign-off.
+$(TOP_ECO3_ODB): $(TOP_ECO2_ODB) $(TOP_ECO_INPUTS)
+	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco3 ECO_SOURCE_VARIANT=eco2 ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f ECO_LONG_NET_REPEATERS=1
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine

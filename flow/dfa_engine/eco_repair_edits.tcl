@@ -26,7 +26,12 @@ if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
   strengthen_slow_nets 320 0.9
 } else {
   place_port_buffers 320 0.9 30
-  strengthen_slow_nets 320 0.9 BUFx16f
+  # The third round first puts repeaters on the long nets among them (ECO_LONG_NET_REPEATERS, Makefile).
+  set repeated {}
+  if {[info exists ::env(ECO_LONG_NET_REPEATERS)] && $::env(ECO_LONG_NET_REPEATERS) eq "1"} {
+    set repeated [repeat_long_nets 320 0.9 100]
+  }
+  strengthen_slow_nets 320 0.9 BUFx16f $repeated
 }
 
 # the worst setup paths, called after the timing repair (flow/lib/eco.tcl)

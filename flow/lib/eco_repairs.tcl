@@ -121,8 +121,11 @@ proc setup_strong_buffer {flavour} {
 # A round may name a last size (last_size, a BUFx size without its flavour): a driver that is already the strong buffer
 # is then raised to it. In run 023's second round 13 of 28 slow nets had the first round's BUFx8 as their driver and
 # were left, and one of them read 328.3 ps at sign-off (place7286, 186 um to u_sequencer.reported_offset[12][8]).
-proc strengthen_slow_nets {limit_ps fraction {last_size ""}} {
+proc strengthen_slow_nets {limit_ps fraction {last_size ""} {skip {}}} {
   set done [dict create]
+  foreach name $skip {
+    dict set done $name 1
+  }
   for {set pass 1} {$pass <= 3} {incr pass} {
     set handled [strengthen_slow_nets_pass $limit_ps $fraction $done $last_size]
     if {![llength $handled]} {
@@ -431,4 +434,85 @@ proc place_port_buffers {limit_ps fraction reach_um} {
       [expr {double($distance) / $units}] [$bterm getName] $strong]
   }
   return $moved
+}
+
+# repeaters on long slow nets
+# A strong driver does not cure the resistance of a long wire: run 023's second round rerouted net7313, from place7330
+# (BUFx8) in the channel to u_sequencer.reported_kind[14][0], at 200 um against 188 um and with 60% more wire
+# resistance, and it read 385.2 ps at SS and 367.4 ps even at FF at sign-off. Each net with an input pin over the
+# fraction of the limit on the extraction, whose driver stands over min_um from the centre of its loads, gets a
+# repeater, the strong buffer, on the free row nearest the midpoint between them. Returns the nets treated.
+proc repeat_long_nets {limit_ps fraction min_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bound [expr {$limit_ps * $fraction}]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK} ||
+          ![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $bound} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {![info exists ::long_repeaters]} {
+    set ::long_repeaters 0
+  }
+  set treated {}
+  foreach net [dict values $nets] {
+    set driver NULL
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {$driver eq "NULL" || ![llength $loads] || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {$distance <= $min_um * $units} {
+      continue
+    }
+    set point [nearest_row_point [expr {($centre_x + $driver_x) / 2}] [expr {($centre_y + $driver_y) / 2}] \
+      [expr {20 * $units}]]
+    if {$point eq {}} {
+      utl::warn FLW 96 "[$net getName]: no free row near the midpoint of its wire"
+      continue
+    }
+    set flavour R
+    regexp {_ASAP7_75t_([A-Z]+)$} [[[$driver getInst] getMaster] getName] -> flavour
+    set name long_repeater_$::long_repeaters
+    insert_buffer -buffer_cell [strong_buffer $flavour] -load_pins [get_pins $loads] \
+      -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr ::long_repeaters
+    lappend treated [$net getName]
+    utl::info FLW 95 [format "%s: %s at the midpoint of %.0f um from %s" [$net getName] $name \
+      [expr {double($distance) / $units}] [[$driver getInst] getName]]
+  }
+  utl::info FLW 97 "[dict size $nets] nets over [format %.0f $bound] ps of slew: [llength $treated] repeaters"
+  return $treated
 }
