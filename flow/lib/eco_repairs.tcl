@@ -441,7 +441,8 @@ proc place_port_buffers {limit_ps fraction reach_um} {
 # (BUFx8) in the channel to u_sequencer.reported_kind[14][0], at 200 um against 188 um and with 60% more wire
 # resistance, and it read 385.2 ps at SS and 367.4 ps even at FF at sign-off. Each net with an input pin over the
 # fraction of the limit on the extraction, whose driver stands over min_um from the centre of its loads, gets a
-# repeater, the strong buffer, on the free row nearest the midpoint between them. Returns the nets treated.
+# repeater, the strong buffer, on the free row nearest the midpoint between them, or else nearest a corner of an L
+# between them: in run 023 the midpoints of all eight such nets lay inside a cluster. Returns the nets treated.
 proc repeat_long_nets {limit_ps fraction min_um} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -496,8 +497,15 @@ proc repeat_long_nets {limit_ps fraction min_um} {
     if {$distance <= $min_um * $units} {
       continue
     }
-    set point [nearest_row_point [expr {($centre_x + $driver_x) / 2}] [expr {($centre_y + $driver_y) / 2}] \
-      [expr {20 * $units}]]
+    # The midpoint of a net that runs round a macro lies in the macro: the corners of its two L routes are tried next.
+    set point {}
+    foreach {px py} [list [expr {($centre_x + $driver_x) / 2}] [expr {($centre_y + $driver_y) / 2}] \
+        $centre_x $driver_y $driver_x $centre_y] {
+      set point [nearest_row_point $px $py [expr {20 * $units}]]
+      if {$point ne {}} {
+        break
+      }
+    }
     if {$point eq {}} {
       utl::warn FLW 96 "[$net getName]: no free row near the midpoint of its wire"
       continue
