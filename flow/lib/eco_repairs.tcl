@@ -518,7 +518,7 @@ proc repeat_long_nets {limit_ps fraction min_um} {
       -buffer_name $name -net_name ${name}_net
     incr ::long_repeaters
     lappend treated [$net getName]
-    utl::info FLW 95 [format "%s: %s at the midpoint of %.0f um from %s" [$net getName] $name \
+    utl::info FLW 95 [format "%s: %s on a wire of %.0f um from %s" [$net getName] $name \
       [expr {double($distance) / $units}] [[$driver getInst] getName]]
   }
   utl::info FLW 97 "[dict size $nets] nets over [format %.0f $bound] ps of slew: [llength $treated] repeaters"
