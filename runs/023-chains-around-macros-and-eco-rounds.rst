@@ -171,10 +171,127 @@ detailed route              0 markers after one    704 markers from the
                             run                    16th to the 29th pass
 ==========================  =====================  =====================
 
-The markers' places were not read, since the report is written only when
-the route ends. The 704 held still for 14 passes, which points to a fault
-of access at some of the new or moved cells rather than to crowding, but
-that is not established. Run 023 has no ECO result and no sign-off run.
-The next run should read the markers (a route stopped after a few passes
-writes them), try the first round at a hold margin of 5 ps with the
-arrival registers' clock buffer, and compare.
+The markers' places were not read then, since the report is written only
+when the route ends; the next section reads them.
+
+The first ECO round's markers
+-----------------------------
+
+The round was run again to its global route and two passes of detailed
+routing, with its database and guides written before the detailed route
+(a scratch copy of ``flow/lib/eco.tcl``, 12 threads; the edits and the
+repair took under four minutes). It added the same 618 cells and resized
+198, the incremental global route warned of congestion (GRT-0115), and the
+second pass held 703 markers, as the stopped run had:
+
+=====================================  =======  ===========================================
+place                                  markers  cells the round added or resized there
+=====================================  =======  ===========================================
+strip between the bank SRAMs (x to     about    140 hold buffers, 41 buffers raised to
+73.3 um) and the clusters (from        390      BUFx16f, 7 removal delay buffers
+85.6 um), x 73 to 86 um
+channel between the cluster rows,      about    56 hold buffers, 94 buffers raised to
+y 104 to 114 um                        200      BUFx16f, 10 new BUFx16f
+east edge, x about 420 um              54       8 clock buffers of the arrival registers
+=====================================  =======  ===========================================
+
+Most markers are shorts, end-of-line keep-outs and spacing on M2 to M4
+between signal nets, and spacing to the supply's via stacks on M3 where
+the router pushed wires against them: crowding, not a fault of access.
+Two steps fill those places:
+
+* Slew: the routed top has 101 input pins over the step's bound of 288 ps
+  at SS on the flow's extraction, and 25 over the limit of 320 ps, most on
+  the report nets from ``u_cluster2`` and ``u_cluster3`` to
+  ``u_sequencer.reported_*``, whose repeaters from placement are BUFx3. The
+  slow-net step raised 98 of them to BUFx16f, and the setup step 80 more,
+  many in the channel. The main flow's buffering of those nets is the
+  cause; it was not changed in this run.
+* Hold: before repair the worst hold at FF is -36.7 ps, from
+  ``u_cluster2/report_state[25]`` to ``u_sequencer.reported_state[11][4]``
+  (the cluster's clock pin at 189.9 ps plus 253.4 ps of clock-to-output in
+  its view, against a capture clock of 527.5 ps), and -21.1 ps into the
+  write data of ``g_bank[2]``'s SRAM. At 10 ps of margin 422 endpoints
+  needed buffers, whose loads lie in the strip.
+
+Two trials of the round, each on six threads, to its fourth pass:
+
+=======================  ==========================  ============================
+trial                    strong buffer BUFx16f,      strong buffer BUFx8,
+                         hold margin 5 ps            hold margin 5 ps
+=======================  ==========================  ============================
+hold endpoints repaired  159                         159
+cells added, resized     316, 198                    304, 227
+markers by pass          9,963, 439, then stopped    8,773, 364, 221, 24
+                         on a pin without access
+                         (DRT-1231)
+=======================  ==========================  ============================
+
+The top's ECO now raises drivers to BUFx8 (``ECO_STRONG_BUFFER`` in
+``scripts/eco.mk``) and keeps 5 ps of hold. The 6.8 ps by which the views
+read the hold out of the clusters better than flat timing is then not
+covered, and flat timing may read hold out of the clusters short by up to
+about 2 ps.
+
+Run 023's ECO rounds
+--------------------
+
+Every round ran from the make targets of the top's ECO on twelve threads,
+each from the result before it, and routed clean. Figures are the flow's
+extraction of each round's result (its ``6_eco.rpt``), worst slack in ps.
+The second round ran twice: its first form (kept as ``eco2a`` in the
+build) left two slews at sign-off, and the second form added the port
+buffer move and the raise past BUFx8. The third round adds the long-net
+repeaters.
+
+==============================  ================  ================  ================  ================
+figure                          first round       second, first     second round      third round
+                                (eco)             form (eco2a)      (eco2)            (eco3, final)
+==============================  ================  ================  ================  ================
+slow nets (over 288 ps at SS)   118: 101 raised   28: 9 raised,     28: 21 raised,    8: 8 repeaters
+                                to BUFx8, 17      6 buffers         6 buffers, 1
+                                buffers                             input buffer
+                                                                    moved
+hold endpoints repaired (5 ps)  159               72                72                15
+setup ends under 40 ps raised   62 (106           55 (110           55 (110           32 (0 buffers)
+                                buffers, BUFx8)   buffers,          buffers,
+                                                  BUFx16f)          BUFx16f)
+cells added, resized            304, 227          79, 124           82, 137           23, 0
+nets rerouted                   951               339               368               46
+detailed route, markers by      8,773 364 221     3,160 221 147     3,837 221 170     270 14 8 0
+pass                            24 13 13 0        52 2 2 0          36 17 15 15 0
+ECO step's run time             22 min            11 min            20 min            15 min
+setup at SS, before / after     -68.7 / -65.9     -65.9 / +1.6      -65.9 / +1.4      +1.4 / +1.4
+hold at FF, before / after      -36.7 / -3.5      -3.5 / +2.9       -3.5 / +1.8       +1.8 / +4.2
+==============================  ================  ================  ================  ================
+
+After the first round the worst setup path was still the sequencer's
+result slot to ``u_egress.arrive_data[42]`` (-65.9 ps at SS): launch clock
+707.8 ps, capture clock 634.2 ps even with the arrival registers' clock
+buffer, 183.5 ps in an OA211x2 behind the high-fanout select buffer
+``place6849``, and BUFx8 stages of 120 to 175 ps across the die. More
+clock delay on the arrival registers was not the cure, since the paths out
+of them to ``u_result.sequence_number[0]`` had -0.5 ps. The second round
+raises the setup paths' buffers to BUFx16f (``ECO_SETUP_STRONG_BUFFER``),
+a few nets in a small round, which routed clean.
+
+The first form of the second round was signed off as run 023a (below):
+setup passed, and two data pins were over the slew limit,
+``u_sequencer.reported_offset[12][8]/D`` at 328.3 ps behind a driver that
+was already BUFx8 and so left alone, and ``input214/A`` at 327.2 ps, the
+input buffer of ``scan_in[17]``, 133 um from its pin. The second form
+moves such input buffers to their pins (``place_port_buffers``) and raises
+a BUFx8 driver once more, to BUFx16f; signed off as run 023b, it left one
+pin, ``u_sequencer.reported_kind[14][0]/D`` at 385.2 ps at SS and 367.4
+ps at FF. Its net, net7313 from ``place7330`` (BUFx8) in the channel, had
+been rerouted at 200 um against 188 um, with 60% more wire resistance
+(4.1 to 6.6 kohm summed in the sign-off extraction): a wire that a
+stronger driver does not cure. The third round puts a repeater on each
+slow net over 100 um long (``repeat_long_nets``), at the midpoint or, where
+that lies in a cluster, at a corner of an L between driver and loads, as
+for all eight nets here.
+
+.. image:: dfa_engine-023-eco3.png
+
+The picture shows the third round's result (``make images``' commands on
+variant ``eco3``).
