@@ -483,7 +483,13 @@ proc repeat_long_nets {limit_ps fraction min_um} {
       if {!$found} {
         lassign [[$iterm getInst] getLocation] x y
       }
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      # Each pin is looked up by its own name: a list of names passed to get_pins at once found no pin for
+      # u_sequencer.reported_kind\[14\]\[0\]$_DFF_P_/D, and insert_buffer then inserted nothing (RSZ-3015).
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        utl::error FLW 98 "no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] in the timing graph"
+      }
+      lappend loads $pin
       incr sum_x $x
       incr sum_y $y
     }
@@ -513,9 +519,13 @@ proc repeat_long_nets {limit_ps fraction min_um} {
     set flavour R
     regexp {_ASAP7_75t_([A-Z]+)$} [[[$driver getInst] getMaster] getName] -> flavour
     set name long_repeater_$::long_repeaters
-    insert_buffer -buffer_cell [strong_buffer $flavour] -load_pins [get_pins $loads] \
+    set count [llength [$block getInsts]]
+    insert_buffer -buffer_cell [strong_buffer $flavour] -load_pins $loads \
       -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
       -buffer_name $name -net_name ${name}_net
+    if {[llength [$block getInsts]] != $count + 1} {
+      utl::error FLW 99 "[$net getName]: the repeater $name was not inserted"
+    }
     incr ::long_repeaters
     lappend treated [$net getName]
     utl::info FLW 95 [format "%s: %s on a wire of %.0f um from %s" [$net getName] $name \
