@@ -9,33 +9,30 @@ four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
 **Status: Release 1.0 at commit fa779c4 signs off the cluster and not the
-top.** The release run, `make signoff` on a clean clone with an empty
-`build/` (236 minutes, `runs/022-egress-stage-and-edge-strips.rst`), ends
-in SIGNOFF PASS for `dfa_cluster` (30 checks) and SIGNOFF FAIL for
-`dfa_engine` (27 checks passed). The top misses setup by 23.1 ps at SS on 3
-endpoints (`u_sequencer.result_slot` to the egress arrival register) and
-data slew on 9 pins up to 427.8 ps. Hold, removal in scan shift, output
-setup, port skew, clock-pin slew, IR drop, DRC, LVS, equivalence and the
-bench on the routed netlist pass. Of the project's own checks, flat timing
-and the hand-off check fail. Their cause is the cluster views, whose
-scalar checks read the scan inputs' setup about 68 ps and the hold out of
-the clusters 6.8 ps better than flat timing. The hand-off views, layout
-targets, scan shift, four-state and port clocks pass.
+top. Run 023 (branch run 023 on main after it) is the top's best layout:
+STATUS_023.** The release run, `make signoff` on a clean clone with an
+empty `build/` (236 minutes, `runs/022-egress-stage-and-edge-strips.rst`),
+ends in SIGNOFF PASS for `dfa_cluster` (30 checks) and SIGNOFF FAIL for
+`dfa_engine` (27 checks passed: setup -23.1 ps at SS on 3 endpoints, data
+slew on 9 pins up to 427.8 ps). `signoff run --release` on the cluster's
+release build gives SIGNOFF PASS (30 checks, 4,003 s on three threads).
 
 Run 023 (`runs/023-chains-around-macros-and-eco-rounds.rst`) rebuilds the
-top from its tree step with a fix for each of the release's misses: clock
-chains around the macros, a clock buffer on the egress arrival registers,
-and the ECO in two rounds with slew buffers at their drivers and block
-pins, setup strengthening and 10 ps of hold. A trial of the ECO on run
-022's routed database left -0.7 ps of setup and one slew (the chain that
-run 023 now builds around the macros) on the flow's extraction. Run 023 is
-routed (2 markers after 17 passes). Its first ECO round, at the new 10 ps
-hold margin, added 618 cells, and its detailed route held 704 markers for
-14 passes, so it was stopped. Run 023 has no sign-off run.
-`signoff run --release` was not run. The RTL changed once after its
+top from its tree step with clock chains around the macros, and ends its
+layout in three ECO rounds (variant `eco3`). The first round's detailed
+route, at a 10 ps hold margin and with drivers raised to BUFx16f, jammed
+the strip between the west SRAMs and the clusters (704 markers); with
+BUFx8 and 5 ps it routed clean. The second raises the setup paths'
+buffers to BUFx16f and moves far input buffers to their ports, the third
+puts repeaters on long slow nets. SIGNOFF_023_TEXT
+
+Of the project's own checks on run 023, OWN_CHECKS_023_TEXT The cluster
+views' scalar checks read the scan inputs' setup about 68 ps and the hold
+out of the clusters 6.8 ps better than flat timing (release run), and the
+top's ECO now keeps 5 ps of hold, not 10. The RTL changed once after its
 freeze, in egress (`runs/rtl-freeze.rst`).
 
-![dfa_engine routed, before its ECO (run 023): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-023-routed.png)
+![dfa_engine routed, after its third ECO round (run 023): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-023-eco3.png)
 
 ## Targets and results
 
