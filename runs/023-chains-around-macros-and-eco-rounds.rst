@@ -295,3 +295,72 @@ for all eight nets here.
 
 The picture shows the third round's result (``make images``' commands on
 variant ``eco3``).
+
+Sign-off runs
+-------------
+
+``signoff run signoff/dfa_engine.toml -j 12 --record`` (``-j 10`` for the
+last), each on the database of the round named:
+
+=====  ===============  ==========================================================================
+run    database         verdict and what failed
+=====  ===============  ==========================================================================
+023a   second round,    SIGNOFF FAIL: setup passes (+3.4 ps at SS, hold +0.4 ps at FF), so the
+       first form       pending setup row had nothing under it; 2 data pins over the slew limit
+                        (328.3 and 327.2 ps at SS). Every other group passes, DRC and LVS among
+                        them (36 minutes, beside the third round)
+023b   second round     SIGNOFF OPEN: setup +4.6 ps at SS, hold +1.8 ps at FF; one pin over the
+                        slew limit at every corner, ``u_sequencer.reported_kind[14][0]/D``, 385.2
+                        ps at SS, under the pending slew row
+023    third round      FINAL_VERDICT
+=====  ===============  ==========================================================================
+
+A first sign-off run of the third round's database was stopped after its
+timing groups (slack passed; every slew passed, so the pending slew row had
+nothing under it and was removed), and the run after it stopped at once
+with SIGNOFF ERROR, since the stopped run had left its folder marked as in
+use: the last run was given a folder of its own (``--out
+build/signoff/dfa_engine-023``). The own checks below read the stopped
+run's extraction of the same database.
+
+``signoff run signoff/dfa_cluster.toml --release -j 3`` on the release
+run's cluster (its build, commit fa779c4) ended in SIGNOFF PASS: 30
+passed; not applicable: antenna, rebuilt, levels, faults (4,003 s).
+
+Own checks on run 023
+---------------------
+
+On the third round's database, with the cluster's results of the release
+run (their files are the same, byte for byte, as in run 023's build, whose
+copy of the cluster's extraction is dated older than its database, which
+the hand-off rule refuses):
+
+* ``make flat-timing``: FAIL. Setup -44.1 ps at SS in function mode from
+  ``scan_in[27]`` and ``scan_in[75]`` to SI pins in ``u_cluster0`` and
+  ``u_cluster3`` (2 endpoints; -59.4 ps in the release run); hold -1.9 ps
+  at FF in both modes out of ``u_cluster1`` into
+  ``u_sequencer.reported_kind[7][0]`` and its neighbours (12 endpoints;
+  -4.0 ps in the release run), the gap that the ECO's 5 ps of hold does
+  not cover. TT passes in both modes, and SS in shift mode.
+
+  ::
+
+    mode   corner    setup        tns      n     hold      n  in setup   in hold out setup  out hold    skew  cl hold   sec result
+    func   SS      -44.1      -86.6      2     10.2      0      36.9     118.1     411.6      48.8    39.7     22.3   101 FAIL
+    func   FF      168.2        0.0      0     -1.9     12     303.8      59.3     614.3      -1.9    39.8      1.2    96 FAIL
+    func   TT       95.3        0.0      0      5.1      0     204.4      86.0     539.8      18.6    39.5     10.9    92 PASS
+    shift  SS     5169.4        0.0      0     10.2      0    9036.9     118.1    9411.6      48.8    39.7     22.3   104 PASS
+    shift  FF     5501.6        0.0      0     -1.9     12    9303.8      59.3    9614.3      -1.9    39.8      1.2   124 FAIL
+    shift  TT     5387.5        0.0      0      5.1      0    9204.4      86.0    9539.8      18.6    39.5     10.9   123 PASS
+
+* ``make handoff``: every view built; the engine's views read cleanly into
+  OpenSTA (401 ports) and OpenROAD (399 ports).
+* ``make handoff-check``: FAIL on one figure a corner, the scan input setup
+  (view -12.5 ps against sign-off +4.7 ps at SS, 187.4 against 197.7 ps at
+  FF); the other 15 figures at each corner agree within 3.6 ps.
+* ``make port-clocks``: the top's register tree at SS has its mean at
+  656.8 ps, spread 96.5 ps over 3,738 registers; ingress 35.0 ps, egress
+  6.4 ps, scan 33.4 ps of skew at SS.
+* ``make check-layout-targets``: PASS at both levels (top placed: outline
+  1.999, channels 9.97 to 9.99 um, SLVT 6.4%). On the routed top, SLVT is
+  5.9% (1,328 of 22,628 cells) and utilization 81.0%.

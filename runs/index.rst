@@ -49,6 +49,10 @@ run    level        commit        stage reached       WNS      TNS      hold    
 rel    both         fa779c4       release run         -23.1    -46.9    +1.8    0         0      n/a    n/a     n/a
 023    dfa_engine   d80e81c       global route        -4.5     n/a      -17.7   0         n/a    n/a    n/a     n/a
 023    dfa_engine   d80e81c       detailed route      n/a      n/a      n/a     0         2      n/a    n/a     n/a
+023    dfa_engine   2e481cc       ECO, first round    -65.9    -264.6   -3.5    n/a       0      n/a    n/a     n/a
+023a   dfa_engine   7315d98       sign-off, FAIL      +3.4     0        +0.4    0         0      n/a    3226    n/a
+023b   dfa_engine   42d9c0a       sign-off, OPEN      +4.6     0        +1.8    0         0      n/a    3228    n/a
+FINAL_ROW
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -74,6 +78,6 @@ Records:
 * ``020-clean-rebuild.rst``: both levels rebuilt from an empty build folder; the cluster's lane 2 window and the top's channel mouth stop detailed routing.
 * ``021-smaller-cluster-clock-buffers.rst``: the cluster's tree from BUFx4 and BUFx8, both budgets in its main flow and a smaller ECO, signed off (021d); the top's trunk balanced on the cluster ports and its channel mouth free of cells, routed clean (021c), and its sign-off run.
 * ``022-egress-stage-and-edge-strips.rst``: the egress arrival register, eastern scan pins over the channel, blocked edge strips, refed late leaves and the top's ECO as its last stage; the release run.
-* ``023-chains-around-macros-and-eco-rounds.rst``: the causes of the release run's misses, clock chains around the macros, the egress arrival registers' clock buffer and the top's ECO in two rounds; trials on run 022's database; run 023 routed, its first ECO round stopped unconverged.
+* ``023-chains-around-macros-and-eco-rounds.rst``: the causes of the release run's misses, clock chains around the macros, the egress arrival registers' clock buffer and the top's ECO in rounds; trials on run 022's database; run 023 routed, its first ECO round's markers read, the ECO in three rounds, and its sign-off runs (023a and 023b on the second round, 023 on the third).
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.
