@@ -312,7 +312,12 @@ run    database         verdict and what failed
 023b   second round     SIGNOFF OPEN: setup +4.6 ps at SS, hold +1.8 ps at FF; one pin over the
                         slew limit at every corner, ``u_sequencer.reported_kind[14][0]/D``, 385.2
                         ps at SS, under the pending slew row
-023    third round      FINAL_VERDICT
+023    third round      SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+                        record. Setup +4.7 ps at SS, hold +0.36 ps at FF, data slew at most 287.4
+                        ps (``u_sequencer.reported_state[8][0]/D``), clock pin slew at most 29.6
+                        ps at TT, port skew 21.9 ps at SS, IR drop 1.62% (VSS) and 1.58% (VDD),
+                        DRC, LVS, equivalence, bench, gate simulation and mutants pass (35
+                        minutes on ten threads, flow at commit 30858b0)
 =====  ===============  ==========================================================================
 
 A first sign-off run of the third round's database was stopped after its

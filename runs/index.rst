@@ -52,7 +52,7 @@ rel    both         fa779c4       release run         -23.1    -46.9    +1.8    
 023    dfa_engine   2e481cc       ECO, first round    -65.9    -264.6   -3.5    n/a       0      n/a    n/a     n/a
 023a   dfa_engine   7315d98       sign-off, FAIL      +3.4     0        +0.4    0         0      n/a    3226    n/a
 023b   dfa_engine   42d9c0a       sign-off, OPEN      +4.6     0        +1.8    0         0      n/a    3228    n/a
-FINAL_ROW
+023    dfa_engine   30858b0       sign-off, PASS      +4.7     0        +0.36   0         0      n/a    3231    81.0%
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:

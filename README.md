@@ -9,8 +9,8 @@ four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
 **Status: Release 1.0 at commit fa779c4 signs off the cluster and not the
-top. Run 023 (branch run 023 on main after it) is the top's best layout:
-STATUS_023.** The release run, `make signoff` on a clean clone with an
+top. Run 023 signs off the top: SIGNOFF PASS for `dfa_engine`, 29
+checks.** The release run, `make signoff` on a clean clone with an
 empty `build/` (236 minutes, `runs/022-egress-stage-and-edge-strips.rst`),
 ends in SIGNOFF PASS for `dfa_cluster` (30 checks) and SIGNOFF FAIL for
 `dfa_engine` (27 checks passed: setup -23.1 ps at SS on 3 endpoints, data
@@ -24,9 +24,21 @@ route, at a 10 ps hold margin and with drivers raised to BUFx16f, jammed
 the strip between the west SRAMs and the clusters (704 markers); with
 BUFx8 and 5 ps it routed clean. The second raises the setup paths'
 buffers to BUFx16f and moves far input buffers to their ports, the third
-puts repeaters on long slow nets. SIGNOFF_023_TEXT
+puts repeaters on long slow nets. Its sign-off run (`signoff run
+signoff/dfa_engine.toml -j 10 --record`, 35 minutes) ends in SIGNOFF PASS:
+setup +4.7 ps at SS, hold +0.36 ps at FF, data slew at most 287.4 ps, IR
+drop 1.62%, DRC, LVS, equivalence, the bench and gate simulation pass. Run
+023 was not a clean-checkout `make signoff`: its base layout is run 022's
+placement with run 023's tree and routing, and its ECO rounds ran from the
+make targets in the run's own build, beside the cluster of the release
+run. Both levels are signed off, each by its own run, and no single clean
+build has yet given both.
 
-Of the project's own checks on run 023, OWN_CHECKS_023_TEXT The cluster
+Of the project's own checks on run 023, flat timing (setup -44.1 ps at SS
+on two scan inputs, hold -1.9 ps at FF out of `u_cluster1`) and the
+hand-off check (scan input setup 17.2 ps off at SS) fail; the hand-off
+views, port clocks and layout targets pass, and scan shift and four-state
+were not run again, since they read the RTL and run 015's netlists. The cluster
 views' scalar checks read the scan inputs' setup about 68 ps and the hold
 out of the clusters 6.8 ps better than flat timing (release run), and the
 top's ECO now keeps 5 ps of hold, not 10. The RTL changed once after its
@@ -38,33 +50,33 @@ freeze, in egress (`runs/rtl-freeze.rst`).
 
 Each row names the run that gave its figures (`runs/index.rst` gives the
 commit). Cluster figures are the sign-off command's, with extracted
-parasitics (run 021d, signed off). Top figures are from run 022's sign-off
-run, which the release run reproduces, and rest on the cluster's Liberty
-views; flat timing is the release run's. Rows not updated in this session
+parasitics (run 021d, signed off). Top figures are from run 023's sign-off
+run (signed off), and rest on the cluster's Liberty views; flat timing is
+run 023's. Rows not updated in this session
 still name the run of their figures. The SRAM views
 are typical only, derated by 10%, so every figure that crosses an SRAM is an
-estimate. Only the cluster's figures are signed off.
+estimate.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: -23.1 ps setup at SS on 3 endpoints, hold +1.8 ps at FF, removal in scan shift met | runs 021d, 022 and the release run |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: +4.7 ps setup at SS, +0.36 ps hold at FF, removal in scan shift met (signed off) | runs 021d, 023 |
 | throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; the same bench runs pass on the routed netlists of both levels (gate simulation), where the figure itself is not recorded | runs 021d, 021c (bench, gatesim) |
 | lane step | 1 cycle per byte | 1.00 on the RTL; the bench passes on the routed netlists | runs 021d, 021c |
 | final state to successor's verdict | at most 7 cycles | 6 on the RTL; the bench passes on the routed netlists | runs 021d, 021c |
 | cluster utilization | 56% | 56.0% placed, 59.0% routed (tree, hold and repair buffers) | runs 002, 021d |
 | channels between clusters | at most 10 um | 9.97 to 9.99 um | run 021c (`scripts/layout_targets.tcl`) |
-| SLVT share | at most 25% per level | cluster 5.8%, top 5.9%, both routed | runs 021d, 021c (`scripts/layout_targets.tcl`) |
+| SLVT share | at most 25% per level | cluster 5.8%, top 5.9% (1,328 of 22,628 cells), both routed | runs 021d, 023 (`scripts/layout_targets.tcl`) |
 | routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, top on M2 to M7, 0 router violations at both | runs 021d, 021c |
-| DRC, LVS | no error beyond a stock block's | cluster: clean; top: clean | runs 021d, 021c |
+| DRC, LVS | no error beyond a stock block's | cluster: clean; top: clean | runs 021d, 023 |
 | scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops, every chain shifts; top 16 chains of its own, at most 246 flops; all 80 chains shift on the routed netlists | `scripts/scan_shift.py`, run 015 |
 | unknown control outputs after reset | none | none from the second edge of either reset | `scripts/four_state.sh` |
 | cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,830 synthesized, 23,854 routed; top 17,671 of its own synthesized, 25,294 routed | runs 021d, 021c |
 | die area | cluster 16,871 um2, top 95,555 um2 | 16,870.5 and 95,554.4 um2 | runs 021d, 021c |
 | SRAMs | 53 | 53 | run 001 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 0.89% | runs 021d, 021c |
-| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins pass, 9 pins over, up to 427.8 ps | runs 021d, 022 |
-| timing with extracted parasitics, flat across levels | met | release run: -59.4 ps setup at SS (5 endpoints), -4.0 ps hold at FF (12 endpoints) | release run (`make flat-timing`) |
-| skew at port registers | 50 ps | cluster 42.5 ps; top passes at sign-off (ingress 33.5, egress 4.5, scan 31.6 ps spread at SS) | runs 021d, release run (`make port-clocks`) |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 1.62% (VSS, at `u_cluster2`) and 1.58% (VDD) | runs 021d, 023 |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins at most 29.6 ps, data pins at most 287.4 ps | runs 021d, 023 |
+| timing with extracted parasitics, flat across levels | met | run 023: -44.1 ps setup at SS (2 scan input endpoints, function mode), -1.9 ps hold at FF (12 endpoints out of `u_cluster1`); not met | run 023 (`make flat-timing`) |
+| skew at port registers | 50 ps | cluster 42.5 ps; top 21.9 ps at SS at sign-off (ingress 35.0, egress 6.4, scan 33.4 ps spread at SS) | runs 021d, 023 (`make port-clocks`) |
 
 ### Closed and open
 
@@ -72,16 +84,19 @@ Closed: the specification, both levels' RTL (frozen, with one recorded
 change in egress), the reference model, the testbench with all runs
 passing on the RTL and on the routed netlists, 100% line and branch
 coverage of the cluster, scan inserted and shifted through every chain at
-both levels, the cluster signed off from its flow with the ECO as its
+both levels, the top signed off (run 023, its ECO in three rounds), the pin order
+from run 023's routed top, the cluster signed off from its flow with the ECO as its
 layout's last step (run 021d, again in the release run), register names
 kept in the top's synthesis and proved on its routed netlist, and a
 `make signoff` from a clean checkout (the release run).
 
-Open: everything in `signoff/pending` (the top's setup and data slew, flat
-timing and the hand-off check), run 023's ECO, whose detailed route did
-not converge, and its sign-off, the pin order
-(last generated on run 015, whose pins have not moved) and
-`signoff run --release`.
+Open: everything in `signoff/pending` (flat timing and the hand-off
+check, both from the cluster views' scalar checks on the scan inputs and
+the hold out of the clusters), one clean-checkout `make signoff` that
+signs off both levels together (run 023 signed off the top from its own
+build), `signoff run --release` on the top, and the throughput and latency
+figures on the routed netlists, where the bench passes but does not
+record them.
 
 ## Verification
 
@@ -130,8 +145,8 @@ against a sequential one on random tables, guesses and lengths.
   scan inputs' setup about 68 ps better than flat timing (`scan_in[27]`:
   +10.9 ps against -59.4 ps at SS, release run) and the hold out of the
   clusters 6.8 ps better. The scan input paths are SI pins in function
-  mode, and no fix for them was made. The top's ECO keeps 10 ps of hold for
-  the hold gap.
+  mode, and no fix for them was made. The top's ECO keeps 5 ps of hold, so
+  flat timing reads the hold out of the clusters short (-1.9 ps, run 023).
 * The cluster's hold slack is thin: +0.85 ps at sign-off (run 021d), after
   an ECO that repairs hold only below 3 ps, since larger ECOs left routing
   violations (runs 021, 021d).
@@ -140,15 +155,24 @@ against a sequential one on random tables, guesses and lengths.
   (278.7 to 438.6 ps at SS in its view); the ECO hangs the port registers
   that stand over 30 ps late one buffer higher (9 in run 021d).
 * The top's detailed route stops after 17 passes with markers left (2 in
-  run 023), for the ECO's detailed route to clear. In run 023 that route
-  did not converge (704 markers), so the stop is not yet shown to work.
+  run 023), for the ECO's detailed route to clear, which it did in run
+  023's three rounds.
+* The top's main flow leaves about 100 data pins over 288 ps of slew at SS
+  (25 over 320 ps in run 023), most on the report nets from the eastern
+  clusters to the sequencer, whose placement repeaters are BUFx3; the ECO's
+  rounds repair them. The main flow's buffering of those nets was not
+  changed.
+* The top's sign-off hold is thin: +0.36 ps at FF (run 023), with the ECO's
+  hold margin at 5 ps.
 * The cluster's ECO was not run again after `flow/lib/eco.tcl` changed for
   the top's second round. Its code path for the cluster is unchanged.
 * The cluster's scan ports carry the specification's 40% budget in
   function mode at both levels, in series; output setup passes at the top
   since the eastern clusters' scan pins stand over the vertical channel
   (run 022).
-* The CI run took 23.6 minutes on a clean clone at commit 007311b, beside a
+* The CI run took 33.0 minutes on a clean clone at commit 30858b0, beside
+  the top's ECO, sign-off and own checks; before that it took 23.6 minutes
+  on a clean clone at commit 007311b, beside a
   sign-off run of the top for its first ten minutes (24.4 minutes at
   079f6cd, 23.1 at 69fa3a7, 25.5 at ad954e1), against an aim of 20, mostly
   in the two mutant checks.
@@ -183,7 +207,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model self-test, the four-state check and its negative test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the cluster through global placement with the floorplan check, and `signoff run --early` on both levels |
 | `make synth-cluster`, `make synth-top` | synthesis |
 | `make place-cluster`, `make place-top` | through global placement |
-| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the second of two ECO rounds (flow variant `eco2`) |
+| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the third of three ECO rounds (flow variant `eco3`) |
 | `make signoff-cluster`, `make signoff-top` | a level to GDS and its whole `signoff run` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views, flat timing and the project's own checks |
 | `make handoff` | for each level: GDS, LEF abstract, routed netlist, parasitics per corner, constraints per mode, and a late and early Liberty pair per corner, in `build/handoff` |
