@@ -25,9 +25,9 @@ TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk
 CLUSTER_VARIANT ?= eco
 CLUSTER_BASE = build/dfa_cluster/results/asap7/dfa_cluster/base
 CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/$(CLUSTER_VARIANT)
-# The top's layout ends in its second ECO round (variant eco2); its stages up to routing stay in the base variant.
+# The top's layout ends in its third ECO round (variant eco3); its stages up to routing stay in the base variant.
 TOP_BASE = build/dfa_engine/results/asap7/dfa_engine/base
-TOP_VARIANT ?= eco2
+TOP_VARIANT ?= eco3
 TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/$(TOP_VARIANT)
 
 # KLayout's DEF reader folds a wire's end segment that is shorter than half the wire width into the segment before
@@ -136,13 +136,15 @@ route-top: top
 # The top's ECO repairs hold at FF, moves far registers to a nearer leaf and hangs late port registers higher, delays
 # the reset synchronizers' asynchronous pins for removal in scan shift, and gives nets whose extracted slew is near
 # the limit a strong driver (flow/dfa_engine/eco_edits.tcl). It extracts the routed database itself.
-# Its hold margin is 10 ps: the top times the clusters through their views, and flat timing of the release run read
-# hold at FF 6.8 ps worse than the top's sign-off (u_cluster2/report_state[25] to u_sequencer.reported_state[11][4],
-# -4.0 ps flat against +2.8 ps with the views), with the ECO's margin at 5 ps.
-TOP_ECO_HOLD_MARGIN = 10
+# Its hold margin is 5 ps. At 10 ps, for the 6.8 ps by which flat timing of the release run read hold at FF worse than
+# the top's sign-off (u_cluster2/report_state[25] to u_sequencer.reported_state[11][4], -4.0 ps flat against +2.8 ps
+# with the views), run 023's first round added 618 cells against 316 at 5 ps, most in the strip between the west
+# SRAMs and the clusters, and its detailed route did not converge; flat hold out of the clusters is then left short.
+TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_ODB = build/dfa_engine/results/asap7/dfa_engine/eco/6_final.odb
 
 TOP_ECO2_ODB = build/dfa_engine/results/asap7/dfa_engine/eco2/6_final.odb
+TOP_ECO3_ODB = build/dfa_engine/results/asap7/dfa_engine/eco3/6_final.odb
 TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl flow/lib/eco_repairs.tcl \
   flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl \
   constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
@@ -150,7 +152,7 @@ TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl 
 final-top: route-top
 	$(TOP) finish
 	$(call stream_check,build/dfa_engine/logs/asap7/dfa_engine/base/6_1_merge.log)
-	$(MAKE) --no-print-directory $(TOP_ECO2_ODB)
+	$(MAKE) --no-print-directory $(TOP_ECO3_ODB)
 
 $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
@@ -160,9 +162,18 @@ $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
 # in a trial on run 022's routed database it routed setup 40 ps below what it saw, and slew over the limit on the
 # input of a hold buffer that it had moved and of a buffer that it had raised. The second round leaves out the clock
 # edits ahead of the repair, which the first has made, and the slew repair on global routes (flow/lib/eco.tcl).
+# Its setup step raises buffers to BUFx16f: the first round's BUFx8 left run 023's paths from the sequencer's result
+# slots to the egress arrival registers, 400 um across the die, at -65.9 ps at SS, behind BUFx8 stages of 120 to 175 ps.
 $(TOP_ECO2_ODB): $(TOP_ECO_ODB) $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco2 ECO_SOURCE_VARIANT=eco ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f
+
+# The third round is the second's, with repeaters first on the long nets whose slew is over the bound
+# (flow/dfa_engine/eco_repair_edits.tcl): run 023's second round rerouted a 200 um net from a BUFx8 onto more
+# resistance, and it read 385.2 ps at SS at sign-off.
+$(TOP_ECO3_ODB): $(TOP_ECO2_ODB) $(TOP_ECO_INPUTS)
+	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco3 ECO_SOURCE_VARIANT=eco2 ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f ECO_LONG_NET_REPEATERS=1
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine

@@ -101,10 +101,33 @@ proc delay_reset_removal {shift_sdc ports margin_ps buffer_cell max_buffers} {
 # A driver that is a hardened block's pin gets a strong buffer beside the pin. A raised buffer loads its own input net
 # more, so the nets are read again after each pass, up to three, each net treated once: in run 022's ECO
 # place7313, raised to a BUFx16f, took its input from u_cluster3 from under the bound to 334 ps at SS.
-proc strengthen_slow_nets {limit_ps fraction} {
+# The strong buffer is ECO_STRONG_BUFFER (a BUFx size without its flavour, BUFx16f unless set).
+proc strong_buffer {flavour} {
+  set size BUFx16f
+  if {[info exists ::env(ECO_STRONG_BUFFER)] && $::env(ECO_STRONG_BUFFER) ne ""} {
+    set size $::env(ECO_STRONG_BUFFER)
+  }
+  return ${size}_ASAP7_75t_$flavour
+}
+
+# The setup step's strong buffer is ECO_SETUP_STRONG_BUFFER where set, and the same otherwise.
+proc setup_strong_buffer {flavour} {
+  if {[info exists ::env(ECO_SETUP_STRONG_BUFFER)] && $::env(ECO_SETUP_STRONG_BUFFER) ne ""} {
+    return $::env(ECO_SETUP_STRONG_BUFFER)_ASAP7_75t_$flavour
+  }
+  return [strong_buffer $flavour]
+}
+
+# A round may name a last size (last_size, a BUFx size without its flavour): a driver that is already the strong buffer
+# is then raised to it. In run 023's second round 13 of 28 slow nets had the first round's BUFx8 as their driver and
+# were left, and one of them read 328.3 ps at sign-off (place7286, 186 um to u_sequencer.reported_offset[12][8]).
+proc strengthen_slow_nets {limit_ps fraction {last_size ""} {skip {}}} {
   set done [dict create]
+  foreach name $skip {
+    dict set done $name 1
+  }
   for {set pass 1} {$pass <= 3} {incr pass} {
-    set handled [strengthen_slow_nets_pass $limit_ps $fraction $done]
+    set handled [strengthen_slow_nets_pass $limit_ps $fraction $done $last_size]
     if {![llength $handled]} {
       break
     }
@@ -114,7 +137,7 @@ proc strengthen_slow_nets {limit_ps fraction} {
   }
 }
 
-proc strengthen_slow_nets_pass {limit_ps fraction done} {
+proc strengthen_slow_nets_pass {limit_ps fraction done {last_size ""}} {
   set block [ord::get_db_block]
   set bound [expr {$limit_ps * $fraction}]
   set nets [dict create]
@@ -170,19 +193,22 @@ proc strengthen_slow_nets_pass {limit_ps fraction done} {
         continue
       }
       set units [[ord::get_db_block] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins [get_pins $loads] \
+      insert_buffer -buffer_cell [strong_buffer R] -load_pins [get_pins $loads] \
         -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
         -buffer_name slew_buffer_$::slew_buffers -net_name slew_buffer_${::slew_buffers}_net
       incr ::slew_buffers
       incr buffered
-      utl::info FLW 83 "[$net getName]: a BUFx16f beside the pin [$inst getName]/[[$driver getMTerm] getName]"
+      utl::info FLW 83 "[$net getName]: a [strong_buffer R] beside the pin [$inst getName]/[[$driver getMTerm] getName]"
       continue
     }
     if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
       continue
     }
     if {[string match BUF* $master]} {
-      set strong BUFx16f_ASAP7_75t_$flavour
+      set strong [strong_buffer $flavour]
+      if {$master eq $strong && $last_size ne ""} {
+        set strong ${last_size}_ASAP7_75t_$flavour
+      }
       if {$master ne $strong} {
         replace_cell [get_cells [$inst getName]] $strong
         incr raised
@@ -202,12 +228,12 @@ proc strengthen_slow_nets_pass {limit_ps fraction done} {
       # buffers of run 022 left the wire on the weak driver and read up to 428 ps on their own inputs.
       lassign [$driver getAvgXY] found x y
       set units [[ord::get_db_block] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$flavour -load_pins [get_pins $loads] \
+      insert_buffer -buffer_cell [strong_buffer $flavour] -load_pins [get_pins $loads] \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name slew_buffer_$::slew_buffers -net_name slew_buffer_${::slew_buffers}_net
       incr ::slew_buffers
       incr buffered
-      utl::info FLW 76 "[$net getName]: a BUFx16f behind [$inst getName] ($master)"
+      utl::info FLW 76 "[$net getName]: a [strong_buffer $flavour] behind [$inst getName] ($master)"
     }
   }
   utl::info FLW 77 "[dict size $nets] nets over [format %.0f $bound] ps of slew: $raised drivers raised, $buffered buffers added"
@@ -282,7 +308,7 @@ proc strengthen_setup_paths {margin_ps max_paths} {
       if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} {
         continue
       }
-      set strong BUFx16f_ASAP7_75t_$flavour
+      set strong [setup_strong_buffer $flavour]
       if {$master ne $strong} {
         replace_cell [get_cells $name] $strong
         incr raised
@@ -351,4 +377,160 @@ proc place_hold_buffers_by_loads {before reach_um} {
       [expr {double(abs($centre_x - $x) + abs($centre_y - $y)) / $units}]]
   }
   utl::info FLW 86 "$checked hold buffers added, $moved moved to their loads"
+}
+
+# input buffers beside their ports
+# The flow places a port's input buffer by its loads, so the port's own net, which the constraints drive by a weak
+# cell, can run far: run 023's input214 stood 133 um from the pin scan_in[17] and read 327.2 ps of slew at SS at
+# sign-off. Each input buffer whose input pin reads over the fraction of the limit on the extraction, and which stands
+# over reach_um from its port's pin, is moved to the free row nearest the pin and raised to the strong buffer, since
+# its own net then carries the long wire, which the extraction does not yet hold.
+proc place_port_buffers {limit_ps fraction reach_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bound [expr {$limit_ps * $fraction}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match input* [$inst getName]] || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+      continue
+    }
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew <= $bound} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance <= $reach_um * $units} {
+      continue
+    }
+    set point [nearest_row_point $pin_x $pin_y [expr {20 * $units}]]
+    if {$point eq {}} {
+      utl::warn FLW 94 "[$inst getName]: no free row near the pin [$bterm getName]"
+      continue
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    set strong [strong_buffer $flavour]
+    if {$master ne $strong} {
+      replace_cell [get_cells [$inst getName]] $strong
+    }
+    incr moved
+    utl::info FLW 93 [format "%s (%.0f ps) moved %.1f um to the pin %s, %s" [$inst getName] $slew \
+      [expr {double($distance) / $units}] [$bterm getName] $strong]
+  }
+  return $moved
+}
+
+# repeaters on long slow nets
+# A strong driver does not cure the resistance of a long wire: run 023's second round rerouted net7313, from place7330
+# (BUFx8) in the channel to u_sequencer.reported_kind[14][0], at 200 um against 188 um and with 60% more wire
+# resistance, and it read 385.2 ps at SS and 367.4 ps even at FF at sign-off. Each net with an input pin over the
+# fraction of the limit on the extraction, whose driver stands over min_um from the centre of its loads, gets a
+# repeater, the strong buffer, on the free row nearest the midpoint between them, or else nearest a corner of an L
+# between them: in run 023 the midpoints of all eight such nets lay inside a cluster. Returns the nets treated.
+proc repeat_long_nets {limit_ps fraction min_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bound [expr {$limit_ps * $fraction}]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK} ||
+          ![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $bound} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {![info exists ::long_repeaters]} {
+    set ::long_repeaters 0
+  }
+  set treated {}
+  foreach net [dict values $nets] {
+    set driver NULL
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      # Each pin is looked up by its own name: a list of names passed to get_pins at once found no pin for
+      # u_sequencer.reported_kind\[14\]\[0\]$_DFF_P_/D, and insert_buffer then inserted nothing (RSZ-3015).
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        utl::error FLW 98 "no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] in the timing graph"
+      }
+      lappend loads $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {$driver eq "NULL" || ![llength $loads] || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {$distance <= $min_um * $units} {
+      continue
+    }
+    # The midpoint of a net that runs round a macro lies in the macro: the corners of its two L routes are tried next.
+    set point {}
+    foreach {px py} [list [expr {($centre_x + $driver_x) / 2}] [expr {($centre_y + $driver_y) / 2}] \
+        $centre_x $driver_y $driver_x $centre_y] {
+      set point [nearest_row_point $px $py [expr {20 * $units}]]
+      if {$point ne {}} {
+        break
+      }
+    }
+    if {$point eq {}} {
+      utl::warn FLW 96 "[$net getName]: no free row near the midpoint of its wire"
+      continue
+    }
+    set flavour R
+    regexp {_ASAP7_75t_([A-Z]+)$} [[[$driver getInst] getMaster] getName] -> flavour
+    set name long_repeater_$::long_repeaters
+    set count [llength [$block getInsts]]
+    insert_buffer -buffer_cell [strong_buffer $flavour] -load_pins $loads \
+      -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
+      -buffer_name $name -net_name ${name}_net
+    if {[llength [$block getInsts]] != $count + 1} {
+      utl::error FLW 99 "[$net getName]: the repeater $name was not inserted"
+    }
+    incr ::long_repeaters
+    lappend treated [$net getName]
+    utl::info FLW 95 [format "%s: %s on a wire of %.0f um from %s" [$net getName] $name \
+      [expr {double($distance) / $units}] [[$driver getInst] getName]]
+  }
+  utl::info FLW 97 "[dict size $nets] nets over [format %.0f $bound] ps of slew: [llength $treated] repeaters"
+  return $treated
 }
