@@ -52,8 +52,7 @@ Each row names the run that gave its figures (`runs/index.rst` gives the
 commit). Cluster figures are the sign-off command's, with extracted
 parasitics (run 021d, signed off). Top figures are from run 023's sign-off
 run (signed off), and rest on the cluster's Liberty views; flat timing is
-run 023's. Rows not updated in this session
-still name the run of their figures. The SRAM views
+run 023's. Rows whose figures come from earlier runs name those runs. The SRAM views
 are typical only, derated by 10%, so every figure that crosses an SRAM is an
 estimate.
 
