@@ -328,6 +328,11 @@ use: the last run was given a folder of its own (``--out
 build/signoff/dfa_engine-023``). The own checks below read the stopped
 run's extraction of the same database.
 
+``signoff run signoff/dfa_engine.toml --release -j 12`` on run 023's third
+round (commit 624b839, whose flow is that of 30858b0) ended in SIGNOFF
+PASS: 30 passed, the recorded figures among them; not applicable: frozen,
+antenna, rebuilt, faults.
+
 ``signoff run signoff/dfa_cluster.toml --release -j 3`` on the release
 run's cluster (its build, commit fa779c4) ended in SIGNOFF PASS: 30
 passed; not applicable: antenna, rebuilt, levels, faults (4,003 s).

@@ -10,7 +10,8 @@ four placed instances of one hardened partition, `dfa_cluster`: about
 
 **Status: Release 1.0 at commit fa779c4 signs off the cluster and not the
 top. Run 023 signs off the top: SIGNOFF PASS for `dfa_engine`, 29
-checks.** The release run, `make signoff` on a clean clone with an
+checks, and SIGNOFF PASS under the release bars (`--release`, 30
+checks).** The release run, `make signoff` on a clean clone with an
 empty `build/` (236 minutes, `runs/022-egress-stage-and-edge-strips.rst`),
 ends in SIGNOFF PASS for `dfa_cluster` (30 checks) and SIGNOFF FAIL for
 `dfa_engine` (27 checks passed: setup -23.1 ps at SS on 3 endpoints, data
@@ -93,7 +94,7 @@ Open: everything in `signoff/pending` (flat timing and the hand-off
 check, both from the cluster views' scalar checks on the scan inputs and
 the hold out of the clusters), one clean-checkout `make signoff` that
 signs off both levels together (run 023 signed off the top from its own
-build), `signoff run --release` on the top, and the throughput and latency
+build), and the throughput and latency
 figures on the routed netlists, where the bench passes but does not
 record them.
 
@@ -169,8 +170,10 @@ against a sequential one on random tables, guesses and lengths.
   function mode at both levels, in series; output setup passes at the top
   since the eastern clusters' scan pins stand over the vertical channel
   (run 022).
-* The CI run took 33.0 minutes on a clean clone at commit 30858b0, beside
-  the top's ECO, sign-off and own checks; before that it took 23.6 minutes
+* The CI run took 31.1 minutes on a clean clone at commit 624b839 with an
+  empty HOME, beside the top's release-bar sign-off run, and 33.0 minutes
+  at 30858b0 beside the top's ECO and sign-off runs; before that it took
+  23.6 minutes
   on a clean clone at commit 007311b, beside a
   sign-off run of the top for its first ten minutes (24.4 minutes at
   079f6cd, 23.1 at 69fa3a7, 25.5 at ad954e1), against an aim of 20, mostly
