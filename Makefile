@@ -25,9 +25,9 @@ TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk
 CLUSTER_VARIANT ?= eco
 CLUSTER_BASE = build/dfa_cluster/results/asap7/dfa_cluster/base
 CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/$(CLUSTER_VARIANT)
-# The top's layout ends in its third ECO round (variant eco3); its stages up to routing stay in the base variant.
+# The top's layout ends in its fourth ECO round (variant eco4); its stages up to routing stay in the base variant.
 TOP_BASE = build/dfa_engine/results/asap7/dfa_engine/base
-TOP_VARIANT ?= eco3
+TOP_VARIANT ?= eco4
 TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/$(TOP_VARIANT)
 
 # KLayout's DEF reader folds a wire's end segment that is shorter than half the wire width into the segment before
@@ -145,6 +145,7 @@ TOP_ECO_ODB = build/dfa_engine/results/asap7/dfa_engine/eco/6_final.odb
 
 TOP_ECO2_ODB = build/dfa_engine/results/asap7/dfa_engine/eco2/6_final.odb
 TOP_ECO3_ODB = build/dfa_engine/results/asap7/dfa_engine/eco3/6_final.odb
+TOP_ECO4_ODB = build/dfa_engine/results/asap7/dfa_engine/eco4/6_final.odb
 TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl flow/lib/eco_repairs.tcl \
   flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl \
   constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
@@ -152,7 +153,7 @@ TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl 
 final-top: route-top
 	$(TOP) finish
 	$(call stream_check,build/dfa_engine/logs/asap7/dfa_engine/base/6_1_merge.log)
-	$(MAKE) --no-print-directory $(TOP_ECO3_ODB)
+	$(MAKE) --no-print-directory $(TOP_ECO4_ODB)
 
 $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
@@ -174,6 +175,13 @@ $(TOP_ECO2_ODB): $(TOP_ECO_ODB) $(TOP_ECO_INPUTS)
 $(TOP_ECO3_ODB): $(TOP_ECO2_ODB) $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco3 ECO_SOURCE_VARIANT=eco2 ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f ECO_LONG_NET_REPEATERS=1
+
+# The fourth round gives its repair margins for the clusters' views (flow/dfa_engine/eco_repair_edits.tcl): after the
+# third, flat timing of run 023 missed setup by 44.1 ps from scan_in[27] and scan_in[75] into the clusters' scan inputs,
+# and hold by 1.9 ps at FF out of u_cluster1, where the top's sign-off through the views passed.
+$(TOP_ECO4_ODB): $(TOP_ECO3_ODB) $(TOP_ECO_INPUTS)
+	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco4 ECO_SOURCE_VARIANT=eco3 ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f ECO_VIEW_MARGINS=1
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine

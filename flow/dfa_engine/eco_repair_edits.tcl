@@ -34,6 +34,21 @@ if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
   strengthen_slow_nets 320 0.9 BUFx16f $repeated
 }
 
+# margins for the clusters' views, in the fourth round (ECO_VIEW_MARGINS, Makefile)
+# The clk scan ports have 400 ps of input delay and the clocks 8 ps of hold uncertainty (constraints/dfa_engine_func.sdc).
+# The margins are the gaps that flat timing of run 023 read against its sign-off, 47 ps of setup on the scan inputs
+# into the clusters (69 ps on scan_in[11] in the release run) and 6.8 ps of hold out of them, rounded up to 70 and 8 ps.
+set ::view_margins [expr {[info exists ::env(ECO_VIEW_MARGINS)] && $::env(ECO_VIEW_MARGINS) eq "1"}]
+if {$::view_margins} {
+  set clk_scan_ports {}
+  for {set chain 0} {$chain < 80} {incr chain} {
+    if {$chain % 16 != 15} {
+      lappend clk_scan_ports [get_ports "scan_in\[$chain\]"]
+    }
+  }
+  add_view_margins $clk_scan_ports clk 400 70 8 8 30
+}
+
 # the worst setup paths, called after the timing repair (flow/lib/eco.tcl)
 # The margin is 40 ps, since the nets that the ECO adds have no parasitics until it has routed them: the first ECO
 # with this step saw 3 endpoints under 10 ps and routed 12 under 0, down to -44.4 ps. On that result, 40 ps and the
@@ -41,4 +56,7 @@ if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
 proc eco_after_setup_repair {} {
   place_hold_buffers_by_loads $::placed 30
   strengthen_setup_paths 40 400
+  if {$::view_margins} {
+    remove_view_margins
+  }
 }

@@ -387,53 +387,149 @@ proc place_hold_buffers_by_loads {before reach_um} {
 # its own net then carries the long wire, which the extraction does not yet hold.
 proc place_port_buffers {limit_ps fraction reach_um} {
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
   set bound [expr {$limit_ps * $fraction}]
   set moved 0
   foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    set inst [port_buffer $bterm input*]
+    if {$inst eq "NULL"} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-      continue
+    set pin [lindex [[$bterm getNet] getITerms] 0]
+    set slew [get_property [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] slew_max]
+    if {$slew > $bound} {
+      incr moved [move_port_buffer $bterm $inst $reach_um [format "%.0f ps" $slew]]
     }
-    set iterm [lindex $iterms 0]
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match input* [$inst getName]] || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
-      continue
-    }
-    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
-    if {$slew <= $bound} {
-      continue
-    }
-    lassign [$bterm getFirstPinLocation] found pin_x pin_y
-    if {!$found} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$distance <= $reach_um * $units} {
-      continue
-    }
-    set point [nearest_row_point $pin_x $pin_y [expr {20 * $units}]]
-    if {$point eq {}} {
-      utl::warn FLW 94 "[$inst getName]: no free row near the pin [$bterm getName]"
-      continue
-    }
-    $inst setLocation {*}$point
-    $inst setPlacementStatus PLACED
-    set strong [strong_buffer $flavour]
-    if {$master ne $strong} {
-      replace_cell [get_cells [$inst getName]] $strong
-    }
-    incr moved
-    utl::info FLW 93 [format "%s (%.0f ps) moved %.1f um to the pin %s, %s" [$inst getName] $slew \
-      [expr {double($distance) / $units}] [$bterm getName] $strong]
   }
   return $moved
+}
+
+# the one buffer that an input port drives, or NULL
+proc port_buffer {bterm pattern} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    return NULL
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return NULL
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match $pattern [$inst getName]] ||
+      ![regexp {^BUFx[0-9]+f?_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+# Moves the buffer to the free row nearest the port's pin and raises it to the strong buffer, where it stands over
+# reach_um from the pin. Returns 1 where it was moved.
+proc move_port_buffer {bterm inst reach_um reason} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [[$inst getMaster] getName]
+  regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  if {$distance <= $reach_um * $units} {
+    return 0
+  }
+  set point [nearest_row_point $pin_x $pin_y [expr {20 * $units}]]
+  if {$point eq {}} {
+    utl::warn FLW 94 "[$inst getName]: no free row near the pin [$bterm getName]"
+    return 0
+  }
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  set strong [strong_buffer $flavour]
+  if {$master ne $strong} {
+    replace_cell [get_cells [$inst getName]] $strong
+  }
+  utl::info FLW 93 [format "%s (%s) moved %.1f um to the pin %s, %s" [$inst getName] $reason \
+    [expr {double($distance) / $units}] [$bterm getName] $strong]
+  return 1
+}
+
+# margins for the clusters' views
+# The top times the clusters through their views, whose checks are scalars, written at no input slew and with the
+# capture clock at the late derate. Flat timing of run 023 read the path from scan_in[75] into a
+# cluster's scan input 47 ps worse than the top's sign-off, and hold out of the clusters 6.8 ps worse. A round can
+# give its own repair both as margins: the given scan ports whose paths reach a cluster get a later input delay, and
+# the registers that capture from a cluster's outputs a larger hold uncertainty. The buffer that such a port drives
+# alone is moved to its pin first where the port's setup slack under the margin is negative.
+# remove_view_margins takes both back before the database and its constraints are written.
+proc add_view_margins {ports clock delay_ps setup_ps uncertainty_ps hold_ps reach_um} {
+  set clusters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend clusters [$inst getName]
+    }
+  }
+  set reference ""
+  foreach key [array names ::clock_arrival::chosen $clock,*] {
+    set reference $::clock_arrival::chosen($key)
+  }
+  if {$reference eq ""} {
+    utl::error FLW 100 "the constraints name no reference register for $clock"
+  }
+  set ::view_margin_reference [list -clock $clock -reference_pin $reference]
+  set ::view_margin_delay $delay_ps
+
+  # scan inputs into the clusters
+  set ::view_margin_ports {}
+  foreach port $ports {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[get_full_name [get_cells -of_objects $pin]] in $clusters} {
+        lappend ::view_margin_ports $port
+        break
+      }
+    }
+  }
+  set_input_delay {*}$::view_margin_reference -max [expr {$delay_ps + $setup_ps}] $::view_margin_ports
+  utl::info FLW 101 "[llength $::view_margin_ports] scan ports into the clusters, input delay [expr {$delay_ps + $setup_ps}] ps"
+
+  # registers that capture from the clusters
+  set outputs {}
+  foreach name $clusters {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      lappend outputs $pin
+    }
+  }
+  set capturing [dict create]
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    dict set capturing [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set ::view_margin_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $capturing [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend ::view_margin_clock_pins $pin
+    }
+  }
+  set uncertainty [expr {$uncertainty_ps + $hold_ps}]
+  set_clock_uncertainty -hold $uncertainty $::view_margin_clock_pins
+  utl::info FLW 102 "[llength $::view_margin_clock_pins] registers capture from the clusters, hold uncertainty $uncertainty ps"
+
+  # port buffers
+  set block [ord::get_db_block]
+  foreach port $::view_margin_ports {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set inst [port_buffer $bterm *]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set pin [lindex [[$bterm getNet] getITerms] 0]
+    set slack [get_property [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] slack_max]
+    if {$slack < 0} {
+      move_port_buffer $bterm $inst $reach_um [format "%.1f ps under the margin" $slack]
+    }
+  }
+}
+
+proc remove_view_margins {} {
+  set_input_delay {*}$::view_margin_reference -max $::view_margin_delay $::view_margin_ports
+  unset_clock_uncertainty -hold $::view_margin_clock_pins
 }
 
 # repeaters on long slow nets
