@@ -374,3 +374,40 @@ the hand-off rule refuses):
 * ``make check-layout-targets``: PASS at both levels (top placed: outline
   1.999, channels 9.97 to 9.99 um, SLVT 6.4%). On the routed top, SLVT is
   5.9% (1,328 of 22,628 cells) and utilization 81.0%.
+
+Bench figures on the routed netlists
+------------------------------------
+
+The sign-off command's gate simulation of the top keeps the clusters as
+RTL. ``make routed-figures`` builds the testbench in Verilator against the
+third round's routed netlist of the top (md5
+b88c4d0f1f5e5e954004249eb644c1c1) with the release build's routed cluster
+netlist (md5 4691211e3d9a62072d4804764d357f76) in all four instances.
+The cells are modelled from their Liberty functions, the clock gates and
+SRAMs by behavioural models, all without delays, and every flop starts in
+a random state. The runs ``workload`` (seed 1) and
+``latency`` (seed 2) pass and give the RTL's figures:
+
+===================  =====  ======  ============
+figure               RTL    routed  target
+===================  =====  ======  ============
+``bytes_per_cycle``  10.74  10.74   at least 10
+``step_cycles``      1.00   1.00    1
+``verdict_cycles``   6      6       6, limit 7
+===================  =====  ======  ============
+
+The build took 442 to 525 s on three threads, most of it in the C++
+compiler, and each run 3 to 4 s. ``make routed-figures-negative`` fails as
+it should. In a copy of the top whose ingress takes a beat only every
+second cycle, the bench passes at 7.92 bytes per cycle, which misses the
+goal, and a missing netlist fails at once.
+
+With ``FIGURES_ACTIVITY=1`` a traced build (573 to 646 s with its run)
+counts the toggles of the workload from its ninth result to its end, over
+4,443 cycles. Each cluster's 5,212 registers toggle 0.017 to 0.018 times a
+cycle on average, and its 272 clock gates pass the clock in 1.5% to 1.6% of
+the cycles. The top's own registers were not counted, because Verilator
+5.046 stops with an internal error when the bench's variables are traced,
+and with tracing off in the bench's file it leaves the top's nets untraced
+as well. The figures are cycle counts from a simulation without delays,
+and no other bench run was made on these netlists.

@@ -78,6 +78,6 @@ Records:
 * ``020-clean-rebuild.rst``: both levels rebuilt from an empty build folder; the cluster's lane 2 window and the top's channel mouth stop detailed routing.
 * ``021-smaller-cluster-clock-buffers.rst``: the cluster's tree from BUFx4 and BUFx8, both budgets in its main flow and a smaller ECO, signed off (021d); the top's trunk balanced on the cluster ports and its channel mouth free of cells, routed clean (021c), and its sign-off run.
 * ``022-egress-stage-and-edge-strips.rst``: the egress arrival register, eastern scan pins over the channel, blocked edge strips, refed late leaves and the top's ECO as its last stage; the release run.
-* ``023-chains-around-macros-and-eco-rounds.rst``: the causes of the release run's misses, clock chains around the macros, the egress arrival registers' clock buffer and the top's ECO in rounds; trials on run 022's database; run 023 routed, its first ECO round's markers read, the ECO in three rounds, and its sign-off runs (023a and 023b on the second round, 023 on the third).
+* ``023-chains-around-macros-and-eco-rounds.rst``: the causes of the release run's misses, clock chains around the macros, the egress arrival registers' clock buffer and the top's ECO in rounds; trials on run 022's database; run 023 routed, its first ECO round's markers read, the ECO in three rounds, its sign-off runs (023a and 023b on the second round, 023 on the third), and the bench figures on both levels' routed netlists.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

@@ -1,8 +1,10 @@
 .PHONY: scan-shift-cluster scan-shift-cluster-negative scan-shift-top scan-shift-top-negative
 .PHONY: four-state four-state-negative
+.PHONY: routed-figures routed-figures-negative
 
 SCAN_WORK ?= build/scan
 FOUR_STATE_WORK ?= build/four_state
+FIGURES_WORK ?= build/routed_figures
 
 # scan shift through every chain
 # The top's netlist is written from its database for a stage that has no netlist of its own, such as 3_3_place_gp.
@@ -43,3 +45,24 @@ four-state-negative:
 	mkdir -p $(FOUR_STATE_WORK)
 	! WORK_DIR=$(FOUR_STATE_WORK)/negative scripts/four_state.sh --unreset-ready > $(FOUR_STATE_WORK)/negative.log
 	grep -q "(reset): in_ready x" $(FOUR_STATE_WORK)/negative.log
+
+# bench figures on the routed netlists of both levels, the cluster's in all four instances
+FIGURES_THREADS ?= 3
+FIGURES_ACTIVITY ?= 0
+ROUTED_FIGURES = python3 scripts/routed_figures.py --top-netlist $(TOP_RESULTS)/6_final.v \
+  --cluster-netlist $(CLUSTER_RESULTS)/6_final.v --threads $(FIGURES_THREADS)
+
+routed-figures:
+	$(ROUTED_FIGURES) --work $(FIGURES_WORK) $(if $(filter 1,$(FIGURES_ACTIVITY)),--activity)
+
+# A missing netlist must fail. With ingress throttled to a beat every second cycle in a copy of the top, the bench
+# passes and the throughput must miss its goal.
+routed-figures-negative:
+	mkdir -p $(FIGURES_WORK)
+	! python3 scripts/routed_figures.py --top-netlist $(FIGURES_WORK)/missing/6_final.v \
+	  --cluster-netlist $(CLUSTER_RESULTS)/6_final.v --work $(FIGURES_WORK)/missing > $(FIGURES_WORK)/missing.log
+	grep -q "^routed_figures: FAIL (no top netlist" $(FIGURES_WORK)/missing.log
+	! $(ROUTED_FIGURES) --work $(FIGURES_WORK)/negative --tests workload --throttle-ingress \
+	  > $(FIGURES_WORK)/negative.log
+	grep -q "^workload      1  PASS" $(FIGURES_WORK)/negative/summary.txt
+	grep -q "^FAIL  bytes_per_cycle [0-9.]* misses its target" $(FIGURES_WORK)/negative/summary.txt

@@ -38,7 +38,8 @@ build has yet given both.
 Of the project's own checks on run 023, flat timing (setup -44.1 ps at SS
 on two scan inputs, hold -1.9 ps at FF out of `u_cluster1`) and the
 hand-off check (scan input setup 17.2 ps off at SS) fail; the hand-off
-views, port clocks and layout targets pass, and scan shift and four-state
+views, port clocks, layout targets and the bench figures on both routed
+netlists pass, and scan shift and four-state
 were not run again, since they read the RTL and run 015's netlists. The cluster
 views' scalar checks read the scan inputs' setup about 68 ps and the hold
 out of the clusters 6.8 ps better than flat timing (release run), and the
@@ -60,9 +61,9 @@ estimate.
 | target | limit | measured | where |
 |---|---|---|---|
 | core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: +4.7 ps setup at SS, +0.36 ps hold at FF, removal in scan shift met (signed off) | runs 021d, 023 |
-| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; the same bench runs pass on the routed netlists of both levels (gate simulation), where the figure itself is not recorded | runs 021d, 021c (bench, gatesim) |
-| lane step | 1 cycle per byte | 1.00 on the RTL; the bench passes on the routed netlists | runs 021d, 021c |
-| final state to successor's verdict | at most 7 cycles | 6 on the RTL; the bench passes on the routed netlists | runs 021d, 021c |
+| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; 10.74 on the routed netlists of both levels together (run 023 top, cluster from the release build) | run 021d; run 023 (`make routed-figures`) |
+| lane step | 1 cycle per byte | 1.00 on the RTL; 1.00 on the routed netlists of both levels together (run 023 top, cluster from the release build) | run 021d; run 023 (`make routed-figures`) |
+| final state to successor's verdict | at most 7 cycles | 6 on the RTL; 6 on the routed netlists of both levels together (run 023 top, cluster from the release build) | run 021d; run 023 (`make routed-figures`) |
 | cluster utilization | 56% | 56.0% placed, 59.0% routed (tree, hold and repair buffers) | runs 002, 021d |
 | channels between clusters | at most 10 um | 9.97 to 9.99 um | run 021c (`scripts/layout_targets.tcl`) |
 | SLVT share | at most 25% per level | cluster 5.8%, top 5.9% (1,328 of 22,628 cells), both routed | runs 021d, 023 (`scripts/layout_targets.tcl`) |
@@ -87,16 +88,16 @@ coverage of the cluster, scan inserted and shifted through every chain at
 both levels, the top signed off (run 023, its ECO in three rounds), the pin order
 from run 023's routed top, the cluster signed off from its flow with the ECO as its
 layout's last step (run 021d, again in the release run), register names
-kept in the top's synthesis and proved on its routed netlist, and a
+kept in the top's synthesis and proved on its routed netlist, the
+throughput and both fixed latencies measured by the bench on the routed
+netlists of both levels together (run 023), and a
 `make signoff` from a clean checkout (the release run).
 
 Open: everything in `signoff/pending` (flat timing and the hand-off
 check, both from the cluster views' scalar checks on the scan inputs and
 the hold out of the clusters), one clean-checkout `make signoff` that
 signs off both levels together (run 023 signed off the top from its own
-build), and the throughput and latency
-figures on the routed netlists, where the bench passes but does not
-record them.
+build).
 
 ## Verification
 
@@ -220,6 +221,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make pin-order PIN_ORDER_RUN=NNN` | the published pin order, from the routed top of the named run |
 | `make images` | pictures of both levels' final databases, at most 256 colours, as committed in `runs/` |
 | `make port-clocks` | clock arrival and skew at the port registers of every interface of both levels, per corner |
+| `make routed-figures` | the bench's `workload` and `latency` runs on the top's routed netlist with the cluster's in all four instances, in Verilator, with the throughput and both fixed latencies held to their targets; `-negative` shows it failing on a copy of the top whose ingress takes a beat every second cycle, and on a missing netlist |
 | `make handoff-check` | the engine's hand-off views read into OpenSTA and OpenROAD, and one instance timed by them against the sign-off figures at the ports; `-negative` shows it failing on the wrong corner |
 
 `build/` holds every result. It may be a link to a cache folder. The cluster's flow runs on six threads and the top's on twelve (`CLUSTER_NUM_CORES`, `TOP_NUM_CORES`), since a run repeats exactly only at the same count.
