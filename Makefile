@@ -354,7 +354,7 @@ handoff-check-negative: $(call view_pair,fast) $(CLOCKS)/dfa_engine_SS.tsv
 # Every step runs even when one before it fails (a level's SIGNOFF FAIL verdict among them), so that one run gives
 # every result; each step's outcome is printed at the end, and the target fails if any step failed.
 SIGNOFF_STEPS = signoff-cluster signoff-top handoff flat-timing check-layout-targets scan-shift-cluster scan-shift-top \
-  four-state port-clocks handoff-check
+  four-state port-clocks handoff-check routed-figures
 
 signoff:
 	@mkdir -p build; rm -f build/signoff-steps.txt; failed=""; \
