@@ -5,12 +5,26 @@ Integration notes
 the chip between the flow classifier and the policy engine. It contains four
 placed instances of ``dfa_cluster``. Its signals are routed on M2 to M7, and
 its supply mesh on M8 and M9, whose M9 straps are the supply pins. The
-ports, fields and protocols are given in the Interface chapter. The figures
-below are those of the release run, a complete ``make signoff`` on a clean
-checkout of commit fa779c4 with the top's layout of run 022 and the
-cluster's of run 021d, with extracted parasitics, unless another run is
-named. In the release run ``dfa_cluster`` signs off (SIGNOFF PASS, 30
-checks) and ``dfa_engine`` does not (SIGNOFF FAIL, 27 checks passed). The
+ports, fields and protocols are given in the Interface chapter.
+
+The figures below are those of run 024, with extracted parasitics, unless
+another run is named. Run 024 is the routed top of run 023 with a fourth
+ECO round, and it contains the cluster of the release run (a complete
+``make signoff`` on a clean checkout of commit fa779c4, with the cluster's
+layout of run 021d). The top's figures come from the sign-off run of that
+database (run 024a) and from ``make flat-timing``, ``make port-clocks`` and
+``make handoff-check`` on it. Run 024 did not build or sign off the cluster
+again, so the cluster's own figures are those of the release run.
+
+The release run's cluster signs off (SIGNOFF PASS, 30 checks). Run 024a
+ends in SIGNOFF FAIL with 26 checks passed. Its one failed check compares
+the routed netlist with the RTL and reported 384 registers as different,
+all through two registers that it found without a partner. A rerun of that
+check alone on the same database passed. The DRC and mutant checks of run
+024a ended in an error of the sign-off command before they finished,
+because the run's folder was renamed while they ran, so run 024 has no DRC
+or mutant result. The last DRC result is run 023's, which passed on the
+third round's database, and the fourth round rerouted 410 of its nets. The
 misses are listed at the end.
 
 Pins
@@ -46,7 +60,9 @@ egress    ``out_data[0]`` to ``out_data[31]``, ``out_valid``, ``out_ready``,
 
 The position of every pin is listed in the pin order section below, which
 ``make pin-order`` generates from the top's database. Use the positions of
-that list, and regenerate it after each new routed top.
+that list, and regenerate it after each new routed top. The list was
+generated from run 023. The fourth ECO round moved no pin, and every pin of
+run 024's database has the same shapes and places as in run 023's.
 
 Ready and valid at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,18 +79,18 @@ therefore come straight from a register in the policy engine.
 =======================================  =====  =================  =============  ===============  ===============
 ports                                    dir    inside             outside (max)  setup slack, SS  hold slack, FF
 =======================================  =====  =================  =============  ===============  ===============
-``in_valid``, ``in_first``, ``in_data``  in     pin register       0.45 ns        +98.4 ps         +10.2 ps
-``in_ready``                             out    register           0.45 ns        +303.8 ps        +87.9 ps
-``out_ready``                            in     logic into the     0.5 ns         +8.9 ps          +16.2 ps
+``in_valid``, ``in_first``, ``in_data``  in     pin register       0.45 ns        +96.8 ps         +11.3 ps
+``in_ready``                             out    register           0.45 ns        +297.7 ps        +89.6 ps
+``out_ready``                            in     logic into the     0.5 ns         +25.7 ps         +17.6 ps
                                                 output register
-``out_valid``, ``out_data``              out    register           0.5 ns         +258.4 ps        +42.0 ps
+``out_valid``, ``out_data``              out    register           0.5 ns         +258.3 ps        +47.3 ps
 =======================================  =====  =================  =============  ===============  ===============
 
 The budget is the delay outside the engine, counted from the mean clock
 arrival at the engine's port registers. The minimum delay outside is 0 for
 every port. Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs
-with a 4 fF load. The slacks are those of the top's sign-off in the
-release run.
+with a 4 fF load. The slacks are those of the top's sign-off in run 024
+(run 024a).
 
 .. include:: pin_order.rst
 
@@ -99,11 +115,11 @@ blocks' registers at that arrival, which comes after the clock pin by:
 ==============  ====================  ====================  ====================
 clock           SS                    TT                    FF
 ==============  ====================  ====================  ====================
-``clk``         663.5 ps              519.2 ps              438.9 ps
-``ring_clk``    322.9 ps              239.9 ps              193.2 ps
+``clk``         656.9 ps              511.9 ps              431.3 ps
+``ring_clk``    323.7 ps              240.5 ps              193.5 ps
 ==============  ====================  ====================  ====================
 
-These are the means over all registers of each clock in the release run
+These are the means over all registers of each clock in run 024
 (``make port-clocks``). The budgets count from the register nearest that
 mean, which lies within 0.1 ps of it at every corner.
 
@@ -113,46 +129,48 @@ Clock arrival at each interface
 ``make port-clocks`` measures the clock arrival at the port registers of
 every interface on each level's routed database, with the sign-off
 extraction and the functional constraints, one corner a session. The
-figures below are those of the release run, on the top's database of run
-022 and the cluster's of run 021d.
+figures below are those of run 024 for the top, on its database and the
+extraction of run 024a, and of the release run for the cluster, on the
+layout of run 021d and that run's extraction. ``make port-clocks`` in run
+024 measured the cluster's table again with the same result.
 
 An arrival counts from the clock edge at the port and includes the
 ``BUFx2_ASAP7_75t_R`` driver that the constraints place on each clock port.
-In the worst paths of the release run's sign-off at SS that driver takes
-11.1 to 13.3 ps on ``clk`` and 17.9 to 25.0 ps on ``ring_clk``. A
+In the worst paths of run 024a's sign-off at SS that driver takes 11.4 to
+13.6 ps on ``clk`` and 18.4 to 25.4 ps on ``ring_clk``. A
 register's arrival is the midpoint of its early and late arrival. SRAMs,
 clusters and clock gates are left out. The port registers of an interface
 are found from the fan-out of its input ports and the fan-in of its output
-ports. The top's scan port paths that end on cluster pins (72 in the release
-run) are left to the cluster's table. Skew is the latest arrival less the
+ports. The top's scan port paths that end on cluster pins (72 in run 024)
+are left to the cluster's table. Skew is the latest arrival less the
 earliest among the interface's registers, and offset is the largest distance
 of one of them from the mean of all registers of the clock. All times are in
 ps.
 
-``dfa_engine``, release run, with the means of all registers given above:
+``dfa_engine``, run 024, with the means of all registers given above:
 
 =========  ============  ======  =========  =====  =====  =====  =====  ======
 interface  clock         corner  registers  min    mean   max    skew   offset
 =========  ============  ======  =========  =====  =====  =====  =====  ======
-ingress    ``clk``       SS      131        642.1  661.5  675.6  33.5   21.4
-ingress    ``clk``       TT      131        501.5  518.0  529.4  28.0   17.7
-ingress    ``clk``       FF      131        422.9  438.4  448.6  25.8   16.0
-egress     ``clk``       SS      71         647.9  651.0  652.4  4.5    15.6
-egress     ``clk``       TT      71         502.6  505.8  507.1  4.5    16.6
-egress     ``clk``       FF      71         420.8  424.2  425.5  4.7    18.1
-ring       ``ring_clk``  SS      36         319.8  323.2  324.8  5.0    3.1
-ring       ``ring_clk``  TT      36         236.8  240.2  241.9  5.1    3.1
-ring       ``ring_clk``  FF      36         189.9  193.4  195.2  5.3    3.3
-scan       ``clk``       SS      30         642.6  658.1  674.2  31.6   20.9
-scan       ``clk``       TT      30         498.4  514.9  528.8  30.4   20.8
-scan       ``clk``       FF      30         418.2  435.3  454.3  36.1   20.7
-scan       ``ring_clk``  SS      2          322.0  323.4  324.8  2.8    1.9
-scan       ``ring_clk``  TT      2          238.9  240.4  241.9  3.0    2.0
-scan       ``ring_clk``  FF      2          191.9  193.6  195.2  3.3    2.0
+ingress    ``clk``       SS      131        634.9  653.8  669.9  35.0   22.0
+ingress    ``clk``       TT      131        494.4  510.7  523.5  29.0   17.5
+ingress    ``clk``       FF      131        416.0  431.3  442.6  26.6   15.3
+egress     ``clk``       SS      71         645.1  649.6  651.4  6.4    11.8
+egress     ``clk``       TT      71         499.8  504.5  506.3  6.4    12.1
+egress     ``clk``       FF      71         418.1  422.9  424.7  6.6    13.2
+ring       ``ring_clk``  SS      36         320.6  323.9  325.3  4.7    3.1
+ring       ``ring_clk``  TT      36         237.3  240.6  242.1  4.8    3.2
+ring       ``ring_clk``  FF      36         190.3  193.7  195.3  5.0    3.2
+scan       ``clk``       SS      30         635.0  650.7  668.5  33.4   21.9
+scan       ``clk``       TT      30         492.4  506.7  521.9  29.6   19.5
+scan       ``clk``       FF      30         412.2  426.6  441.0  28.7   19.1
+scan       ``ring_clk``  SS      2          322.7  323.9  325.1  2.4    1.4
+scan       ``ring_clk``  TT      2          239.3  240.6  241.9  2.6    1.4
+scan       ``ring_clk``  FF      2          192.2  193.6  195.0  2.8    1.5
 =========  ============  ======  =========  =====  =====  =====  =====  ======
 
-``dfa_cluster``, release run, where the rows of all registers give the mean
-from which the cluster's budgets count:
+``dfa_cluster``, release run (the cluster of run 024), where the rows of
+all registers give the mean from which the cluster's budgets count:
 
 =============  ============  ======  =========  =====  =====  =====  =====  ======
 interface      clock         corner  registers  min    mean   max    skew   offset
@@ -191,12 +209,13 @@ reset          ``ring_clk``  FF      1          46.1   46.1   46.1   0.0    0.3
 
 The specification places port registers within 30 ps of the mean arrival,
 and the sign-off checks 50 ps on ``clk``. At the top every interface is
-within 21.4 ps at every corner. In the cluster the feed, order, report, ring
-and reset registers are within 25.2 ps. The cluster's scan registers stand
-up to 42.7 ps from the mean at SS, 37.4 ps at TT and 38.2 ps at FF, which is
-over the specification's 30 ps and within the sign-off's 50 ps. The
-cluster's sign-off reads its worst port register at SS 42.5 ps from the
-mean (``g_lane[1].u_lane.u_words.g_slot[0].word_q[66]`` at 352.7 ps).
+within 22.0 ps at every corner (run 024). In the cluster the feed, order,
+report, ring and reset registers are within 25.2 ps. The cluster's scan
+registers stand up to 42.7 ps from the mean at SS, 37.4 ps at TT and 38.2
+ps at FF, which is over the specification's 30 ps and within the sign-off's
+50 ps. The cluster's sign-off in the release run reads its worst port
+register at SS 42.5 ps from the mean
+(``g_lane[1].u_lane.u_words.g_slot[0].word_q[66]`` at 352.7 ps).
 
 Resets
 ------
@@ -227,11 +246,10 @@ overlap in any order.
 
 In function mode the reset pins have no clock budget. Each is bounded by
 1.0 ns to its synchronizer and has no hold check, and the release meets
-recovery with 79.3 ps (``rst_n``) and 454.6 ps (``ring_rst_n``) at SS in
-the release run. In
-scan shift ``test_mode`` bypasses both synchronizers, so each reset pin
-drives its flops as a plain input on the shift clock, and the tester holds
-both pins high while it shifts.
+recovery with 88.4 ps (``rst_n``) and 460.7 ps (``ring_rst_n``) at SS in
+run 024a. In scan shift ``test_mode`` bypasses both synchronizers, so each
+reset pin drives its flops as a plain input on the shift clock, and the
+tester holds both pins high while it shifts.
 
 Port budgets
 ------------
@@ -253,8 +271,8 @@ ports                                           clock         function (max)   s
 Each budget is the delay outside the engine in both directions, counted
 from the mean arrival of its clock at the engine's port registers, with a
 minimum of 0. In shift every port has 40% of the 10 ns period. The ring
-ports meet their budgets with 2,747 ps of setup slack or more at SS and
-14.0 ps of hold slack at FF (release run).
+ports meet their budgets with 2,743 ps of setup slack or more at SS and
+14.4 ps of hold slack at FF (run 024a).
 
 Cluster instances
 -----------------
@@ -349,18 +367,18 @@ clusters (361.2 to 409.0 ps), so the clusters' outputs must hold longer than
 a minimum of 0 allows. ``u_cluster0``'s ring port registers are clocked at
 325.4 ps against 190.4 ps for the top's ring registers, so the ring inputs
 of the first cluster arrive before its clock. These arrivals are from
-``make flat-timing`` on run 015. The flat timing of the release run shows
-the same order with a smaller offset on ``clk``. At FF the top's port
-registers that face the clusters are clocked at 443.7 ps on average, 21.9 to
-43.1 ps after those of the four clusters (400.6 to 421.8 ps), and
-``u_cluster0``'s ring port registers at 310.5 ps against 193.2 ps for the
-top's ring registers. The early budgets also hold if a later top brings its
-port registers to the clusters' arrival, as the specification intends,
-because they only ask more of the cluster.
+``make flat-timing`` on run 015. The flat timing of run 024 shows the same
+order with a smaller offset on ``clk``. At FF the top's port registers that
+face the clusters are clocked at 435.8 ps on average, 16.7 to 39.9 ps after
+those of the four clusters (395.9 to 419.2 ps), and ``u_cluster0``'s ring
+port registers at 343.1 ps against 193.5 ps for the top's ring registers.
+The early budgets also hold if a later top brings its port registers to the
+clusters' arrival, as the specification intends, because they only ask
+more of the cluster.
 
-The cluster of the release run is built and signed off against these
-minimums. Its own sign-off reads this hold slack on the ports that have a
-negative minimum:
+The cluster of the release run, which run 024 contains, is built and signed
+off against these minimums. Its own sign-off in the release run reads this
+hold slack on the ports that have a negative minimum:
 
 ==================  ==============  ==============
 ports               FF worst        SS worst
@@ -401,8 +419,8 @@ The ``clk`` slews are at the far end of the pin's net (``clkbuf_0_clk``),
 and insertion is the mean register arrival less the arrival there. Every
 context is faster than the model on ``clk``, and the hold inside a cluster
 was +3.2 ps at FF in context against +2.2 ps in the cluster's own sign-off
-(run 015 and run 011). In the release run's flat timing the hold inside
-each cluster is +1.2 ps at FF, as in the cluster's own sign-off.
+(run 015 and run 011). In run 024's flat timing the hold inside each
+cluster is +1.2 ps at FF, as in the cluster's own sign-off.
 On ``ring_clk`` the top's wire gives ``u_cluster0`` and ``u_cluster3`` 37.5
 to 49.1 ps, above the model, and the ring's internal hold in context is
 still +10.7 ps at FF (run 015). The clock pins need no budget of their own,
@@ -423,36 +441,42 @@ top           14 of 249, 1 of 246           68
 each cluster  14 of 341, 1 of 338           100
 ============  ============================  ==========================
 
-The chains hold 24,648 flops in all (release run). Every scan flop has only
-an inverted output, so every flop inverts, and a bit leaves a chain with an
-odd number of flops inverted. The reset synchronizers are the only flops
+The chains hold 24,648 flops in all (release run). The ECO rounds of runs
+023 and 024 add no flops, and run 024's top holds the same 3,804 registers
+as the release run's. Every scan flop has only an inverted output, so every
+flop inverts, and a bit leaves a chain with an odd number of flops
+inverted. The reset synchronizers are the only flops
 outside the chains. ``scan_en`` also drives the test enable of the clusters'
 clock gates.
 
 To shift, the tester holds ``scan_en``, ``test_mode``, ``rst_n`` and
 ``ring_rst_n`` high and drives the 100 MHz shift clock into ``clk`` and
 ``ring_clk``. The scan shift simulation of the release run shifts every
-chain of the routed netlists of both levels without a mismatch.
+chain of the routed netlists of both levels without a mismatch. It was not
+run on run 024's netlist, in which the fourth ECO round added 203 hold
+buffers and moved the input buffer of ``scan_in[75]`` to its pin.
 
 Supply
 ------
 
 The engine has one supply, VDD and VSS. Its pins are the M9 straps of its
 mesh, 1.6 um wide, a VDD and a VSS strap 0.4 um apart in every 5.0 um,
-across the whole die (87 VDD and 87 VSS shapes in the release run's
-abstract). The chip's grid must connect to every one. The mesh layers and
-the drop inside the engine are given in the specification, section Supply.
+across the whole die (87 VDD and 87 VSS shapes in run 024's database, as
+its sign-off reads them). The chip's grid must connect to every one. The
+mesh layers and the drop inside the engine are given in the specification,
+section Supply.
 
 The specification's static IR drop limit of 3% per rail is shared out as
 2.0% in the top up to the cluster pins and 1.0% inside a cluster, both with
 the supplies ideal at the engine's M9 pins. The engine's own share is
 therefore the whole 3%, and no drop is allowed for the chip's grid ahead of
 the engine's pins within it. Any drop there must be budgeted at chip level.
-The release run reads 1.58% (VDD) and 1.62% (VSS) in the top and 0.54% and
-0.57% in the cluster.
+Run 024a reads 1.58% (VDD) and 1.62% (VSS) in the top, and the release
+run's cluster sign-off 0.54% and 0.57% in the cluster.
 
-The engine draws 319.1 mW at TT on the sustained workload (release run).
-This figure and the drop rest on the SRAM power that the specification
+The engine draws 319.0 mW at TT on the sustained workload (run 024a), with
+each cluster counted at the 66.89 mW of its own sign-off in the release
+run. This figure and the drop rest on the SRAM power that the specification
 gives, so they are estimates.
 
 Views
@@ -465,8 +489,12 @@ flat timing. ``dfa_cluster`` is handed over in the same form.
 ``build/handoff/dfa_engine`` and ``build/handoff/dfa_cluster`` from each
 level's routed database (``6_final``) and its sign-off run's extraction.
 None of them is kept in the repository. The figures in this section are
-from the views of the release run, built from the top's layout of run 022
-and the cluster's of run 021d.
+from the slow and fast views of run 024, built from its routed top and the
+extraction of run 024a, with the release run's cluster views in all four
+instances. For run 024 only those two pairs were built, with their
+parasitics and functional constraints. The abstract that
+``make handoff-check`` read was built from run 023's database, whose pins
+run 024 keeps unchanged.
 
 ====================  ==============================  ======  ======
 view                  file                            corner  mode
@@ -526,7 +554,7 @@ with ``read_liberty -max dfa_engine_slow_late.lib`` and
 takes one view for each corner must be given the late view. Its hold
 figures at the engine's outputs are then optimistic by the difference
 between the late and early clock-to-output arcs, about 122 ps at SS and
-76 ps at FF (``in_ready``).
+76 ps at FF (``in_ready``, run 024).
 
 The views carry the engine's own on-chip variation, 5% early and late on
 cells and nets and 10% on the SRAMs that have only a typical view, as the
@@ -556,14 +584,20 @@ The cluster views hold scalar setup and hold checks, written at the
 cluster's own input slew of zero and with the capture clock at the late
 derate. They therefore read setup at the cluster inputs better than flat
 timing does, and the top's sign-off and the engine's views inherit this.
-On the scan inputs the difference is about 68 ps at SS, of which about
-33 ps is the on-chip variation of the cluster's clock tree that the views
-leave out, and about 35 ps comes from the 136 ps slew at the top's pin into
-the cluster's first buffer. In the release run the top's sign-off reads
-+10.9 ps of setup from ``scan_in[27]`` into ``u_cluster0`` at SS, where
-flat timing reads -59.4 ps. Hold out of the clusters reads about 6.8 ps
-better in the views than in flat timing, so the top's ECO keeps 10 ps of
-hold at FF.
+In the release run the difference on the scan inputs was about 68 ps at SS.
+About 33 ps of it is the on-chip variation of the cluster's clock tree that
+the views leave out, and about 35 ps comes from the 136 ps slew at the
+top's pin into the cluster's first buffer. Hold out of the clusters read
+about 6.8 ps better in the views than in flat timing.
+
+The top's ECO keeps 5 ps of hold at FF. Its fourth round, in run 024,
+repairs with two margins for the views, which it takes back before it
+writes the database and its constraints. The 60 ``clk`` scan ports whose
+paths reach a cluster get 70 ps more input delay, and the 939 registers
+that capture from a cluster's outputs get 16 ps of hold uncertainty in
+place of 8. In run 024 the top's sign-off reads +34.9 ps of setup from
+``scan_in[27]`` into ``u_cluster0`` at SS, where flat timing reads -27.2 ps,
+and flat timing reads +6.5 ps of hold out of the clusters at FF.
 
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,63 +634,69 @@ fail against the SS figures.
 =========  =============  ==========  ==========  ==========  ==========
 interface  check          view, SS    sign-off    view, FF    sign-off
 =========  =============  ==========  ==========  ==========  ==========
-ingress    input setup    99.1        98.4        302.3       301.8
-ingress    input hold     71.8        71.7        10.2        10.2
-ingress    output setup   304.9       303.8       409.5       409.1
-ingress    output hold    174.3       173.7       87.6        87.9
-egress     input setup    9.4         8.9         209.0       208.6
-egress     input hold     61.3        60.7        16.7        16.2
-egress     output setup   259.6       258.4       379.2       378.7
-egress     output hold    101.1       100.0       42.0        42.0
-ring       input setup    2750.5      2747.1      2860.9      2859.0
-ring       input hold     55.9        56.2        13.4        14.0
-ring       output setup   2776.3      2776.3      2882.8      2883.1
-ring       output hold    94.5        90.9        45.1        43.4
-scan       input setup    -0.3        10.9        193.7       201.6
-scan       input hold     17.3        17.3        7.2         7.1
-scan       output setup   42.3        42.1        200.0       200.0
-scan       output hold    82.4        82.6        29.2        28.7
+ingress    input setup    97.7        96.8        302.4       302.7
+ingress    input hold     76.4        76.4        10.7        11.3
+ingress    output setup   298.6       297.7       406.4       404.8
+ingress    output hold    176.4       175.7       90.4        89.6
+egress     input setup    26.2        25.7        210.6       211.3
+egress     input hold     67.8        67.4        17.1        17.6
+egress     output setup   259.6       258.3       376.7       375.0
+egress     output hold    102.6       101.5       48.2        47.3
+ring       input setup    2746.3      2743.0      2858.7      2856.8
+ring       input hold     56.0        56.4        13.5        14.4
+ring       output setup   2772.3      2772.2      2881.2      2881.6
+ring       output hold    96.1        92.5        46.2        44.3
+scan       input setup    30.4        34.9        213.8       220.6
+scan       input hold     13.9        13.2        2.8         3.1
+scan       output setup   41.5        41.3        179.8       178.7
+scan       output hold    80.0        80.0        33.4        32.2
 =========  =============  ==========  ==========  ==========  ==========
 
-Slacks are in ps, for the views and the top's sign-off of the release run,
-and 30 of the 32 figures agree within 5 ps. The two misses are the setup of
-the clusters' scan inputs, where the views are the more pessimistic. At SS
-the view reads -0.3 ps on ``scan_in[75]``, which the sign-off reads at
-+11.7 ps (its worst is +10.9 ps on ``scan_in[27]``), and at FF the view
-reads 193.7 ps against 201.6 ps on ``scan_in[75]``. The cause of this
-difference was not traced. Both figures are optimistic against flat timing
-for the reason given under Timing views. The check reads and times the slow
-and fast pairs only, and the cluster's pair was not compared with the
-cluster's own sign-off.
+Slacks are in ps, for the views and the top's sign-off of run 024 (run
+024a), and 31 of the 32 figures agree within 5 ps. The one miss is the
+setup of the clusters' scan inputs at FF, where the view reads 213.8 ps on
+``scan_in[27]`` against 220.6 ps in the sign-off, 6.8 ps more pessimistic.
+At SS the same check reads 30.4 ps against 34.9 ps, within the tolerance.
+In the release run the views read this check 11.3 ps below the sign-off at
+SS and 8.0 ps below it at FF. The cause of this difference was not traced.
+Both view figures are optimistic against flat timing, which reads -27.2 ps
+at SS and 180.4 ps at FF on ``scan_in[27]`` in run 024, for the reason
+given under Timing views. The check reads and times the slow and fast
+pairs only, and the cluster's pair was not compared with the cluster's own
+sign-off.
 
 Open at hand-off
 ----------------
 
-These items are open at hand-off, all from the release run unless another
-run is named:
+These items are open at hand-off, all from run 024 unless another run is
+named:
 
 =====================================  ====================================================================
 item                                   state
 =====================================  ====================================================================
-top setup                              -23.1 ps at SS on 3 endpoints, from ``u_sequencer.result_slot[0]``
-                                       to ``u_egress.arrive_data[43]`` across the die
-top data slew                          9 pins over the 320 ps limit at SS, up to 427.8 ps
-flat timing                            setup at SS -59.4 ps from ``scan_in[27]`` and -40.5 ps from
-                                       ``scan_in[75]`` into scan flops of ``u_cluster0`` and
-                                       ``u_cluster3`` (5 endpoints with the top's three setup misses),
-                                       and hold -4.0 ps at FF out of the clusters, worst
-                                       ``u_cluster2/report_state[25]`` to
-                                       ``u_sequencer.reported_state[11][4]`` (12 endpoints, function
-                                       and shift mode)
-hand-off views                         the slow views read the clusters' scan inputs 11.3 ps below the
-                                       sign-off at SS (-0.3 against +10.9 ps) and 8.0 ps below it at FF,
+top sign-off                           SIGNOFF FAIL in run 024a on the comparison of the routed netlist
+                                       with the RTL, which passed when run again alone. DRC and mutants
+                                       have no result for run 024, since both ended in an error of the
+                                       sign-off command.
+flat timing                            setup -27.2 ps at SS in function mode on one endpoint, from
+                                       ``scan_in[27]`` to the SI pin of
+                                       ``g_lane[3].u_lane.u_log.g_entry[56].state_q[3]`` in
+                                       ``u_cluster0``
+hand-off views                         the fast views read the clusters' scan input setup 6.8 ps below
+                                       the sign-off at FF (213.8 against 220.6 ps on ``scan_in[27]``),
                                        over the 5 ps tolerance
 cluster scan port registers            up to 42.7 ps from the mean arrival at SS, against the
-                                       specification's 30 ps
+                                       specification's 30 ps (release run)
 cluster scan budgets                   missed late in every context, up to 724.1 ps against 0.4 ns
                                        (``scan_out[14:0]`` of ``u_cluster3``, SS, run 015), because they
                                        stand in series with the engine's own scan budgets
 =====================================  ====================================================================
+
+The release run's misses in the top's setup and data slew are closed. Run
+024a reads +25.7 ps of setup at SS and a worst data slew of 304.4 ps at SS
+against the 320 ps limit. Flat timing of run 024 meets hold at every corner
+in both modes (+1.2 ps at FF in function mode and +0.7 ps in shift), where
+the release run missed it by 4.0 ps out of the clusters.
 
 Flat timing counts the top's port budgets from the top's own registers, as
 its sign-off does, and joins both levels' parasitics at the cluster pins.
