@@ -316,12 +316,18 @@ more than the strip's other registers. Their inputs come from the
 sequencer's result slots across the die, launched about 105 ps after the
 strip's registers are clocked, while their outputs go on to the egress
 output registers beside them with over 600 ps of setup to spare (run 022).
-The ECO runs twice. The first round repairs on the extraction of the
-routed database, on which the nets that it adds have no parasitics, and the
-second repairs its routed result again, with the clock edits and the slew
-repair on global routes left out. Both keep 10 ps of hold at FF, because
-the cluster views read hold out of the clusters 6.8 ps better than flat
-timing (release run).
+The ECO runs in four rounds, each on the routed result of the one before.
+The first repairs on the extraction of the routed database, on which the
+nets that it adds have no parasitics, and raises slow drivers to BUFx8. The
+second and third repair again without the clock edits and the slew repair
+on global routes. They raise the setup paths' buffers to BUFx16f, move far
+input buffers to their ports, and put repeaters on long slow nets. Every
+round keeps 5 ps of hold at FF. The fourth round adds margins for the
+cluster views, whose scalar checks read the scan inputs' setup up to 69 ps
+and the hold out of the clusters 6.8 ps better than flat timing. The clk
+scan ports that reach a cluster get 70 ps more input delay and the 939
+registers that capture from a cluster 8 ps more hold uncertainty, for its
+repair alone (runs 023 and 024).
 
 Insertion delay is the arrival at the register clock pins after the clock
 port, with extracted parasitics, as ``make port-clocks`` measures it in the
