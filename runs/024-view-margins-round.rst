@@ -73,8 +73,8 @@ Results
 =============================  =============  =============
 figure                         run 023        run 024
 =============================  =============  =============
-sign-off setup at SS           +4.7 ps        see below
-sign-off hold at FF            +0.36 ps       see below
+sign-off setup at SS           +4.7 ps        +25.7 ps
+sign-off hold at FF            +0.36 ps       +0.68 ps
 flat setup, func SS            -44.1 ps (2)   -27.2 ps (1)
 flat hold, func FF             -1.9 ps (12)   +1.2 ps
 flat hold, shift FF            -1.9 ps (12)   +0.7 ps
@@ -82,8 +82,8 @@ flat hold out of the clusters  -1.9 ps        +6.5 ps
 ``scan_in[75]``, flat SS       -42.5 ps       +7.5 ps
 =============================  =============  =============
 
-``make flat-timing`` on the round's database and the sign-off run's
-extraction (``build/signoff/dfa_engine-024``):
+``make flat-timing`` on the round's database and the extraction of sign-off
+run 024a, the first below (the same layout as run 024):
 
 ::
 
@@ -123,9 +123,95 @@ place only). Or the south clusters' scan ports could move to an edge with
 free rows beside it. Each of these means rebuilding the cluster or the
 top's floorplan.
 
-Sign-off run
-------------
+Sign-off runs
+-------------
 
-``signoff run signoff/dfa_engine.toml -j 3 --record --out
-build/signoff/dfa_engine-024`` on the fourth round's database (commit
-b1913d5): see the table below.
+``signoff run signoff/dfa_engine.toml -j 3 --record`` on the fourth
+round's database (commit b1913d5, the round run on eight threads):
+
+=====  ==========================================================================
+run    verdict and what failed
+=====  ==========================================================================
+024a   The RTL comparison failed, 384 registers' next states traced to two RTL
+       registers without a partner (``g_bank[0].u_reader.lane_base[17]`` and
+       ``[8]``, which synthesis removes), where run 023's run on the same RTL
+       and synthesized netlist proved 3,846 of 3,847. ``signoff run --only rtl``
+       on the same database then passed (7 of 7 items, 3,846 of 3,847
+       registers proved). The run's folder was renamed while its DRC and
+       mutant checks still ran, so both ended in errors, and their tracebacks
+       and this run's first report were left in the next run's folder
+       (``drc.traceback``, ``mutants.traceback``). 024a is no sign-off.
+024b   the second form of the round above, ``--only parasitics,slack,
+       electrical,clocks``: setup -7.1 ps at SS (``scan_in[27]``), hold
+       -1.0 ps at FF in scan shift; not adopted
+024    SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,
+       faults, record. Setup +25.7 ps at SS (``out_ready`` to
+       ``u_egress.out_data[49]``), hold +0.68 ps at FF in scan shift, data
+       slew at most 304.4 ps at SS (``u_sequencer.reported_offset[8][3]/D``),
+       clock pin slew at most 30.1 ps at TT, port skew 21.9 ps at SS, IR drop
+       1.62% (VSS) and 1.58% (VDD), DRC, LVS, the RTL comparison (3,846 of
+       3,847 registers proved, one on random cycles as in run 023),
+       equivalence, bench, gate simulation and mutants (29 of 30 and 18 of
+       20) pass (77 minutes on three threads, beside the clean build below)
+=====  ==========================================================================
+
+Own checks on run 024
+---------------------
+
+On the fourth round's database, with the release run's cluster and the
+extraction of sign-off run 024a (the same layout as 024):
+
+* ``make flat-timing``: FAIL, above.
+* ``make handoff-check``: FAIL on one figure. The scan input setup reads
+  213.8 ps in the views against 220.6 ps at sign-off at FF (6.8 ps, over
+  the 5 ps tolerance) and 30.4 against 34.9 ps at SS (4.4 ps). The other 15
+  figures at each corner agree within 3.6 ps. In run 023 the same figure was
+  17.2 ps off at SS.
+* ``make routed-figures`` on the round's netlist with the cluster's in all
+  four instances: PASS, 10.74 bytes per cycle, step 1.00, verdict 6, the
+  same as on run 023's netlist.
+* The hand-off views were rebuilt at SS and FF only; the typical views,
+  the LEF, GDS and netlist in ``build/handoff`` are still run 023's (the
+  fourth round moves no pin: its DEF pins equal run 023's).
+
+Clean-checkout run (run 025)
+----------------------------
+
+At commit 42f0417, which holds the top's ECO in three rounds and predates
+the fourth, ``make signoff NUM_CORES=8`` on a clean clone with an empty
+``build/`` took 289 minutes (03:13 to 08:02 UTC), beside run 024's rounds
+and sign-off runs:
+
+==========================  ===========================================================
+step                        result
+==========================  ===========================================================
+signoff-cluster             SIGNOFF PASS ``dfa_cluster``, 29 checks (84 min); its routed
+                            DEF equals the release run's byte for byte
+signoff-top                 SIGNOFF PASS ``dfa_engine``, 29 checks (195 min, flow, ECO
+                            rounds and sign-off); setup +4.7 ps at SS, hold +0.36 ps at
+                            FF, as in run 023. Its placement and tree databases and the
+                            routed DEFs of the base layout and of all three ECO rounds
+                            equal run 023's byte for byte
+handoff                     passed
+flat-timing                 FAILED, as in run 023: func SS setup -44.1 ps (2 endpoints),
+                            func and shift FF hold -1.9 ps (12 endpoints)
+check-layout-targets        passed
+scan-shift-cluster, -top    passed
+four-state                  passed
+port-clocks                 passed
+handoff-check               FAILED, scan input setup outside 5 ps at SS and FF, as in
+                            run 023
+==========================  ===========================================================
+
+``lock`` was not applicable in the clean clone, which has no locked copy
+beside it. ``make routed-figures`` was not yet one of the steps at that
+commit.
+
+Still open
+----------
+
+* ``scan_in[27]``: flat setup -27.2 ps at SS, and the hand-off check at FF.
+  The fix lies in the cluster's scan input budget, its chain heads, or the
+  south clusters' scan port sides, and each means a rebuild.
+* The round ran on eight threads, where the Makefile runs the top's stages
+  on twelve, and it has not run in a clean-checkout ``make signoff``.

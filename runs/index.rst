@@ -53,6 +53,10 @@ rel    both         fa779c4       release run         -23.1    -46.9    +1.8    
 023a   dfa_engine   7315d98       sign-off, FAIL      +3.4     0        +0.4    0         0      n/a    3226    n/a
 023b   dfa_engine   42d9c0a       sign-off, OPEN      +4.6     0        +1.8    0         0      n/a    3228    n/a
 023    dfa_engine   30858b0       sign-off, PASS      +4.7     0        +0.36   0         0      n/a    3231    81.0%
+024a   dfa_engine   b1913d5       sign-off, FAIL      +25.7    0        +0.68   0         n/a    n/a    3246    81.1%
+024b   dfa_engine   uncommitted   ECO, not adopted    -7.1     -7.1     -1.0    0         0      n/a    n/a     n/a
+024    dfa_engine   b1913d5       sign-off, PASS      +25.7    0        +0.68   0         0      22831  3246    81.1%
+025    both         42f0417       sign-off, PASS      +4.7     0        +0.36   0         0      n/a    3231    81.0%
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -80,4 +84,5 @@ Records:
 * ``022-egress-stage-and-edge-strips.rst``: the egress arrival register, eastern scan pins over the channel, blocked edge strips, refed late leaves and the top's ECO as its last stage; the release run.
 * ``023-chains-around-macros-and-eco-rounds.rst``: the causes of the release run's misses, clock chains around the macros, the egress arrival registers' clock buffer and the top's ECO in rounds; trials on run 022's database; run 023 routed, its first ECO round's markers read, the ECO in three rounds, its sign-off runs (023a and 023b on the second round, 023 on the third), and the bench figures on both levels' routed netlists.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
+* ``024-view-margins-round.rst``: the top's fourth ECO round, with margins for the cluster views; flat hold met, one scan input left; its sign-off runs (024a failed on the RTL comparison, 024 signed off); the clean-checkout ``make signoff`` at 42f0417 (run 025).
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

@@ -8,76 +8,75 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: Release 1.0 at commit fa779c4 signs off the cluster and not the
-top. Run 023 signs off the top: SIGNOFF PASS for `dfa_engine`, 29
-checks, and SIGNOFF PASS under the release bars (`--release`, 30
-checks).** The release run, `make signoff` on a clean clone with an
-empty `build/` (236 minutes, `runs/022-egress-stage-and-edge-strips.rst`),
-ends in SIGNOFF PASS for `dfa_cluster` (30 checks) and SIGNOFF FAIL for
-`dfa_engine` (27 checks passed: setup -23.1 ps at SS on 3 endpoints, data
-slew on 9 pins up to 427.8 ps). `signoff run --release` on the cluster's
-release build gives SIGNOFF PASS (30 checks, 4,003 s on three threads).
+**Status: run 025, `make signoff` on a clean clone of commit 42f0417 with
+an empty `build/`, signs off both levels from one build: SIGNOFF PASS for
+`dfa_cluster` and for `dfa_engine`, 29 checks each, with the top's ECO in
+three rounds. Run 024 adds a fourth round, which its own sign-off run
+passes (setup +25.7 ps at SS, hold +0.68 ps at FF). Flat timing across both
+levels still misses setup by 27.2 ps on one scan input, so the design is
+not closed. Release 1.0 (commit fa779c4) signed off the cluster only.**
 
-Run 023 (`runs/023-chains-around-macros-and-eco-rounds.rst`) rebuilds the
-top from its tree step with clock chains around the macros, and ends its
-layout in three ECO rounds (variant `eco3`). The first round's detailed
-route, at a 10 ps hold margin and with drivers raised to BUFx16f, jammed
-the strip between the west SRAMs and the clusters (704 markers); with
-BUFx8 and 5 ps it routed clean. The second raises the setup paths'
-buffers to BUFx16f and moves far input buffers to their ports, the third
-puts repeaters on long slow nets. Its sign-off run (`signoff run
-signoff/dfa_engine.toml -j 10 --record`, 35 minutes) ends in SIGNOFF PASS:
-setup +4.7 ps at SS, hold +0.36 ps at FF, data slew at most 287.4 ps, IR
-drop 1.62%, DRC, LVS, equivalence, the bench and gate simulation pass. Run
-023 was not a clean-checkout `make signoff`: its base layout is run 022's
-placement with run 023's tree and routing, and its ECO rounds ran from the
-make targets in the run's own build, beside the cluster of the release
-run. Both levels are signed off, each by its own run, and no single clean
-build has yet given both.
+Run 025 took 289 minutes (`runs/024-view-margins-round.rst`). Its routed DEFs
+equal run 023's top, round by round, and the release run's cluster byte for
+byte, and of its
+own checks only flat timing and the hand-off check fail, as in run 023.
+Commit 42f0417 predates the fourth ECO round.
 
-Of the project's own checks on run 023, flat timing (setup -44.1 ps at SS
-on two scan inputs, hold -1.9 ps at FF out of `u_cluster1`) and the
-hand-off check (scan input setup 17.2 ps off at SS) fail; the hand-off
-views, port clocks, layout targets and the bench figures on both routed
-netlists pass, and scan shift and four-state
-were not run again, since they read the RTL and run 015's netlists. The cluster
-views' scalar checks read the scan inputs' setup about 68 ps and the hold
-out of the clusters 6.8 ps better than flat timing (release run), and the
-top's ECO now keeps 5 ps of hold, not 10. The RTL changed once after its
-freeze, in egress (`runs/rtl-freeze.rst`).
+Run 024 (`runs/024-view-margins-round.rst`) adds a fourth ECO round to run
+023's routed top (`runs/023-chains-around-macros-and-eco-rounds.rst`). Run
+023 rebuilt the top from its tree step with clock chains around the macros
+and ended its layout in three ECO rounds: the first at a 5 ps hold margin
+with slow drivers raised to BUFx8, the second raising setup paths' buffers
+to BUFx16f and moving far input buffers to their ports, the third putting
+repeaters on long slow nets. Its sign-off run gave SIGNOFF PASS (setup +4.7
+ps, hold +0.36 ps), but flat timing missed setup by 44.1 ps on two scan
+inputs into the south clusters and hold by 1.9 ps out of `u_cluster1`. The
+cluster views' scalar checks hide both, since they are written at no input
+slew and with the capture clock at the late derate. The fourth round gives
+its repair margins for them: the clk scan ports that reach a cluster get 70
+ps more input delay, and the 939 registers that capture from a cluster 8 ps
+more hold uncertainty. It added 203 cells and routed clean. Flat hold is now
+met in both modes (+1.2 ps at FF, inside the clusters), `scan_in[75]` passes
+(+7.5 ps), and `scan_in[27]` is left at -27.2 ps: no row stands near its
+port, and the cluster's own path from the pin to its first scan flop takes
+323 ps after its first buffer. The hand-off check reads that input's setup
+6.8 ps off at FF. Run 024's fourth round ran on eight threads in run 023's
+build, whose base layout is run 022's placement, and not in a clean-checkout
+`make signoff`. The RTL changed once after its freeze, in egress
+(`runs/rtl-freeze.rst`).
 
-![dfa_engine routed, after its third ECO round (run 023): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-023-eco3.png)
+![dfa_engine routed, after its fourth ECO round (run 024): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-024-eco4.png)
 
 ## Targets and results
 
 Each row names the run that gave its figures (`runs/index.rst` gives the
 commit). Cluster figures are the sign-off command's, with extracted
-parasitics (run 021d, signed off). Top figures are from run 023's sign-off
+parasitics (run 021d, signed off). Top figures are from run 024's sign-off
 run (signed off), and rest on the cluster's Liberty views; flat timing is
-run 023's. Rows whose figures come from earlier runs name those runs. The SRAM views
+run 024's. Rows whose figures come from earlier runs name those runs. The SRAM views
 are typical only, derated by 10%, so every figure that crosses an SRAM is an
 estimate.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: +4.7 ps setup at SS, +0.36 ps hold at FF, removal in scan shift met (signed off) | runs 021d, 023 |
-| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; 10.74 on the routed netlists of both levels together (run 023 top, cluster from the release build) | run 021d; run 023 (`make routed-figures`) |
-| lane step | 1 cycle per byte | 1.00 on the RTL; 1.00 on the routed netlists of both levels together (run 023 top, cluster from the release build) | run 021d; run 023 (`make routed-figures`) |
-| final state to successor's verdict | at most 7 cycles | 6 on the RTL; 6 on the routed netlists of both levels together (run 023 top, cluster from the release build) | run 021d; run 023 (`make routed-figures`) |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: +25.7 ps setup at SS, +0.68 ps hold at FF (scan shift), removal in scan shift met (signed off) | runs 021d, 024 |
+| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; 10.74 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024 (`make routed-figures`) |
+| lane step | 1 cycle per byte | 1.00 on the RTL; 1.00 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024 (`make routed-figures`) |
+| final state to successor's verdict | at most 7 cycles | 6 on the RTL; 6 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024 (`make routed-figures`) |
 | cluster utilization | 56% | 56.0% placed, 59.0% routed (tree, hold and repair buffers) | runs 002, 021d |
 | channels between clusters | at most 10 um | 9.97 to 9.99 um | run 021c (`scripts/layout_targets.tcl`) |
 | SLVT share | at most 25% per level | cluster 5.8%, top 5.9% (1,328 of 22,628 cells), both routed | runs 021d, 023 (`scripts/layout_targets.tcl`) |
 | routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, top on M2 to M7, 0 router violations at both | runs 021d, 021c |
-| DRC, LVS | no error beyond a stock block's | cluster: clean; top: clean | runs 021d, 023 |
+| DRC, LVS | no error beyond a stock block's | cluster: clean; top: clean | runs 021d, 024 |
 | scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops, every chain shifts; top 16 chains of its own, at most 246 flops; all 80 chains shift on the routed netlists | `scripts/scan_shift.py`, run 015 |
 | unknown control outputs after reset | none | none from the second edge of either reset | `scripts/four_state.sh` |
 | cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,830 synthesized, 23,854 routed; top 17,671 of its own synthesized, 25,294 routed | runs 021d, 021c |
 | die area | cluster 16,871 um2, top 95,555 um2 | 16,870.5 and 95,554.4 um2 | runs 021d, 021c |
 | SRAMs | 53 | 53 | run 001 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 1.62% (VSS, at `u_cluster2`) and 1.58% (VDD) | runs 021d, 023 |
-| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins at most 29.6 ps, data pins at most 287.4 ps | runs 021d, 023 |
-| timing with extracted parasitics, flat across levels | met | run 023: -44.1 ps setup at SS (2 scan input endpoints, function mode), -1.9 ps hold at FF (12 endpoints out of `u_cluster1`); not met | run 023 (`make flat-timing`) |
-| skew at port registers | 50 ps | cluster 42.5 ps; top 21.9 ps at SS at sign-off (ingress 35.0, egress 6.4, scan 33.4 ps spread at SS) | runs 021d, 023 (`make port-clocks`) |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 1.62% (VSS, at `u_cluster2`) and 1.58% (VDD) | runs 021d, 024 |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins at most 30.1 ps, data pins at most 304.4 ps | runs 021d, 024 |
+| timing with extracted parasitics, flat across levels | met | run 024: -27.2 ps setup at SS (1 endpoint, `scan_in[27]` into `u_cluster0`, function mode), hold met (+1.2 ps at FF, +0.7 ps in scan shift); not met | run 024 (`make flat-timing`) |
+| skew at port registers | 50 ps | cluster 42.5 ps; top 21.9 ps at SS at sign-off | runs 021d, 024 |
 
 ### Closed and open
 
@@ -85,19 +84,22 @@ Closed: the specification, both levels' RTL (frozen, with one recorded
 change in egress), the reference model, the testbench with all runs
 passing on the RTL and on the routed netlists, 100% line and branch
 coverage of the cluster, scan inserted and shifted through every chain at
-both levels, the top signed off (run 023, its ECO in three rounds), the pin order
-from run 023's routed top, the cluster signed off from its flow with the ECO as its
+both levels, the top signed off (run 024, its ECO in four rounds; run 023
+with three), flat hold across both levels (run 024), the pin order from run
+023's routed top (the fourth round moves no pin), the cluster signed off from its flow with the ECO as its
 layout's last step (run 021d, again in the release run), register names
 kept in the top's synthesis and proved on its routed netlist, the
 throughput and both fixed latencies measured by the bench on the routed
-netlists of both levels together (run 023), and a
+netlists of both levels together (runs 023 and 024), and a
 `make signoff` from a clean checkout (the release run).
+Both levels signed off from one clean build (run 025, at commit 42f0417,
+with the top's ECO in three rounds).
 
 Open: everything in `signoff/pending` (flat timing and the hand-off
-check, both from the cluster views' scalar checks on the scan inputs and
-the hold out of the clusters), one clean-checkout `make signoff` that
-signs off both levels together (run 023 signed off the top from its own
-build).
+check, both on `scan_in[27]`, whose fix lies in the cluster's scan input
+budget or chain heads, or the south clusters' scan port sides, and needs a
+rebuild), and a clean-checkout `make signoff` with the fourth ECO round,
+which has run only in run 023's build (run 024).
 
 ## Verification
 
@@ -145,9 +147,8 @@ against a sequential one on random tables, guesses and lengths.
   capture clock at the late derate. The top's sign-off therefore reads the
   scan inputs' setup about 68 ps better than flat timing (`scan_in[27]`:
   +10.9 ps against -59.4 ps at SS, release run) and the hold out of the
-  clusters 6.8 ps better. The scan input paths are SI pins in function
-  mode, and no fix for them was made. The top's ECO keeps 5 ps of hold, so
-  flat timing reads the hold out of the clusters short (-1.9 ps, run 023).
+  clusters 6.8 ps better. The top's fourth ECO round repairs with margins
+  for both (run 024), which leaves `scan_in[27]` at -27.2 ps flat.
 * The cluster's hold slack is thin: +0.85 ps at sign-off (run 021d), after
   an ECO that repairs hold only below 3 ps, since larger ECOs left routing
   violations (runs 021, 021d).
@@ -163,8 +164,13 @@ against a sequential one on random tables, guesses and lengths.
   clusters to the sequencer, whose placement repeaters are BUFx3; the ECO's
   rounds repair them. The main flow's buffering of those nets was not
   changed.
-* The top's sign-off hold is thin: +0.36 ps at FF (run 023), with the ECO's
-  hold margin at 5 ps.
+* The top's sign-off hold is thin: +0.68 ps at FF in scan shift (run 024),
+  with the ECO's hold margin at 5 ps.
+* The RTL comparison of sign-off run 024a failed on the same database on
+  which run 024's passed (two RTL registers that synthesis removes left
+  without a partner, 384 registers traced to them); `--only rtl` also
+  passed. Its outcome varied between runs of one layout, and why was not
+  found.
 * The cluster's ECO was not run again after `flow/lib/eco.tcl` changed for
   the top's second round. Its code path for the cluster is unchanged.
 * The cluster's scan ports carry the specification's 40% budget in
@@ -210,7 +216,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model self-test, the four-state check and its negative test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the cluster through global placement with the floorplan check, and `signoff run --early` on both levels |
 | `make synth-cluster`, `make synth-top` | synthesis |
 | `make place-cluster`, `make place-top` | through global placement |
-| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the third of three ECO rounds (flow variant `eco3`) |
+| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the fourth of four ECO rounds (flow variant `eco4`) |
 | `make signoff-cluster`, `make signoff-top` | a level to GDS and its whole `signoff run` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views, flat timing and the project's own checks |
 | `make handoff` | for each level: GDS, LEF abstract, routed netlist, parasitics per corner, constraints per mode, and a late and early Liberty pair per corner, in `build/handoff` |
