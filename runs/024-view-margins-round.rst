@@ -213,5 +213,8 @@ Still open
 * ``scan_in[27]``: flat setup -27.2 ps at SS, and the hand-off check at FF.
   The fix lies in the cluster's scan input budget, its chain heads, or the
   south clusters' scan port sides, and each means a rebuild.
-* The round ran on eight threads, where the Makefile runs the top's stages
-  on twelve, and it has not run in a clean-checkout ``make signoff``.
+* The fourth round has not run in a clean-checkout ``make signoff``. Run
+  on twelve threads, the Makefile's count for the top, on the same third
+  round's database (variant ``eco4x``), it gave the same DEF and netlist as
+  on eight, byte for byte, and run 025's third round equals run 023's, so a
+  clean build at this commit reaches run 024's database.

@@ -20,7 +20,10 @@ Run 025 took 289 minutes (`runs/024-view-margins-round.rst`). Its routed DEFs
 equal run 023's top, round by round, and the release run's cluster byte for
 byte, and of its
 own checks only flat timing and the hand-off check fail, as in run 023.
-Commit 42f0417 predates the fourth ECO round.
+Commit 42f0417 predates the fourth ECO round. Run on twelve threads on
+the same third round, the fourth round gives run 024's DEF and netlist byte
+for byte, so a clean build of this commit reaches run 024's signed-off
+database; it has not run as one `make signoff`.
 
 Run 024 (`runs/024-view-margins-round.rst`) adds a fourth ECO round to run
 023's routed top (`runs/023-chains-around-macros-and-eco-rounds.rst`). Run
@@ -40,9 +43,7 @@ met in both modes (+1.2 ps at FF, inside the clusters), `scan_in[75]` passes
 (+7.5 ps), and `scan_in[27]` is left at -27.2 ps: no row stands near its
 port, and the cluster's own path from the pin to its first scan flop takes
 323 ps after its first buffer. The hand-off check reads that input's setup
-6.8 ps off at FF. Run 024's fourth round ran on eight threads in run 023's
-build, whose base layout is run 022's placement, and not in a clean-checkout
-`make signoff`. The RTL changed once after its freeze, in egress
+6.8 ps off at FF. The RTL changed once after its freeze, in egress
 (`runs/rtl-freeze.rst`).
 
 ![dfa_engine routed, after its fourth ECO round (run 024): the west column with its four bank macros and the record memory, four cluster instances and the channels between them](runs/dfa_engine-024-eco4.png)
