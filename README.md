@@ -178,8 +178,9 @@ against a sequential one on random tables, guesses and lengths.
   function mode at both levels, in series; output setup passes at the top
   since the eastern clusters' scan pins stand over the vertical channel
   (run 022).
-* The CI run took 31.1 minutes on a clean clone at commit 624b839 with an
-  empty HOME, beside the top's release-bar sign-off run, and 33.0 minutes
+* The CI run took 23.7 minutes on a clean clone at commit c938965 with an
+  empty HOME, beside the top's ECO round for its first twelve minutes. It
+  took 31.1 minutes at commit 624b839, beside the top's release-bar sign-off run, and 33.0 minutes
   at 30858b0 beside the top's ECO and sign-off runs; before that it took
   23.6 minutes
   on a clean clone at commit 007311b, beside a
