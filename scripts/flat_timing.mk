@@ -1,4 +1,4 @@
-.PHONY: flat-timing flat-timing-negative flat-timing-annotation-negative
+.PHONY: flat-timing flat-timing-negative flat-timing-annotation-negative flat-timing-slew-negative
 
 # flat timing of dfa_engine with its four clusters, func and shift at SS, FF and TT
 FLAT_THREADS ?= 4
@@ -22,3 +22,12 @@ flat-timing-annotation-negative:
 	! FLAT_OUT=$(FLAT_NEGATIVE)-annotation FLAT_SESSIONS=func:SS FLAT_THREADS=1 FLOW_HOME=$(FLOW_HOME) \
 	  FLAT_TOP_SPEF=$(FLAT_NEGATIVE)-spef/top.CORNER.spef scripts/flat_timing.sh
 	grep -q 'loaded nets have no parasitics' $(FLAT_NEGATIVE)-annotation/func.SS.txt
+
+# The run must fail on the slew across the cluster pins when the top's wires have twenty times their resistance.
+flat-timing-slew-negative:
+	mkdir -p $(FLAT_NEGATIVE)-slew
+	awk '/^\*RES/ { res = 1 } /^\*END/ { res = 0 } res && NF == 4 && $$4 ~ /^[0-9.eE+-]+$$/ { $$4 = $$4 * 20 } { print }' \
+	  $(subst CORNER,SS,$(FLAT_TOP_SPEF_SS)) > $(FLAT_NEGATIVE)-slew/top.SS.spef
+	! FLAT_OUT=$(FLAT_NEGATIVE)-slew-run FLAT_SESSIONS=func:SS FLAT_THREADS=1 FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_TOP_SPEF=$(FLAT_NEGATIVE)-slew/top.CORNER.spef scripts/flat_timing.sh
+	grep -q '^error: max_slew: [0-9]* pins over their limit' $(FLAT_NEGATIVE)-slew-run/func.SS.txt

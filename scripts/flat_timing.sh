@@ -115,21 +115,25 @@ for pid in "${pids[@]}"; do
   wait "$pid" || failed=1
 done
 
+# the cluster budgets in the four contexts, from every session
+python3 scripts/context_budgets_table.py --dir "$FLAT_OUT" --sessions "$FLAT_SESSIONS" --out "$FLAT_OUT/budgets.rst" || failed=1
+
 # combined table
 {
-  printf '%-6s %-4s %8s %10s %6s %8s %6s %9s %9s %9s %9s %7s %8s %5s %s\n' mode corner setup tns n hold n \
-    "in setup" "in hold" "out setup" "out hold" skew "cl hold" sec result
+  printf '%-6s %-4s %8s %10s %6s %8s %6s %9s %9s %9s %9s %7s %8s %8s %5s %8s %5s %5s %s\n' mode corner setup tns n hold n \
+    "in setup" "in hold" "out setup" "out hold" skew "cl hold" slew n cap n sec result
   for item in $FLAT_SESSIONS; do
     name=${item%%:*}.${item##*:}
     if [[ -s $FLAT_OUT/$name.row ]]; then
       IFS=$'\t' read -r -a row < "$FLAT_OUT/$name.row"
     else
-      row=("${item%%:*}" "${item##*:}" - - - - - - - - - - - ERROR)
+      row=("${item%%:*}" "${item##*:}" - - - - - - - - - - - - - - - ERROR)
     fi
-    printf '%-6s %-4s %8s %10s %6s %8s %6s %9s %9s %9s %9s %7s %8s %5s %s\n' "${row[@]:0:13}" \
-      "$(cat "$FLAT_OUT/$name.seconds" 2>/dev/null)" "${row[13]}"
+    printf '%-6s %-4s %8s %10s %6s %8s %6s %9s %9s %9s %9s %7s %8s %8s %5s %8s %5s %5s %s\n' "${row[@]:0:17}" \
+      "$(cat "$FLAT_OUT/$name.seconds" 2>/dev/null)" "${row[17]}"
   done
-  echo "slacks, skew and hold in ps; n counts violating endpoints; in and out are paths into and out of the clusters"
+  echo "slacks, skew and hold in ps; n counts violating endpoints; in and out are paths into and out of the clusters;"
+  echo "slew (ps) and cap (fF) are the worst slack to the limit, n the pins over it"
   [[ $FLAT_DEVELOPMENT == 1 ]] && echo "development run: a missing top SPEF was allowed"
   grep -h '^error:\|^parasitics dfa_engine: none' "$FLAT_OUT"/*.txt 2>/dev/null | sort -u
 } > "$FLAT_OUT/summary.txt"
@@ -140,23 +144,26 @@ check() {
   awk -F'\t' -v class="$2" '$3 == class { print $4 }' "$FLAT_OUT/$1.classes" 2>/dev/null
 }
 {
-  rule='======  ======  ========  =========  ========  =========  ========  ========  ======'
+  rule='======  ======  ========  =========  ========  =========  ========  ========  ==========  ==========  ======'
   echo "$rule"
-  printf '%-6s  %-6s  %8s  %9s  %8s  %9s  %8s  %8s  %-6s\n' mode corner setup violating hold violating recovery removal result
+  printf '%-6s  %-6s  %8s  %9s  %8s  %9s  %8s  %8s  %10s  %10s  %-6s\n' mode corner setup violating hold violating recovery \
+    removal "slew over" "cap over" result
   echo "$rule"
   for item in $FLAT_SESSIONS; do
     name=${item%%:*}.${item##*:}
     if [[ -s $FLAT_OUT/$name.row && -s $FLAT_OUT/$name.classes ]]; then
       IFS=$'\t' read -r -a row < "$FLAT_OUT/$name.row"
-      printf '%-6s  %-6s  %8s  %9s  %8s  %9s  %8s  %8s  %-6s\n' "${row[0]}" "${row[1]}" "$(check "$name" setup)" "${row[4]}" \
-        "$(check "$name" hold)" "${row[6]}" "$(check "$name" recovery)" "$(check "$name" removal)" "${row[13]}"
+      printf '%-6s  %-6s  %8s  %9s  %8s  %9s  %8s  %8s  %10s  %10s  %-6s\n' "${row[0]}" "${row[1]}" "$(check "$name" setup)" \
+        "${row[4]}" "$(check "$name" hold)" "${row[6]}" "$(check "$name" recovery)" "$(check "$name" removal)" "${row[14]}" \
+        "${row[16]}" "${row[17]}"
     else
-      printf '%-6s  %-6s  %8s  %9s  %8s  %9s  %8s  %8s  %-6s\n' "${item%%:*}" "${item##*:}" - - - - - - ERROR
+      printf '%-6s  %-6s  %8s  %9s  %8s  %9s  %8s  %8s  %10s  %10s  %-6s\n' "${item%%:*}" "${item##*:}" - - - - - - - - ERROR
     fi
   done
   echo "$rule"
   echo
-  echo "Slacks are in ps, and a dash marks a check with no constrained path. The worst path of each check:"
+  echo "Slacks are in ps, and a dash marks a check with no constrained path. Slew over and cap over count the pins over"
+  echo "their transition and capacitance limits. The worst path of each check:"
   echo
   for item in $FLAT_SESSIONS; do
     name=${item%%:*}.${item##*:}

@@ -47,12 +47,12 @@ proc finish {} {
   foreach text $::problems { line "error: $text" }
   line "result $::session: $verdict"
   set file [open $::out/$::session.row w]
-  puts $file [join [list $::mode $::corner {*}[lmap key {setup tns setup_count hold hold_count into_setup into_hold out_setup out_hold skew inside_hold} {
+  puts $file [join [list $::mode $::corner {*}[lmap key {setup tns setup_count hold hold_count into_setup into_hold out_setup out_hold skew inside_hold max_slew max_slew_count max_capacitance max_capacitance_count} {
     expr {[dict exists $::row $key] ? [dict get $::row $key] : "-"}
   }] $verdict] \t]
   close $file
   set file [open $::out/$::session.txt w]
-  foreach name {head whole classes crossing inside arrival tail} {
+  foreach name {head whole classes electrical crossing inside arrival budgets tail} {
     if {[dict exists $::lines $name]} { puts $file [join [dict get $::lines $name] \n] }
   }
   close $file
@@ -206,6 +206,53 @@ line "loaded nets without parasitics: [llength $missing]"
 if {$development} { line "unannotated nets of the top and at cluster pins excused in development: $excused" }
 if {[llength $missing]} {
   problem "[llength $missing] loaded nets have no parasitics, first [lindex $missing 0]"
+}
+
+# slew and capacitance across the cluster pins
+# Each level's sign-off checks its own side of a cluster pin: the top sees the pin through the cluster's view, which
+# carries no transition or capacitance limit, and the cluster sees an ideal driver and a 4 fF load at its ports.
+# Only the flat netlist sees a whole net that crosses a pin, so every limit is checked here, inside the clusters too.
+set section electrical
+foreach check {max_slew max_capacitance} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -digits 1
+  set report [sta::redirect_string_end]
+  set violations {}
+  foreach text [split $report \n] {
+    if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$} $text -> pin limit value slack]} {
+      lappend violations [list $slack $pin $limit $value]
+    } elseif {[string match *VIOLATED* $text]} {
+      problem "report_check_types -$check: a line was not understood: $text"
+    }
+  }
+  set violations [lsort -real -index 0 $violations]
+  set count [llength $violations]
+  dict set row ${check}_count $count
+  dict set row $check [expr {$count ? [lindex $violations 0 0] : "-"}]
+  line [format "%-16s %6d pins over their limit" $check $count]
+  if {$count} {
+    # A net crosses a cluster pin when the top's side of it reaches a cluster's pin, or the cluster's side is a port.
+    set crossing 0
+    foreach item $violations {
+      set pin [get_pins -quiet [lindex $item 1]]
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $pin] || ![llength $net]} continue
+      set instance [owner [get_full_name $pin]]
+      if {$instance eq "top"} {
+        foreach other [get_pins -quiet -of_objects $net] {
+          if {[get_property [get_cells -of_objects $other] is_hierarchical]} { incr crossing; break }
+        }
+      } elseif {[llength [get_pins -quiet $instance/[string range [get_full_name $net] [string length $instance/] end]]]} {
+        incr crossing
+      }
+    }
+    line "  on nets that cross a cluster pin: $crossing"
+    foreach item [lrange $violations 0 4] {
+      lassign $item slack pin limit value
+      line [format "  %-56s limit %7s value %7s slack %8s" [short $pin] $limit $value $slack]
+    }
+    problem "$check: $count pins over their limit, worst [lindex $violations 0 1] ([lindex $violations 0 3] against [lindex $violations 0 2])"
+  }
 }
 
 # path lists
@@ -420,5 +467,8 @@ dict for {clock instances} $groups {
     }
   }
 }
+
+# cluster budgets in each placed context
+source [file join [file dirname [info script]] context_budgets.tcl]
 
 finish
