@@ -102,4 +102,13 @@ if {[catch {exec python3 $tools/early_view.py $output $work.early.lib $::env(VIE
   puts "views: $message"
   exit 1
 }
+# pin limits, which the timing model leaves out: 320 ps is the cell library's max_transition, and 10% of it is left for
+# the wire from an input pin to the first cell inside (flow/lib/view_limits.py)
+foreach view [list $output $::env(VIEW_OUTPUT_EARLY)] {
+  if {[catch {exec python3 $tools/view_limits.py $view 320 0.9} message]} {
+    puts "views: $message"
+    exit 1
+  }
+  puts $message
+}
 file delete $work.sdf $work.late.sdf $work.early.sdf $work.early.lib $work.derates.sdc
