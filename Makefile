@@ -146,6 +146,7 @@ TOP_ECO_ODB = build/dfa_engine/results/asap7/dfa_engine/eco/6_final.odb
 TOP_ECO2_ODB = build/dfa_engine/results/asap7/dfa_engine/eco2/6_final.odb
 TOP_ECO3_ODB = build/dfa_engine/results/asap7/dfa_engine/eco3/6_final.odb
 TOP_ECO4_ODB = build/dfa_engine/results/asap7/dfa_engine/eco4/6_final.odb
+TOP_ECO5_ODB = build/dfa_engine/results/asap7/dfa_engine/eco5/6_final.odb
 TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl flow/lib/eco_repairs.tcl \
   flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl \
   constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
@@ -182,6 +183,13 @@ $(TOP_ECO3_ODB): $(TOP_ECO2_ODB) $(TOP_ECO_INPUTS)
 $(TOP_ECO4_ODB): $(TOP_ECO3_ODB) $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco4 ECO_SOURCE_VARIANT=eco3 ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f ECO_VIEW_MARGINS=1
+
+# A fifth round, on trial and not part of the layout (final-top ends in the fourth), treats the nets across the cluster
+# pins (flow/dfa_engine/eco_repair_edits.tcl): the clusters' views carry no transition limit, and flat timing of run 024
+# read 211 pins at SS over 320 ps, all on such nets. Its trials are recorded in runs/027-cluster-pin-slew-round.rst.
+$(TOP_ECO5_ODB): $(TOP_ECO4_ODB) $(TOP_ECO_INPUTS)
+	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco5 ECO_SOURCE_VARIANT=eco4 ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f ECO_CLUSTER_PIN_SLEW=1
 
 signoff-top: final-top
 	signoff run signoff/dfa_engine.toml -j $(NUM_CORES) --out build/signoff/dfa_engine

@@ -22,6 +22,8 @@ ECO_SETUP_STRONG_BUFFER ?= $(ECO_STRONG_BUFFER)
 ECO_LONG_NET_REPEATERS ?= 0
 # 1 gives the repair margins for the clusters' views in a later round (flow/dfa_engine/eco_repair_edits.tcl)
 ECO_VIEW_MARGINS ?= 0
+# 1 puts repeaters on the nets into the clusters' input pins whose slew is over the bound, in a later round
+ECO_CLUSTER_PIN_SLEW ?= 0
 # Routing left data slews up to 9% over Liberty's limit in run 006, so repair keeps 20% in hand.
 ECO_SLEW_MARGIN ?= 20
 ECO_CLUSTER_HOME ?= build/dfa_cluster
@@ -46,6 +48,7 @@ define eco_stage
 	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$(1))" ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  ECO_STRONG_BUFFER=$(ECO_STRONG_BUFFER) ECO_SETUP_STRONG_BUFFER=$(ECO_SETUP_STRONG_BUFFER) \
 	  ECO_LONG_NET_REPEATERS=$(ECO_LONG_NET_REPEATERS) ECO_VIEW_MARGINS=$(ECO_VIEW_MARGINS) \
+	  ECO_CLUSTER_PIN_SLEW=$(ECO_CLUSTER_PIN_SLEW) \
 	  ECO_EDITS_TCL=$(if $(filter 1,$(ECO_OWN_EDITS)),$(wildcard flow/$(1)/eco_edits.tcl)) ECO_REPAIR_EDITS_TCL=$(wildcard flow/$(1)/eco_repair_edits.tcl)
 	cp $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc
 	$(ORFS) NUM_CORES=$(3) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -31,6 +31,16 @@ if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
   if {[info exists ::env(ECO_LONG_NET_REPEATERS)] && $::env(ECO_LONG_NET_REPEATERS) eq "1"} {
     set repeated [repeat_long_nets 320 0.9 100]
   }
+  # The fifth round puts repeaters on the nets into cluster pins whose slew is over the bound (ECO_CLUSTER_PIN_SLEW,
+  # Makefile), in segments of at most 170 um.
+  # The scan outputs, which each cluster drives from its chains' last flops, get a buffer beside the pin where their
+  # wire is longer than 40 um: flat timing of run 024 read up to 437 ps at SS on the top's buffers behind them, on
+  # wires of 48 to 114 um (scan_out[10] of u_cluster2 at 48 um), where the top's sign-off through the views read them
+  # under the bound.
+  if {[info exists ::env(ECO_CLUSTER_PIN_SLEW)] && $::env(ECO_CLUSTER_PIN_SLEW) eq "1"} {
+    lappend repeated {*}[repeat_cluster_pin_nets 320 0.9 170]
+    lappend repeated {*}[buffer_cluster_output_pins scan_out* 40 $repeated]
+  }
   strengthen_slow_nets 320 0.9 BUFx16f $repeated
 }
 

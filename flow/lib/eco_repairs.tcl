@@ -630,3 +630,490 @@ proc repeat_long_nets {limit_ps fraction min_um} {
   utl::info FLW 97 "[dict size $nets] nets over [format %.0f $bound] ps of slew: [llength $treated] repeaters"
   return $treated
 }
+
+# repeaters on the nets into the clusters' input pins
+# The clusters' views carry no transition limit, so neither the resizer nor the top's sign-off checks the slew at a
+# cluster's input pin, and the cluster's own sign-off drives its ports from a BUFx2 at no input slew. Flat timing of
+# run 024 read 211 pins at SS over Liberty's 320 ps, all on nets that cross a cluster pin, the worst 1112 ps at the
+# first buffer inside u_cluster3 on feed_data[25]: a BUFx3 in the west column drives 346 um of wire, mostly on M2 and
+# M3, of 67 fF and about 10.8 kohm, some 31 ohm and 0.19 fF a micron. The cluster buffers its inputs at its pins, so
+# the top's slew at the pin stands for that at the first cell inside. Each cluster input pin whose slew is over the
+# bound gets repeaters on the shortest path over rows from its net's driver to the pin (channel_path): segments of at
+# most max_um, at least two. At 170 um a segment's wire is about 5.3 kohm and 32 fF, some 85 ps of Elmore delay; at
+# 120 um the trial's 481 repeaters crowded the channels, and its detailed route stalled. A first trial placed them on
+# the routed path, and where that crossed a cluster, which has no rows, the repeaters stood by the driver and the
+# rerouted tails read up to 725 ps in flat timing (runs/027-cluster-pin-slew-round.rst). Returns the nets treated.
+proc repeat_cluster_pin_nets {limit_ps fraction max_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bound [expr {$limit_ps * $fraction}]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $bound} {
+        lappend pins [list $slew $name $iterm]
+      }
+    }
+  }
+  if {![info exists ::pin_repeaters]} {
+    set ::pin_repeaters 0
+  }
+  set treated {}
+  foreach item [lsort -real -decreasing -index 0 $pins] {
+    lassign $item slew name iterm
+    set net [$iterm getNet]
+    set start [net_driver_point $net]
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {$start eq {} || !$found} {
+      utl::warn FLW 114 "$name: no driver or pin location on [$net getName]"
+      continue
+    }
+    set path [channel_path $start [list $load_x $load_y]]
+    if {$path eq {}} {
+      utl::warn FLW 115 "$name: no path over rows from the driver of [$net getName]"
+      continue
+    }
+    set length [path_length $path]
+    set segments [expr {max(2, int(ceil($length / double($max_um * $units))))}]
+    set points {}
+    for {set index 1} {$index < $segments} {incr index} {
+      lassign [path_point_at $path [expr {$length * $index / double($segments)}]] x y
+      set point [indexed_row_point $x $y [expr {15 * $units}]]
+      if {$point eq {}} {
+        utl::error FLW 103 [format "%s: no row within 15 um of its path's point (%.1f, %.1f)" $name \
+          [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      }
+      lappend points $point
+    }
+    set flavour R
+    set driver [net_driver_iterm $net]
+    if {$driver ne "NULL"} {
+      regexp {_ASAP7_75t_([A-Z]+)$} [[[$driver getInst] getMaster] getName] -> flavour
+    }
+    set load_iterm $iterm
+    set placed 0
+    # from the pin back toward the driver, each new repeater drives the one after it
+    foreach point [lreverse $points] {
+      set repeater cluster_pin_repeater_$::pin_repeaters
+      set count [llength [$block getInsts]]
+      set load [get_pins -quiet "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"]
+      if {[llength $load] != 1} {
+        utl::error FLW 107 "$name: no pin [[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName] in the timing graph"
+      }
+      insert_buffer -buffer_cell [strong_buffer $flavour] -load_pins $load \
+        -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
+        -buffer_name $repeater -net_name ${repeater}_net
+      if {[llength [$block getInsts]] != $count + 1} {
+        utl::error FLW 104 "$name: the repeater $repeater was not inserted"
+      }
+      # The new buffer drives the load now, whatever name it was given; its input is the next repeater's load.
+      set buffer [net_driver_iterm [$load_iterm getNet]]
+      if {$buffer eq "NULL"} {
+        utl::error FLW 108 "$name: the repeater $repeater drives no pin"
+      }
+      set load_iterm [[$buffer getInst] findITerm A]
+      incr ::pin_repeaters
+      incr placed
+    }
+    lappend treated [$net getName]
+    utl::info FLW 105 [format "%s: %.0f ps, %d repeaters on a path over rows of %.0f um" $name $slew $placed \
+      [expr {double($length) / $units}]]
+  }
+  utl::info FLW 106 "[llength $pins] cluster input pins over [format %.0f $bound] ps of slew, $::pin_repeaters repeaters"
+  return $treated
+}
+
+# The shortest path between two points that keeps to rows, found on a grid of 2 um cells, as a list of corner points.
+# A cell is free where a row lies within 12 um of its centre across, so the path runs round the clusters and the SRAMs
+# through the channels between them and crosses the 20 um gap in the rows of the channel between the cluster rows at
+# the clusters' west edge. Each end starts from the free cell nearest it, within 40 um.
+proc channel_path {from to} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set cell [expr {2 * $units}]
+  if {![info exists ::channel_grid]} {
+    set die [[ord::get_db_block] getDieArea]
+    set ::channel_columns [expr {[$die xMax] / $cell}]
+    set ::channel_rows [expr {[$die yMax] / $cell}]
+    array set ::channel_grid {}
+    for {set i 0} {$i < $::channel_columns} {incr i} {
+      for {set j 0} {$j < $::channel_rows} {incr j} {
+        foreach dx {0 -6 6 -12 12} {
+          if {[indexed_on_row [expr {$i * $cell + $cell / 2 + $dx * $units}] [expr {$j * $cell + $cell / 2}]]} {
+            set ::channel_grid($i,$j) 1
+            break
+          }
+        }
+      }
+    }
+  }
+  set ends {}
+  foreach point [list $from $to] {
+    lassign $point x y
+    set ci [expr {$x / $cell}]
+    set cj [expr {$y / $cell}]
+    set best ""
+    for {set reach 0} {$reach <= 20 && $best eq ""} {incr reach} {
+      for {set di -$reach} {$di <= $reach} {incr di} {
+        for {set dj -$reach} {$dj <= $reach} {incr dj} {
+          if {max(abs($di), abs($dj)) != $reach} continue
+          if {[info exists ::channel_grid([expr {$ci + $di}],[expr {$cj + $dj}])]} {
+            set distance [expr {abs($di) + abs($dj)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+              set best [list $distance [expr {$ci + $di}] [expr {$cj + $dj}]]
+            }
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      return {}
+    }
+    lappend ends "[lindex $best 1],[lindex $best 2]"
+  }
+  lassign $ends source target
+  # breadth first over free cells
+  array set before [list $source ""]
+  set queue [list $source]
+  set head 0
+  while {$head < [llength $queue]} {
+    set node [lindex $queue $head]
+    incr head
+    if {$node eq $target} {
+      break
+    }
+    lassign [split $node ,] i j
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set next "[expr {$i + $di}],[expr {$j + $dj}]"
+      if {[info exists ::channel_grid($next)] && ![info exists before($next)]} {
+        set before($next) $node
+        lappend queue $next
+      }
+    }
+  }
+  if {![info exists before($target)]} {
+    return {}
+  }
+  set cells {}
+  for {set node $target} {$node ne ""} {set node $before($node)} {
+    set cells [linsert $cells 0 $node]
+  }
+  # corner points only
+  set path {}
+  set previous_step ""
+  set last ""
+  foreach node $cells {
+    lassign [split $node ,] i j
+    set point [list [expr {$i * $cell + $cell / 2}] [expr {$j * $cell + $cell / 2}]]
+    if {$last ne ""} {
+      set step [list [expr {[lindex $point 0] - [lindex $last 0]}] [expr {[lindex $point 1] - [lindex $last 1]}]]
+      if {$step ne $previous_step && $previous_step ne ""} {
+        lappend path $last
+      }
+      set previous_step $step
+    } else {
+      lappend path $point
+    }
+    set last $point
+  }
+  lappend path $last
+  return $path
+}
+
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# where a net is driven: its output pin, or its input port
+proc net_driver_point {net} {
+  set driver [net_driver_iterm $net]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+    return {}
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
+}
+
+# The routed path of a net between two points, as a list of corner points. The wire's segments and vias are read with
+# the wire decoder and joined where an end of one lies on another; the path is the shortest one through them from the
+# end nearest the first point to the end nearest the second.
+proc wire_path {net from to} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set previous {}
+  while 1 {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne {} && $previous ne $point} {
+        lappend segments [list {*}$previous {*}$point]
+      }
+      set previous $point
+    }
+  }
+  if {![llength $segments]} {
+    return {}
+  }
+  # every end point, and every segment split where another's end lies on it
+  set ends {}
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    dict set ends "$x0 $y0" 1
+    dict set ends "$x1 $y1" 1
+  }
+  set graph {}
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set on [list [list $x0 $y0] [list $x1 $y1]]
+    dict for {point _} $ends {
+      lassign $point x y
+      if {($x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1)) ||
+          ($y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1))} {
+        lappend on $point
+      }
+    }
+    set on [lsort -integer -index [expr {$x0 == $x1 ? 1 : 0}] $on]
+    for {set index 0} {$index + 1 < [llength $on]} {incr index} {
+      set a [lindex $on $index]
+      set b [lindex $on [expr {$index + 1}]]
+      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend graph $a [list $b $length]
+      dict lappend graph $b [list $a $length]
+    }
+  }
+  set source [nearest_node $graph $from]
+  set target [nearest_node $graph $to]
+  # shortest path
+  set distance [dict create $source 0]
+  set before [dict create]
+  set open [list $source]
+  while {[llength $open]} {
+    set best ""
+    foreach node $open {
+      if {$best eq "" || [dict get $distance $node] < [dict get $distance $best]} {
+        set best $node
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $best]
+    if {$best eq $target} {
+      break
+    }
+    foreach edge [dict get $graph $best] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $best] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        dict set before $next $best
+        lappend open $next
+      }
+    }
+  }
+  if {![dict exists $distance $target]} {
+    return {}
+  }
+  set path [list $target]
+  set node $target
+  while {$node ne $source} {
+    set node [dict get $before $node]
+    set path [linsert $path 0 $node]
+  }
+  return $path
+}
+
+proc nearest_node {graph point} {
+  lassign $point x y
+  set best ""
+  set best_distance 0
+  dict for {node _} $graph {
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc path_length {path} {
+  set length 0
+  for {set index 0} {$index + 1 < [llength $path]} {incr index} {
+    lassign [lindex $path $index] x0 y0
+    lassign [lindex $path [expr {$index + 1}]] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# the point at a distance along a path
+proc path_point_at {path want} {
+  set travelled 0
+  for {set index 0} {$index + 1 < [llength $path]} {incr index} {
+    lassign [lindex $path $index] x0 y0
+    lassign [lindex $path [expr {$index + 1}]] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$travelled + $length >= $want && $length > 0} {
+      set part [expr {($want - $travelled) / double($length)}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $part)}] [expr {round($y0 + ($y1 - $y0) * $part)}]]
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  return [lindex $path end]
+}
+
+# buffers beside the clusters' output pins that drive long wires
+# A cluster's sign-off loads each output with 4 fF, and its view models the pin's driver for the top. Flat timing of
+# run 024 read up to 437 ps at SS on the top's buffers behind the clusters' scan_out pins, whose nets run 48 to 114 um,
+# and 346 ps at u_cluster1's ring_out drivers, 177 um from u_cluster2, where the top's sign-off through the views read
+# under the bound. Each output pin whose name matches and whose routed path to its farthest load is longer than min_um
+# gets a strong buffer on the row nearest the pin, which then drives every load; the nets named in skip are left.
+proc buffer_cluster_output_pins {pattern min_um skip} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  if {![info exists ::output_pin_buffers]} {
+    set ::output_pin_buffers 0
+  }
+  set treated {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} ||
+          ![string match $pattern [[$iterm getMTerm] getName]] || [$net getName] in $skip || [llength [$net getBTerms]]} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lassign [$iterm getAvgXY] found x y
+      set loads {}
+      set longest 0
+      set far_path {}
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        lassign [$load getAvgXY] load_found load_x load_y
+        set path [wire_path $net [list $x $y] [list $load_x $load_y]]
+        set length [path_length $path]
+        if {$length > $longest} {
+          set longest $length
+          set far_path $path
+        }
+        set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+          utl::error FLW 109 "no pin [[$load getInst] getName]/[[$load getMTerm] getName] in the timing graph"
+        }
+        lappend loads $pin
+      }
+      if {$longest <= $min_um * $units || ![llength $loads]} {
+        continue
+      }
+      # A pin with no row beside it, as on the north clusters' edge along the die's, gets the buffer at the first row
+      # along its wire, within a third of the wire's length.
+      set point [indexed_row_point $x $y [expr {20 * $units}]]
+      for {set along [expr {2.0 * $units}]} {$point eq {} && $along < $longest / 3.0} {set along [expr {$along + 2.0 * $units}]} {
+        set point [indexed_row_point {*}[path_point_at $far_path $along] [expr {10 * $units}]]
+      }
+      if {$point eq {}} {
+        utl::warn FLW 110 "$name: no free row near the pin or along the first third of its wire"
+        continue
+      }
+      set buffer cluster_output_buffer_$::output_pin_buffers
+      set count [llength [$block getInsts]]
+      insert_buffer -buffer_cell [strong_buffer R] -load_pins $loads \
+        -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      if {[llength [$block getInsts]] != $count + 1} {
+        utl::error FLW 111 "$name: the buffer $buffer was not inserted"
+      }
+      incr ::output_pin_buffers
+      lappend treated [$net getName]
+      utl::info FLW 112 [format "%s: a %s beside the pin, %.0f um to its farthest load" $name [strong_buffer R] \
+        [expr {double($longest) / $units}]]
+    }
+  }
+  utl::info FLW 113 "[llength $treated] cluster output pins matching $pattern over $min_um um: buffers beside them"
+  return $treated
+}
+
+# nearest_row_point (flow/lib/macro_clocks.tcl) with the rows indexed by their bottom edge, for the many look-ups of the
+# repeaters' searches along a path; the same search, point for point
+proc indexed_row_point {x y reach} {
+  set step [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 4}]
+  for {set distance 0} {$distance <= $reach} {incr distance $step} {
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+      set px [expr {$x + $dx * $distance}]
+      set py [expr {$y + $dy * $distance}]
+      if {[indexed_on_row $px $py]} {
+        return [list $px $py]
+      }
+    }
+  }
+  return {}
+}
+
+proc indexed_on_row {x y} {
+  if {![info exists ::row_index]} {
+    set ::row_index {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      dict lappend ::row_index [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+    set ::row_bottoms [lsort -integer [dict keys $::row_index]]
+  }
+  # rows whose bottom is at or below y, nearest first
+  set index [lsearch -integer -sorted -bisect $::row_bottoms $y]
+  for {} {$index >= 0} {incr index -1} {
+    set bottom [lindex $::row_bottoms $index]
+    set found_height 0
+    foreach row [dict get $::row_index $bottom] {
+      lassign $row left right top
+      if {$y <= $top} {
+        set found_height 1
+        if {$x >= $left && $x <= $right} {
+          return 1
+        }
+      }
+    }
+    # a row below that does not reach y ends the search, since rows do not overlap
+    if {!$found_height} {
+      return 0
+    }
+  }
+  return 0
+}
