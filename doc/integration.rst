@@ -307,74 +307,142 @@ mean arrival, because the sequencer and the bank readers capture on the
 top's register tree, which is later than the clusters' registers. On the
 ring inputs it means that they may change that long before the mean
 arrival, because the top's ring entry register is clocked well ahead of
-``u_cluster0``. The three negative minimums are the worst figure of the
-four placed contexts below, less 20 ps of margin and rounded down to 5 ps.
+``u_cluster0``. The three negative minimums were set from the worst early
+figure of the four placed contexts of run 015, less 20 ps of margin and
+rounded down to 5 ps. In run 024's contexts below the worst early figures
+are +16.8 ps on ``feed_req_*``, -9.5 ps on ``report_*`` and -26.6 ps on
+``ring_in_*``, all at FF and all above their minimums.
 
 Cluster budgets in the four contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets were measured in flat sessions of the sign-off netlist and
-parasitics of top run 015 with the cluster of run 011 in all four
-instances, in function mode at SS and FF. Every net across a cluster pin
-carries one network that joins both levels' parasitics, as in
-``make flat-timing``. No make target rebuilds these tables. The SRAM views
-are typical only and derated by 10%, so every figure is an estimate.
+``make flat-timing`` measures these budgets in every session, function
+and scan shift at SS, FF and TT, on the sign-off netlists and extractions
+of both levels, with one network for every net across a cluster pin
+(``scripts/context_budgets.tcl``), and joins them into
+``build/flat_timing/budgets.rst`` (``scripts/context_budgets_table.py``).
+The tables below are that file's for run 024's databases, the top's fourth
+ECO round with the release run's cluster in all four instances
+(``runs/027-cluster-pin-slew-round.rst``). The SRAM views are typical only
+and derated by 10%, so every figure is an estimate.
 
 Each figure is the delay that the cluster's constraints would have to state
-for that context, counted from the mean arrival of the instance's own
-registers, early and late taken separately. A late figure meets its budget
-when it is at most the maximum, and an early figure when it is at least the
-minimum. For an input the figures are the latest and earliest arrival at the
-pin. For an output they follow from the setup required time at the pin with
-30 ps of uncertainty and the hold required time with 8 ps. Arrivals are read
-at the first cell inside the cluster on the pin's net, so about 1 ps of wire
-is counted on the top's side.
+for that context, counted as they count it: from the clock arrival at the
+instance's own registers (SRAMs and clock gates left out). A budget with a
+reference pin takes that pin's late arrival where the data is late and its
+early arrival where the capture is early, so each figure counts from the
+mean of the same side over the instance's registers. For an input the
+figures are the latest and earliest data arrival at the first cells inside
+the instance on the pin's net. For an output they follow from the setup
+required time at the cluster's driver of the pin, with the period and 30 ps
+of uncertainty, and from the hold required time with 8 ps. A late figure
+meets its budget when it is at most the maximum, and an early figure when
+it is at least the minimum.
 
-Each cell gives the late and the early figure in ps, for the worst pin of
-the interface in that instance:
+Function mode, late / early figure of the worst port of each interface in
+each instance, in ps, against the cluster's budget (max / min):
 
-===============================  ======  ===============  ===============  ===============  ===============  ===========
-interface                        corner  ``u_cluster0``   ``u_cluster1``   ``u_cluster2``   ``u_cluster3``   result
-===============================  ======  ===============  ===============  ===============  ===============  ===========
-``feed_*`` inputs                SS      271.9 / 153.2    224.3 / 103.0    425.7 / 126.8    401.0 / 195.9    meets
-``feed_*`` inputs                FF      154.5 / 86.5     133.0 / 45.4     257.5 / 67.6     248.6 / 107.4    meets
-``order_*``                      SS      507.3 / 124.1    455.9 / 102.2    443.8 / 124.1    400.0 / 214.0    meets
-``order_*``                      FF      291.9 / 62.1     259.8 / 49.8     275.3 / 72.1     251.4 / 120.4    meets
-``rst_n``                        SS      313.7 / 257.4    146.5 / 119.8    327.1 / 260.0    396.3 / 320.7    meets
-``rst_n``                        FF      173.3 / 147.9    78.7 / 65.5      182.6 / 157.2    231.2 / 199.8    meets
-``feed_req_*``                   SS      59.2 / 31.3      78.3 / 31.8      281.9 / 78.1     214.0 / 120.1    meets
-``feed_req_*``                   FF      22.7 / 14.4      36.1 / 23.7      207.4 / 60.6     176.1 / -2.0     meets
-``report_*``                     SS      167.2 / 10.0     128.2 / 4.7      177.6 / 10.1     243.9 / 49.8     meets
-``report_*``                     FF      46.9 / -0.4      41.9 / 7.5       130.9 / 1.5      78.1 / -20.0     meets
-``scan_in[14:0]``                SS      624.5 / 110.0    443.5 / 1.6      568.8 / 39.3     623.0 / 111.6    late misses
-``scan_in[14:0]``                FF      545.5 / 88.0     426.4 / 5.1      553.5 / 34.5     535.8 / 91.9     late misses
-``scan_out[14:0]``               SS      505.0 / 140.3    464.0 / 155.3    599.3 / 221.4    724.1 / 255.7    late misses
-``scan_out[14:0]``               FF      479.8 / 82.1     451.1 / 90.0     554.8 / 144.4    630.2 / 153.8    late misses
-``ring_in_*``, ``ring_rst_n``    SS      410.2 / 80.1     346.6 / 140.6    374.9 / 205.6    248.6 / 144.8    meets
-``ring_in_*``, ``ring_rst_n``    FF      129.7 / -15.3    210.9 / 58.3     242.7 / 119.0    131.2 / 79.0     meets
-``ring_out_*``                   SS      429.5 / 247.8    475.2 / 204.0    331.9 / 111.9    568.6 / 170.3    meets
-``ring_out_*``                   FF      245.2 / 161.5    286.7 / 146.7    172.4 / 61.4     371.5 / 125.6    meets
-``scan_in[15]``                  SS      2106.6 / 89.7    2115.2 / 98.9    2215.6 / 186.7   2224.6 / 187.0   late misses
-``scan_in[15]``                  FF      2017.4 / 15.1    2051.1 / 45.6    2177.9 / 158.4   2135.4 / 115.6   late misses
-``scan_out[15]``                 SS      2221.4 / 316.8   2069.2 / 149.9   2313.4 / 363.8   2329.3 / 378.0   late misses
-``scan_out[15]``                 FF      2177.9 / 232.6   2063.5 / 110.0   2259.6 / 259.9   2236.5 / 241.7   late misses
-===============================  ======  ===============  ===============  ===============  ===============  ===========
+==================  ======  ==============  ==============  ==============  ==============  ==========  ===========
+interface           corner  ``u_cluster0``  ``u_cluster1``  ``u_cluster2``  ``u_cluster3``  budget      result
+==================  ======  ==============  ==============  ==============  ==============  ==========  ===========
+``feed_*``          SS      211.6 / 97.1    176.8 / 74.8    487.4 / 147.3   513.2 / 143.1   600 / 0     meets
+``feed_*``          FF      128.6 / 65.3    110.1 / 36.8    344.9 / 98.6    425.9 / 97.4    600 / 0     meets
+``feed_*``          TT      152.9 / 76.2    132.6 / 50.0    397.8 / 116.2   456.1 / 113.5   600 / 0     meets
+``order_*``         SS      325.2 / 69.8    320.2 / 87.2    519.4 / 209.9   448.6 / 142.9   600 / 0     meets
+``order_*``         FF      196.0 / 52.2    186.8 / 50.1    394.3 / 145.7   342.6 / 93.7    600 / 0     meets
+``order_*``         TT      241.5 / 58.2    233.6 / 62.7    431.3 / 171.9   380.7 / 111.1   600 / 0     meets
+``rst_n``           SS      261.4 / 206.4   116.7 / 85.5    338.4 / 270.8   330.7 / 263.0   600 / 0     meets
+``rst_n``           FF      156.1 / 133.0   58.4 / 45.1     205.7 / 176.9   206.3 / 176.5   600 / 0     meets
+``rst_n``           TT      190.6 / 158.9   77.2 / 58.1     248.6 / 211.5   246.3 / 208.4   600 / 0     meets
+``feed_req_*``      SS      126.1 / 47.5    106.2 / 51.3    355.3 / 100.8   296.7 / 75.9    600 / -25   meets
+``feed_req_*``      FF      47.3 / 16.8     50.1 / 28.6     255.7 / 32.0    202.1 / 30.9    600 / -25   meets
+``feed_req_*``      TT      69.2 / 30.4     70.5 / 38.5     298.4 / 58.1    231.7 / 50.4    600 / -25   meets
+``report_*``        SS      118.7 / 23.0    204.2 / 26.4    292.2 / 60.6    349.2 / 62.6    600 / -40   meets
+``report_*``        FF      38.4 / -9.5     69.6 / -5.9     195.0 / 12.3    245.6 / 28.0    600 / -40   meets
+``report_*``        TT      67.6 / 6.2      111.4 / 7.9     228.7 / 39.5    285.5 / 43.1    600 / -40   meets
+``scan_in[14:0]``   SS      568.3 / 60.1    444.5 / 15.5    475.7 / 41.9    580.7 / 61.6    400 / 0     late misses
+``scan_in[14:0]``   FF      519.4 / 53.5    432.6 / 12.3    457.4 / 33.4    534.9 / 61.5    400 / 0     late misses
+``scan_in[14:0]``   TT      531.6 / 54.0    436.1 / 11.2    463.8 / 34.8    547.3 / 59.9    400 / 0     late misses
+``scan_out[14:0]``  SS      589.6 / 179.7   506.7 / 135.1   509.5 / 103.4   571.8 / 151.1   400 / 0     late misses
+``scan_out[14:0]``  FF      539.4 / 96.7    489.0 / 76.4    494.0 / 51.9    539.7 / 81.1    400 / 0     late misses
+``scan_out[14:0]``  TT      563.1 / 129.6   498.8 / 100.2   502.7 / 72.5    554.0 / 108.2   400 / 0     late misses
+``ring_in_*``       SS      413.2 / 74.9    315.5 / 200.7   400.4 / 210.9   237.0 / 150.2   3000 / -40  meets
+``ring_in_*``       FF      130.1 / -26.6   193.1 / 126.3   294.7 / 137.5   130.5 / 84.2    3000 / -40  meets
+``ring_in_*``       TT      231.7 / 11.2    234.6 / 154.8   331.9 / 164.3   167.7 / 109.0   3000 / -40  meets
+``ring_rst_n``      SS      71.7 / 49.2     134.2 / 104.2   255.4 / 210.5   255.2 / 210.1   3000 / -40  meets
+``ring_rst_n``      FF      14.5 / 9.4      75.4 / 63.2     192.4 / 167.5   191.9 / 167.1   3000 / -40  meets
+``ring_rst_n``      TT      34.5 / 23.6     97.4 / 79.0     215.5 / 183.8   215.1 / 183.3   3000 / -40  meets
+``ring_out_*``      SS      513.2 / 261.4   573.6 / 282.8   438.4 / 205.9   635.4 / 262.2   3000 / 0    meets
+``ring_out_*``      FF      288.8 / 160.1   356.8 / 177.9   219.1 / 106.1   384.1 / 181.9   3000 / 0    meets
+``ring_out_*``      TT      372.4 / 198.7   424.2 / 218.2   297.5 / 142.0   474.8 / 213.1   3000 / 0    meets
+``scan_in[15]``     SS      2253.8 / 210.7  2235.5 / 173.9  2248.8 / 186.0  2223.1 / 195.8  2000 / 0    late misses
+``scan_in[15]``     FF      2053.4 / 44.6   2056.0 / 44.1   2072.8 / 59.2   2068.0 / 58.9   2000 / 0    late misses
+``scan_in[15]``     TT      2123.0 / 103.1  2119.7 / 92.7   2135.1 / 106.5  2123.4 / 109.6  2000 / 0    late misses
+``scan_out[15]``    SS      2319.2 / 407.5  2155.7 / 250.7  2149.1 / 241.0  2194.3 / 285.5  2000 / 0    late misses
+``scan_out[15]``    FF      2276.6 / 319.2  2136.4 / 190.4  2126.7 / 177.4  2160.6 / 207.5  2000 / 0    late misses
+``scan_out[15]``    TT      2297.1 / 355.0  2143.8 / 211.6  2135.6 / 200.3  2173.6 / 235.6  2000 / 0    late misses
+==================  ======  ==============  ==============  ==============  ==============  ==========  ===========
 
-The early figures below 0 come from the clock arrival and not from the
-paths. At FF the top's port registers that face the clusters are clocked at
-439.7 ps on average, 30.7 to 78.5 ps after the port registers of the four
-clusters (361.2 to 409.0 ps), so the clusters' outputs must hold longer than
-a minimum of 0 allows. ``u_cluster0``'s ring port registers are clocked at
-325.4 ps against 190.4 ps for the top's ring registers, so the ring inputs
-of the first cluster arrive before its clock. These arrivals are from
-``make flat-timing`` on run 015. The flat timing of run 024 shows the same
-order with a smaller offset on ``clk``. At FF the top's port registers that
-face the clusters are clocked at 435.8 ps on average, 16.7 to 39.9 ps after
-those of the four clusters (395.9 to 419.2 ps), and ``u_cluster0``'s ring
-port registers at 343.1 ps against 193.5 ps for the top's ring registers.
-The early budgets also hold if a later top brings its port registers to the
-clusters' arrival, as the specification intends, because they only ask
-more of the cluster.
+Every figure meets its budget except the scan ports' late figures, in every
+context and at every corner: each cluster scan pin is wired straight to an
+engine scan port, and the engine's budget (0.4 ns on ``clk``, 2.0 ns on
+``ring_clk``) and the cluster's stand in series with the top's wire between
+them, so both cannot hold. Flat timing meets setup on all of them but one,
+``scan_in[27]`` into ``u_cluster0`` (-27.2 ps at SS), whose cluster-side
+path to its chain head takes 323 ps after its first buffer. In scan shift
+the same scan figures miss the 4.0 ns budgets by up to 319 ps, and the
+early figures of ``report_*`` (-9.5 ps) and ``ring_in_*`` (-26.6 ps) at FF
+miss the shift constraints' minimum of 0, which lacks the function mode's
+negative minimums; flat hold in shift is met (+0.7 ps at FF).
+
+The transition at the first cells inside each instance on its input pins,
+worst of each interface, in ps, function mode:
+
+=================  ======  ==============  ==============  ==============  ==============
+interface          corner  ``u_cluster0``  ``u_cluster1``  ``u_cluster2``  ``u_cluster3``
+=================  ======  ==============  ==============  ==============  ==============
+``feed_*``         SS      253.1           237.9           855.9           1112.1
+``feed_*``         FF      113.4           106.7           778.6           1030.7
+``feed_*``         TT      161.4           151.7           805.7           1059.1
+``order_*``        SS      283.0           297.0           717.5           724.1
+``order_*``        FF      175.9           196.5           643.7           658.2
+``order_*``        TT      210.4           228.2           664.9           680.9
+``rst_n``          SS      235.5           130.8           325.5           328.4
+``rst_n``          FF      169.0           68.6            226.6           230.5
+``rst_n``          TT      189.9           88.9            257.4           260.9
+``scan_in[14:0]``  SS      210.3           74.4            76.8            106.8
+``scan_in[14:0]``  FF      193.3           41.4            43.3            102.2
+``scan_in[14:0]``  TT      199.0           52.4            54.5            103.4
+``ring_in_*``      SS      123.7           316.8           682.0           214.7
+``ring_in_*``      FF      62.1            228.3           597.1           148.6
+``ring_in_*``      TT      82.6            256.0           627.1           169.5
+``ring_rst_n``     SS      441.1           483.7           746.5           742.7
+``ring_rst_n``     FF      364.4           409.6           684.5           680.5
+``ring_rst_n``     TT      389.9           434.4           705.1           701.3
+``scan_in[15]``    SS      201.7           80.8            86.5            30.5
+``scan_in[15]``    FF      122.7           39.2            40.7            14.3
+``scan_in[15]``    TT      147.5           53.1            56.1            19.7
+=================  ======  ==============  ==============  ==============  ==============
+
+The cells' limit is 320 ps. The nets into ``u_cluster2`` and ``u_cluster3``,
+which run through the channel between the cluster rows and the vertical
+channel from the west column, exceed it on ``feed_*``, ``order_*``, the
+resets and ``ring_in_*``; neither level's sign-off sees them (see Timing
+views and Open at hand-off).
+
+The clock pins, transition at their first cells inside / insertion from
+there to the mean register arrival (late), in ps, function mode:
+
+============  ======  ==============  ==============  ==============  ==============
+clock pin     corner  ``u_cluster0``  ``u_cluster1``  ``u_cluster2``  ``u_cluster3``
+============  ======  ==============  ==============  ==============  ==============
+``clk``       SS      87.6 / 333.5    87.5 / 333.4    86.8 / 333.3    87.6 / 333.4
+``clk``       FF      84.3 / 191.9    84.5 / 191.9    83.8 / 191.8    84.4 / 191.9
+``clk``       TT      85.1 / 244.1    85.1 / 244.0    84.5 / 244.0    85.1 / 244.1
+``ring_clk``  SS      36.4 / 80.2     11.0 / 72.2     10.3 / 72.0     23.4 / 76.2
+``ring_clk``  FF      32.0 / 48.3     7.1 / 42.8      6.5 / 42.7      19.5 / 45.9
+``ring_clk``  TT      33.2 / 60.3     8.1 / 53.5      7.6 / 53.4      20.6 / 57.2
+============  ======  ==============  ==============  ==============  ==============
 
 The cluster of the release run, which run 024 contains, is built and signed
 off against these minimums. Its own sign-off in the release run reads this
@@ -389,42 +457,15 @@ ports               FF worst        SS worst
 ``ring_rst_n``      +20.8 ps        +103.7 ps
 ==================  ==============  ==============
 
-The scan ports miss their late budgets in every context, because each
-cluster scan pin is wired straight to an engine scan port. The engine's
-budget (0.4 ns on ``clk``, 2.0 ns on ``ring_clk``) and the cluster's stand
-in series with the top's wire between them, so both cannot hold. The scan
-rows were also taken while the flat session counted the top's own port
-budgets from a cluster register, about 46 ps earlier at SS than the top's
-reference, so they are off by about that much. No scan budget is changed
-until they are measured again. Shift mode and the TT corner were not
-measured.
-
 The top drives every cluster clock pin from a ``BUFx16f_ASAP7_75t_L``,
-while the cluster's constraints model a ``BUFx2_ASAP7_75t_R``. At the
-cluster's first clock loads the contexts of run 015, with the cluster of
-run 011, compare with that model as follows:
-
-==============  ======  ===================================  ===================================
-clock pin       corner  own constraints                      four placed contexts
-==============  ======  ===================================  ===================================
-``clk``         SS      slew 190.3 ps, insertion 284.0 ps    slew 94.0 to 95.4 ps, insertion
-                                                             272.3 ps
-``clk``         FF      slew 120.6 ps, insertion 176.1 ps    slew 92.4 to 95.4 ps, insertion
-                                                             172.9 ps
-``ring_clk``    SS      slew 35.1 ps                         slew 12.0 to 49.1 ps
-``ring_clk``    FF      slew 17.8 ps                         slew 8.9 to 44.0 ps
-==============  ======  ===================================  ===================================
-
-The ``clk`` slews are at the far end of the pin's net (``clkbuf_0_clk``),
-and insertion is the mean register arrival less the arrival there. Every
-context is faster than the model on ``clk``, and the hold inside a cluster
-was +3.2 ps at FF in context against +2.2 ps in the cluster's own sign-off
-(run 015 and run 011). In run 024's flat timing the hold inside each
-cluster is +1.2 ps at FF, as in the cluster's own sign-off.
-On ``ring_clk`` the top's wire gives ``u_cluster0`` and ``u_cluster3`` 37.5
-to 49.1 ps, above the model, and the ring's internal hold in context is
-still +10.7 ps at FF (run 015). The clock pins need no budget of their own,
-because every port budget counts from the mean register arrival.
+while the cluster's constraints model a ``BUFx2_ASAP7_75t_R``. In the four
+placed contexts the ``clk`` pins see 86.8 to 87.6 ps of transition at SS at
+their first cells, within 1 ps of each other, and 333 ps of insertion from
+there to the registers' mean late arrival; the ``ring_clk`` pins see 10.3 to
+36.4 ps, the most at ``u_cluster0``, the ring's first cluster. The hold
+inside each cluster is +1.2 ps at FF in flat timing of run 024, as in the
+cluster's own sign-off, and +22.3 ps at SS. The clock pins need no budget of
+their own, because every port budget counts from the mean register arrival.
 
 Scan
 ----
@@ -531,6 +572,7 @@ clock arrival at the port registers  ``make port-clocks``            ``build/por
                                                                      ``LEVEL_CORNER.tsv`` for each corner
 flat timing by mode and corner       ``make flat-timing``            ``build/flat_timing/MODE.CORNER.txt``,
                                                                      ``summary.rst``
+cluster budgets in context           ``make flat-timing``            ``build/flat_timing/budgets.rst``
 agreement of views and sign-off      ``make handoff-check``          ``build/view_check/compare.txt``
 ===================================  ==============================  ==============================================
 
@@ -574,6 +616,24 @@ capacitance in the view is the load of the engine's own net behind the pin,
 and the delay tables take the total load on that net, the chip's load
 included. The views hold the function mode only, and scan shift is timed
 flat from the netlist, parasitics and shift constraints.
+
+Each view gives its pins the limits that the model writer leaves out
+(``flow/lib/view_limits.py``). Every data input carries ``max_transition``
+of 288 ps, the cell library's 320 ps less 10% for the wire from the pin to
+the first cell inside; clock inputs carry none, since the clock tree's own
+checks stand there. Every output that has an arc carries
+``max_capacitance``, the load at which the worst of its own rise and fall
+transition tables reaches 288 ps, or the end of the tables' range where
+they stay under it (about 49 fF at SS on the engine's outputs). The one
+tied output, ``out_data[23]``, has no arc and no limit. A chip that
+instantiates the engine therefore checks the slew at the engine's pins and
+the load on its outputs.
+
+The cluster views that the top was built and signed off with carry no such
+limits, so neither the top's sign-off nor the cluster's sees a net that
+crosses a cluster pin whole. ``make flat-timing`` checks every pin's
+transition and capacitance limit across both levels for that reason (see
+Open at hand-off).
 
 The engine's views time the clusters by the cluster views that the top was
 built and signed off with, from the cluster's flow results
@@ -668,37 +728,44 @@ sign-off.
 Open at hand-off
 ----------------
 
-These items are open at hand-off, all from run 024 unless another run is
-named:
+These items are open at hand-off, all from run 024's databases unless
+another run is named:
 
 =====================================  ====================================================================
 item                                   state
 =====================================  ====================================================================
-top sign-off                           SIGNOFF FAIL in run 024a on the comparison of the routed netlist
-                                       with the RTL, which passed when run again alone. DRC and mutants
-                                       have no result for run 024, since both ended in an error of the
-                                       sign-off command.
-flat timing                            setup -27.2 ps at SS in function mode on one endpoint, from
+slew across the cluster pins           flat timing reads 211 pins over the cell library's 320 ps at SS
+                                       (151 at TT, 130 at FF), all on nets that cross a cluster pin, the
+                                       worst 1112.1 ps at the first buffer inside ``u_cluster3`` on
+                                       ``feed_data[25]``; the cluster views that the top is built and
+                                       signed off with carry no pin limits, so neither level's sign-off
+                                       sees them. A fifth ECO round is on trial (run 027)
+flat timing, setup                     -27.2 ps at SS in function mode on one endpoint, from
                                        ``scan_in[27]`` to the SI pin of
                                        ``g_lane[3].u_lane.u_log.g_entry[56].state_q[3]`` in
                                        ``u_cluster0``
 hand-off views                         the fast views read the clusters' scan input setup 6.8 ps below
                                        the sign-off at FF (213.8 against 220.6 ps on ``scan_in[27]``),
                                        over the 5 ps tolerance
+top sign-off                           signed off (run 024); the RTL comparison failed once on the same
+                                       layout (run 024a) and passed when run again, cause not found
 cluster scan port registers            up to 42.7 ps from the mean arrival at SS, against the
                                        specification's 30 ps (release run)
-cluster scan budgets                   missed late in every context, up to 724.1 ps against 0.4 ns
-                                       (``scan_out[14:0]`` of ``u_cluster3``, SS, run 015), because they
-                                       stand in series with the engine's own scan budgets
+cluster scan budgets                   missed late in every context, up to 589.6 ps against 0.4 ns
+                                       (``scan_out[14:0]`` of ``u_cluster0``, SS), because they stand in
+                                       series with the engine's own scan budgets
+cluster shift budgets, early           ``report_*`` at -9.5 ps and ``ring_in_*`` at -26.6 ps at FF against
+                                       the shift constraints' minimum of 0; flat hold in shift is met
 =====================================  ====================================================================
 
 The release run's misses in the top's setup and data slew are closed. Run
-024a reads +25.7 ps of setup at SS and a worst data slew of 304.4 ps at SS
-against the 320 ps limit. Flat timing of run 024 meets hold at every corner
+024 reads +25.7 ps of setup at SS and a worst data slew of 304.4 ps at SS
+against the 320 ps limit, on the pins that the top's sign-off checks. Flat timing of run 024 meets hold at every corner
 in both modes (+1.2 ps at FF in function mode and +0.7 ps in shift), where
 the release run missed it by 4.0 ps out of the clusters.
 
 Flat timing counts the top's port budgets from the top's own registers, as
-its sign-off does, and joins both levels' parasitics at the cluster pins.
+its sign-off does, joins both levels' parasitics at the cluster pins, and
+checks every pin's transition and capacitance limit.
 The sign-off misses among these items are listed in the sign-off's pending
 list with their run records.

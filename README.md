@@ -75,8 +75,9 @@ estimate.
 | die area | cluster 16,871 um2, top 95,555 um2 | 16,870.5 and 95,554.4 um2 | runs 021d, 021c |
 | SRAMs | 53 | 53 | run 001 |
 | static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 1.62% (VSS, at `u_cluster2`) and 1.58% (VDD) | runs 021d, 024 |
-| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins at most 30.1 ps, data pins at most 304.4 ps | runs 021d, 024 |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins at most 30.1 ps, data pins at most 304.4 ps, both signed off; flat across both levels: 211 data pins over 320 ps at SS, all on nets that cross a cluster pin, worst 1112.1 ps; not met | runs 021d, 024; run 027 (`make flat-timing` on run 024) |
 | timing with extracted parasitics, flat across levels | met | run 024: -27.2 ps setup at SS (1 endpoint, `scan_in[27]` into `u_cluster0`, function mode), hold met (+1.2 ps at FF, +0.7 ps in scan shift); not met | run 024 (`make flat-timing`) |
+| cluster budgets in the four placed contexts | met, or the miss listed | every figure meets its budget but the scan ports' late figures (up to 589.6 ps against 0.4 ns at SS), which stand in series with the engine's scan budgets, and two early figures in scan shift at FF (`report_*` -9.5 ps, `ring_in_*` -26.6 ps against 0) | run 027 (`make flat-timing` on run 024, `doc/integration.rst`) |
 | skew at port registers | 50 ps | cluster 42.5 ps; top 21.9 ps at SS at sign-off | runs 021d, 024 |
 
 ### Closed and open
@@ -96,11 +97,12 @@ netlists of both levels together (runs 023 and 024), and a
 Both levels signed off from one clean build (run 025, at commit 42f0417,
 with the top's ECO in three rounds).
 
-Open: everything in `signoff/pending` (flat timing and the hand-off
-check, both on `scan_in[27]`, whose fix lies in the cluster's scan input
-budget or chain heads, or the south clusters' scan port sides, and needs a
-rebuild), and a clean-checkout `make signoff` with the fourth ECO round,
-which has run only in run 023's build (run 024).
+Open: everything in `signoff/pending`: flat timing, which misses setup
+on `scan_in[27]` and now also the slew limit on 211 pins across the cluster
+pins (run 027), and the hand-off check on `scan_in[27]`. The scan input's
+fix lies in the cluster's scan input budget or chain heads and needs a
+rebuild; the slew's in the cluster views' pin limits, with the top rebuilt
+on them, or in the fifth ECO round on trial.
 
 ## Verification
 
@@ -150,6 +152,18 @@ against a sequential one on random tables, guesses and lengths.
   +10.9 ps against -59.4 ps at SS, release run) and the hold out of the
   clusters 6.8 ps better. The top's fourth ECO round repairs with margins
   for both (run 024), which leaves `scan_in[27]` at -27.2 ps flat.
+* The cluster views that the top is built and signed off with
+  (`flow/dfa_cluster/abstract.tcl`) carry no transition or capacitance
+  limits, since OpenSTA's timing model writes none, and the cluster's own
+  sign-off drives its ports from a BUFx2 at no input slew into a 4 fF load.
+  Neither level's sign-off therefore checks a net that crosses a cluster
+  pin. Flat timing, which now checks every pin's limits, reads 211 pins
+  over 320 ps at SS on such nets in run 024, up to 1112.1 ps on
+  `u_cluster3/feed_data[25]`, whose 346 um wire runs mostly on M2 and M3
+  from a BUFx3 (run 027). The hand-off views now carry pin limits; the
+  cluster views of the top's flow get them at the top's next rebuild, since
+  they change every stage of it. A fifth ECO round that puts repeaters on
+  these nets is on trial and not in the layout (run 027).
 * The cluster's hold slack is thin: +0.85 ps at sign-off (run 021d), after
   an ECO that repairs hold only below 3 ps, since larger ECOs left routing
   violations (runs 021, 021d).
@@ -221,8 +235,8 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the fourth of four ECO rounds (flow variant `eco4`) |
 | `make signoff-cluster`, `make signoff-top` | a level to GDS and its whole `signoff run` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views, flat timing and the project's own checks |
-| `make handoff` | for each level: GDS, LEF abstract, routed netlist, parasitics per corner, constraints per mode, and a late and early Liberty pair per corner, in `build/handoff` |
-| `make flat-timing` | flat timing across both levels, per corner and mode, from the sign-off runs' netlists and parasitics |
+| `make handoff` | for each level: GDS, LEF abstract, routed netlist, parasitics per corner, constraints per mode, and a late and early Liberty pair per corner with transition limits on the inputs and capacitance limits on the outputs, in `build/handoff` |
+| `make flat-timing` | flat timing across both levels, per corner and mode, from the sign-off runs' netlists and parasitics, with every pin's slew and capacitance limit, and the cluster's budgets measured in its four placed contexts (`build/flat_timing/budgets.rst`); `flat-timing-slew-negative` shows it failing on the top's wires at twenty times their resistance |
 | `make check-layout-targets` | cluster utilization, channels, SLVT share, outline, mesh and clock gates |
 | `make scan-shift-cluster`, `make scan-shift-top`, `make four-state` | scan shift through every chain, and the four-state run from an unknown start; each has a `-negative` target |
 | `make eco-cluster`, `make eco-top` | the timing ECO on a level's routed database, as a flow variant |
