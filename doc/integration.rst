@@ -532,10 +532,10 @@ level's routed database (``6_final``) and its sign-off run's extraction.
 None of them is kept in the repository. The figures in this section are
 from the slow and fast views of run 024, built from its routed top and the
 extraction of run 024a, with the release run's cluster views in all four
-instances. For run 024 only those two pairs were built, with their
-parasitics and functional constraints. The abstract that
-``make handoff-check`` read was built from run 023's database, whose pins
-run 024 keeps unchanged.
+instances. Run 026's ``make signoff`` built every view of both levels from
+a clean checkout on the same database, before the views carried pin
+limits; the engine's three pairs with pin limits were built on run 024's
+database for run 027, and read and time as the pairs without them.
 
 ====================  ==============================  ======  ======
 view                  file                            corner  mode

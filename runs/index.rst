@@ -57,6 +57,7 @@ rel    both         fa779c4       release run         -23.1    -46.9    +1.8    
 024b   dfa_engine   uncommitted   ECO, not adopted    -7.1     -7.1     -1.0    0         0      n/a    n/a     n/a
 024    dfa_engine   b1913d5       sign-off, PASS      +25.7    0        +0.68   0         0      22831  3246    81.1%
 025    both         42f0417       sign-off, PASS      +4.7     0        +0.36   0         0      n/a    3231    81.0%
+026    both         e607587       sign-off, PASS      +25.7    0        +0.68   0         0      22831  3246    81.1%
 027b   dfa_engine   uncommitted   ECO, not adopted    +19.5    0        +4.0    n/a       0      n/a    n/a     n/a
 027c   dfa_engine   uncommitted   ECO, stopped        n/a      n/a      n/a     n/a       81     n/a    n/a     n/a
 027d   dfa_engine   7814019       ECO, stopped        n/a      n/a      n/a     n/a       641    n/a    n/a     n/a
@@ -88,5 +89,6 @@ Records:
 * ``023-chains-around-macros-and-eco-rounds.rst``: the causes of the release run's misses, clock chains around the macros, the egress arrival registers' clock buffer and the top's ECO in rounds; trials on run 022's database; run 023 routed, its first ECO round's markers read, the ECO in three rounds, its sign-off runs (023a and 023b on the second round, 023 on the third), and the bench figures on both levels' routed netlists.
 * ``rtl-freeze.rst``: the RTL freeze, with the cluster's synthesized area and outline.
 * ``024-view-margins-round.rst``: the top's fourth ECO round, with margins for the cluster views; flat hold met, one scan input left; its sign-off runs (024a failed on the RTL comparison, 024 signed off); the clean-checkout ``make signoff`` at 42f0417 (run 025).
+* ``026-clean-checkout-fourth-round.rst``: ``make signoff`` on a clean clone of e607587, with the top's ECO in four rounds: both levels signed off from one build, their DEFs equal to the release run's cluster and run 024's top.
 * ``027-cluster-pin-slew-round.rst``: flat timing checks every pin's slew and capacitance limit and measures the cluster budgets in the four contexts; 211 pins over 320 ps across the cluster pins in run 024; pin limits in the hand-off views; trials of a fifth ECO round with repeaters on those nets (027a to 027d), not adopted.
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

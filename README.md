@@ -8,22 +8,42 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: run 025, `make signoff` on a clean clone of commit 42f0417 with
-an empty `build/`, signs off both levels from one build: SIGNOFF PASS for
-`dfa_cluster` and for `dfa_engine`, 29 checks each, with the top's ECO in
-three rounds. Run 024 adds a fourth round, which its own sign-off run
-passes (setup +25.7 ps at SS, hold +0.68 ps at FF). Flat timing across both
-levels still misses setup by 27.2 ps on one scan input, so the design is
-not closed. Release 1.0 (commit fa779c4) signed off the cluster only.**
+**Status: run 026, `make signoff` on a clean clone of commit e607587 with
+an empty `build/`, signs off both levels from one build with the top's ECO
+in four rounds: SIGNOFF PASS for `dfa_cluster` and for `dfa_engine`, 29
+checks each (top: setup +25.7 ps at SS, hold +0.68 ps at FF). Flat timing
+across both levels misses setup by 27.2 ps on one scan input and, since it
+now checks every pin's limits, the 320 ps slew limit on 211 pins at SS, all
+on nets that cross a cluster pin, which neither level's sign-off checks
+(run 027). The design is not closed.
+Release 1.0 (commit fa779c4) signed off the cluster only.**
 
-Run 025 took 289 minutes (`runs/024-view-margins-round.rst`). Its routed DEFs
-equal run 023's top, round by round, and the release run's cluster byte for
-byte, and of its
-own checks only flat timing and the hand-off check fail, as in run 023.
-Commit 42f0417 predates the fourth ECO round. Run on twelve threads on
-the same third round, the fourth round gives run 024's DEF and netlist byte
-for byte, so a clean build of this commit reaches run 024's signed-off
-database; it has not run as one `make signoff`.
+Run 026 (`runs/026-clean-checkout-fourth-round.rst`) took 315 minutes: 66
+for the cluster and 229 for the top, flows and sign-off runs together,
+beside other runs. Its routed DEFs equal the release run's cluster and runs 023
+and 024's top, round by round, byte for byte, so its top is run 024's
+signed-off database. Of its own checks only flat timing and the hand-off
+check fail, as in run 024, and the bench on both levels' routed netlists
+gives 10.74 bytes per cycle, step 1.00 and verdict 6.
+Run 025, at commit 42f0417 with three ECO rounds, signed off both levels
+from one build (289 minutes, `runs/024-view-margins-round.rst`).
+
+Run 027 (`runs/027-cluster-pin-slew-round.rst`) found the slew misses. The
+clusters' views, written by OpenSTA's timing model, carry no transition or
+capacitance limits, and the cluster's own sign-off drives its ports from a
+BUFx2 at no input slew, so a net that crosses a cluster pin is checked
+whole only in flat timing. The worst, `feed_data[25]` of `u_cluster3`,
+runs 346 um from a BUFx3 in the west column, mostly on M2 and M3, and
+reaches 1112.1 ps at the cluster's first buffer. The hand-off views now
+carry pin limits, so that a chip checks the engine's pins. Four trials of
+a fifth ECO round with repeaters on these nets did not give a layout to
+sign off: on the routed path the repeaters could not stand where the wire
+crossed a cluster, and on a path through the channels 300 to 500 of them
+left detailed routes that did not converge in the time of the run. The fix
+that the cause calls for is the same limits in the cluster views that the
+top's flow reads, with the top rebuilt on them. `make flat-timing` also
+measures the cluster's budgets in its four placed contexts now, and the
+integration notes publish them.
 
 Run 024 (`runs/024-view-margins-round.rst`) adds a fourth ECO round to run
 023's routed top (`runs/023-chains-around-macros-and-eco-rounds.rst`). Run
@@ -60,10 +80,10 @@ estimate.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: +25.7 ps setup at SS, +0.68 ps hold at FF (scan shift), removal in scan shift met (signed off) | runs 021d, 024 |
-| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; 10.74 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024 (`make routed-figures`) |
-| lane step | 1 cycle per byte | 1.00 on the RTL; 1.00 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024 (`make routed-figures`) |
-| final state to successor's verdict | at most 7 cycles | 6 on the RTL; 6 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024 (`make routed-figures`) |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: +25.7 ps setup at SS, +0.68 ps hold at FF (scan shift), removal in scan shift met (signed off) | runs 021d, 024; both again in run 026 |
+| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; 10.74 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024, 026 (`make routed-figures`) |
+| lane step | 1 cycle per byte | 1.00 on the RTL; 1.00 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024, 026 (`make routed-figures`) |
+| final state to successor's verdict | at most 7 cycles | 6 on the RTL; 6 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024, 026 (`make routed-figures`) |
 | cluster utilization | 56% | 56.0% placed, 59.0% routed (tree, hold and repair buffers) | runs 002, 021d |
 | channels between clusters | at most 10 um | 9.97 to 9.99 um | run 021c (`scripts/layout_targets.tcl`) |
 | SLVT share | at most 25% per level | cluster 5.8%, top 5.9% (1,328 of 22,628 cells), both routed | runs 021d, 023 (`scripts/layout_targets.tcl`) |
@@ -94,8 +114,8 @@ kept in the top's synthesis and proved on its routed netlist, the
 throughput and both fixed latencies measured by the bench on the routed
 netlists of both levels together (runs 023 and 024), and a
 `make signoff` from a clean checkout (the release run).
-Both levels signed off from one clean build (run 025, at commit 42f0417,
-with the top's ECO in three rounds).
+Both levels signed off from one clean build (run 026, at commit e607587,
+with the top's ECO in four rounds; run 025 at 42f0417 with three).
 
 Open: everything in `signoff/pending`: flat timing, which misses setup
 on `scan_in[27]` and now also the slew limit on 211 pins across the cluster
@@ -192,8 +212,10 @@ against a sequential one on random tables, guesses and lengths.
   function mode at both levels, in series; output setup passes at the top
   since the eastern clusters' scan pins stand over the vertical channel
   (run 022).
-* The CI run took 23.7 minutes on a clean clone at commit c938965 with an
-  empty HOME, beside the top's ECO round for its first twelve minutes. It
+* The CI run took 28.4 minutes on a clean clone at commit b1fb230 with an
+  empty HOME, beside run 026's top flow on twelve threads, and 23.7 minutes
+  at commit c938965, beside the top's ECO round for its first twelve
+  minutes. It
   took 31.1 minutes at commit 624b839, beside the top's release-bar sign-off run, and 33.0 minutes
   at 30858b0 beside the top's ECO and sign-off runs; before that it took
   23.6 minutes
