@@ -55,6 +55,13 @@ views' output transition tables read the clusters' ``scan_out`` nets under
 buffer behind ``u_cluster2/scan_out[10]``, whose cluster-side driver is the
 last flop of chain 10.
 
+The new checks were seen to fail on bad inputs: ``make
+flat-timing-slew-negative``, with the top's wires at twenty times their
+resistance, read 16,183 pins over the limit and failed as it must;
+``make flat-timing-negative``, with one cluster's extraction missing,
+stopped the session and the budget table (``func.SS.budgets is missing``);
+and ``flow/lib/view_limits.py`` refused a view that already had limits.
+
 Fix
 ---
 
