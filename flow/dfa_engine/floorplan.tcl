@@ -55,6 +55,26 @@ foreach cluster $clusters {
 }
 puts "edge strips over the clusters: $strips blocked on M1 to M4"
 
+# keep-out along the clusters' edges
+# The router ran run 028's nets on the channel's outermost M2 track, 27 nm outside u_cluster1's south edge, and their
+# VIA23 pads on M3 broke the spacing to the cluster's M3 blockage: three markers that two detailed routes of its first
+# ECO round did not clear (FLW-0065). M2 and M3 are blocked for two tracks (0.072 um) along all four edges of each
+# cluster. The clusters' pins are on M4 and M5, so this closes no pin, and the rows keep their 2 um halo beyond it.
+set keepout [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
+set keepouts 0
+foreach cluster $clusters {
+  set box [$cluster getBBox]
+  foreach layer {M2 M3} {
+    set layer [[ord::get_db_tech] findLayer $layer]
+    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
+    odb::dbObstruction_create $block $layer [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]
+    incr keepouts 4
+  }
+}
+puts "keep-out along the clusters' edges: $keepouts strips of 0.072 um on M2 and M3"
+
 # packet banks
 # Each bank stands at the height of its cluster. Banks 0 and 1 face east and banks 3 and 2 face west, both towards the logic between them.
 set bank_columns {0 {12.0 MY} 1 {12.0 MY} 2 {56.0 R0} 3 {56.0 R0}}
