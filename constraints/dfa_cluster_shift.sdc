@@ -33,7 +33,10 @@ set core_outputs [get_ports {feed_req_* report_*}]
 set_input_delay {*}$outside -max 4000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 4000 $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
+# The engine's sequencer and bank readers capture on its register tree in shift as in function, so the outputs hold
+# past the mean arrival by the function mode's 25 ps for requests and 40 ps for reports.
+set_output_delay {*}$outside -min -25 [get_ports feed_req_*]
+set_output_delay {*}$outside -min -40 [get_ports report_*]
 
 # clk scan ports
 # chains 0 to 14 hold the clk flops and chain 15 the ring_clk flops
@@ -53,7 +56,9 @@ set ring_outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_rst_n ring_in_* scan_in[15]}]
 set ring_outputs [get_ports {ring_out_* scan_out[15]}]
 set_input_delay {*}$ring_outside -max 4000 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+# the ring's data and reset may arrive 40 ps before the mean arrival, as in function mode
+set_input_delay {*}$ring_outside -min -40 [get_ports {ring_rst_n ring_in_*}]
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
