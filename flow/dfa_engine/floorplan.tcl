@@ -56,24 +56,27 @@ foreach cluster $clusters {
 puts "edge strips over the clusters: $strips blocked on M1 to M4"
 
 # keep-out along the clusters' edges
-# The router ran run 028's nets on the channel's outermost M2 track, 27 nm outside u_cluster1's south edge, and their
-# VIA23 pads on M3 broke the spacing to the cluster's M3 blockage: three markers that two detailed routes of its first
-# ECO round did not clear (FLW-0065). M2 and M3 are blocked for two tracks (0.072 um) along all four edges of each
-# cluster. The clusters' pins are on M4 and M5, so this closes no pin, and the rows keep their 2 um halo beyond it.
+# The clusters' abstracts block M1 to M5 up to their edges. The router puts VIA23s on the routing track nearest to such
+# a blockage and leaves their pads on the layer across it within the spacing of the blockage on that layer: run 028 ran
+# nets on the channel's outermost M2 track, 27 nm outside u_cluster1's south edge, whose VIA23 pads on M3 broke the
+# spacing to the cluster's M3 blockage, three markers that two detailed routes of its first ECO round did not clear
+# (FLW-0065). So each edge's tracks along it are blocked for two tracks (0.072 um), on M2 (horizontal) along the north
+# and south edges and on M3 (vertical) along the east and west edges, and the layer across is left open: a blockage on
+# M3 along a south edge moved the same marker to its own border in run 029a's routed base. The clusters' pins are on M4
+# and M5, so this closes no pin, and the rows keep their 2 um halo beyond it.
 set keepout [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
+set m2 [[ord::get_db_tech] findLayer M2]
+set m3 [[ord::get_db_tech] findLayer M3]
 set keepouts 0
 foreach cluster $clusters {
   set box [$cluster getBBox]
-  foreach layer {M2 M3} {
-    set layer [[ord::get_db_tech] findLayer $layer]
-    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
-    odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
-    odb::dbObstruction_create $block $layer [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
-    odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]
-    incr keepouts 4
-  }
+  odb::dbObstruction_create $block $m2 [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
+  odb::dbObstruction_create $block $m2 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
+  odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbObstruction_create $block $m3 [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]
+  incr keepouts 4
 }
-puts "keep-out along the clusters' edges: $keepouts strips of 0.072 um on M2 and M3"
+puts "keep-out along the clusters' edges: $keepouts strips of 0.072 um, M2 on north and south, M3 on east and west"
 
 # packet banks
 # Each bank stands at the height of its cluster. Banks 0 and 1 face east and banks 3 and 2 face west, both towards the logic between them.
