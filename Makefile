@@ -19,7 +19,8 @@ CLUSTER_FLOW = $(CLUSTER)
 # holds from the tree step on: the signed-off database (run 021d) was placed so (run 020) before the margin was set.
 CLUSTER_PLACE = $(CLUSTER_FLOW) SLEW_MARGIN=
 TOP_NUM_CORES ?= 12
-TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine
+TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine \
+  CLUSTER_EDGE_KEEPOUT=$(CLUSTER_EDGE_KEEPOUT)
 # The cluster's layout ends in the ECO stage (scripts/eco.mk), whose flow variant holds the final database that the
 # views, the top and the sign-off run read. The stages up to routing stay in the base variant.
 CLUSTER_VARIANT ?= eco
@@ -97,6 +98,10 @@ ABSTRACT_SOURCE ?= 6_final
 # Run 028 built both levels with both at 1; its top's first ECO round ended with three routing violations.
 CLUSTER_VIEW_LIMITS ?= 0
 CLUSTER_ECO_SCAN_MARGIN ?= 0
+# 1 blocks M2 along the clusters' north and south edges and M3 along their east and west edges in the top's floorplan,
+# two tracks wide (flow/dfa_engine/floorplan.tcl), against the M3 spacing markers that stopped run 028's first ECO round.
+# On trial with the two above (run 029).
+CLUSTER_EDGE_KEEPOUT ?= 0
 CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluster_slow.lib \
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 

@@ -64,19 +64,24 @@ puts "edge strips over the clusters: $strips blocked on M1 to M4"
 # and south edges and on M3 (vertical) along the east and west edges, and the layer across is left open: a blockage on
 # M3 along a south edge moved the same marker to its own border in run 029a's routed base. The clusters' pins are on M4
 # and M5, so this closes no pin, and the rows keep their 2 um halo beyond it.
-set keepout [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
-set m2 [[ord::get_db_tech] findLayer M2]
-set m3 [[ord::get_db_tech] findLayer M3]
-set keepouts 0
-foreach cluster $clusters {
-  set box [$cluster getBBox]
-  odb::dbObstruction_create $block $m2 [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
-  odb::dbObstruction_create $block $m2 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
-  odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
-  odb::dbObstruction_create $block $m3 [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]
-  incr keepouts 4
+# On trial with the cluster views that carry pin limits, and off by default (CLUSTER_EDGE_KEEPOUT in the Makefile).
+if {[info exists ::env(CLUSTER_EDGE_KEEPOUT)] && $::env(CLUSTER_EDGE_KEEPOUT)} {
+  set keepout [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set keepouts 0
+  foreach cluster $clusters {
+    set box [$cluster getBBox]
+    odb::dbObstruction_create $block $m2 [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
+    odb::dbObstruction_create $block $m2 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
+    odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $m3 [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]
+    incr keepouts 4
+  }
+  puts "keep-out along the clusters' edges: $keepouts strips of 0.072 um, M2 on north and south, M3 on east and west"
+} else {
+  puts "keep-out along the clusters' edges: off"
 }
-puts "keep-out along the clusters' edges: $keepouts strips of 0.072 um, M2 on north and south, M3 on east and west"
 
 # packet banks
 # Each bank stands at the height of its cluster. Banks 0 and 1 face east and banks 3 and 2 face west, both towards the logic between them.
