@@ -289,7 +289,7 @@ outside the cluster, counted from the mean arrival of its clock at the
 cluster's registers:
 
 ====================================================  ============  ==============  ==============  ==============
-ports                                                 clock         function (max)  function (min)  shift (max)
+ports                                                 clock         function (max)  minimum         shift (max)
 ====================================================  ============  ==============  ==============  ==============
 ``feed_valid``, ``feed_lane``, ``feed_data``          ``clk``       0.6 ns          0               4.0 ns
 ``order_*``, ``rst_n``                                ``clk``       0.6 ns          0               4.0 ns
@@ -301,7 +301,11 @@ ports                                                 clock         function (ma
 ``scan_in[15]``, ``scan_out[15]``                     ``ring_clk``  2.0 ns          0               4.0 ns
 ====================================================  ============  ==============  ==============  ==============
 
-The minimum is 0 for every port in shift. A negative minimum on an output
+The minimum is the same in both modes; until run 029 it was 0 for every
+port in shift, and the shift constraints now carry the function mode's
+three negative minimums too, since the engine's registers that capture
+these outputs and drive the ring inputs are clocked in shift as in
+function. A negative minimum on an output
 means that the output must not change until that long after the cluster's
 mean arrival, because the sequencer and the bank readers capture on the
 top's register tree, which is later than the clusters' registers. On the
@@ -392,8 +396,10 @@ them, so both cannot hold. Flat timing meets setup on all of them but one,
 path to its chain head takes 323 ps after its first buffer. In scan shift
 the same scan figures miss the 4.0 ns budgets by up to 319 ps, and the
 early figures of ``report_*`` (-9.5 ps) and ``ring_in_*`` (-26.6 ps) at FF
-miss the shift constraints' minimum of 0, which lacks the function mode's
-negative minimums; flat hold in shift is met (+0.7 ps at FF).
+missed the shift constraints' minimum of 0, which lacked the function
+mode's negative minimums; flat hold in shift is met (+0.7 ps at FF). The
+shift constraints now carry those minimums (run 029), which both figures
+are above; flat timing has not been run again since.
 
 The transition at the first cells inside each instance on its input pins,
 worst of each interface, in ps, function mode:
@@ -743,7 +749,7 @@ slew across the cluster pins           flat timing reads 211 pins over the cell 
                                        signed off with carry no pin limits, so neither level's sign-off
                                        sees them. A fifth ECO round did not route clean (run 027); a
                                        top rebuilt on cluster views with pin limits stopped in its first
-                                       ECO round (run 028)
+                                       ECO round (runs 028 and 029)
 flat timing, setup                     -27.2 ps at SS in function mode on one endpoint, from
                                        ``scan_in[27]`` to the SI pin of
                                        ``g_lane[3].u_lane.u_log.g_entry[56].state_q[3]`` in
@@ -759,8 +765,9 @@ cluster scan port registers            up to 42.7 ps from the mean arrival at SS
 cluster scan budgets                   missed late in every context, up to 589.6 ps against 0.4 ns
                                        (``scan_out[14:0]`` of ``u_cluster0``, SS), because they stand in
                                        series with the engine's own scan budgets
-cluster shift budgets, early           ``report_*`` at -9.5 ps and ``ring_in_*`` at -26.6 ps at FF against
-                                       the shift constraints' minimum of 0; flat hold in shift is met
+cluster shift budgets, early           ``report_*`` at -9.5 ps and ``ring_in_*`` at -26.6 ps at FF (run
+                                       024) missed the old minimum of 0; the shift constraints now carry
+                                       the function mode's -40 ps (run 029), not yet timed flat
 =====================================  ====================================================================
 
 The release run's misses in the top's setup and data slew are closed. Run

@@ -68,6 +68,11 @@ rel    both         fa779c4       release run         -23.1    -46.9    +1.8    
 028    dfa_engine   bb34bbd       ECO, first, stop    -87.7    -149.3   -12.2   n/a       3      n/a    n/a     n/a
 028x   dfa_engine   acbe9a5       ECO, second, stop   +36.5    0        +2.4    n/a       2      n/a    n/a     n/a
 028k   dfa_engine   uncommitted   keep-out, routed    n/a      n/a      n/a     n/a       0      n/a    n/a     n/a
+029    dfa_cluster  a3770bd       sign-off, PASS      +20.6    0        +1.0    0         0      23854  3747    59.0%
+029a   dfa_engine   ec0254d       detail route, stop  n/a      n/a      n/a     0         2      n/a    n/a     n/a
+029    dfa_engine   2137b92       global route        +12.1    n/a      -3.9    0         n/a    n/a    n/a     n/a
+029    dfa_engine   2137b92       detailed route      -52.4    -487.8   n/a     0         3      n/a    n/a     n/a
+029    dfa_engine   2137b92       ECO, first, stop    n/a      n/a      n/a     n/a       27     n/a    n/a     n/a
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -99,4 +104,5 @@ Records:
 * ``026-clean-checkout-fourth-round.rst``: ``make signoff`` on a clean clone of e607587, with the top's ECO in four rounds: both levels signed off from one build, their DEFs equal to the release run's cluster and run 024's top.
 * ``027-cluster-pin-slew-round.rst``: flat timing checks every pin's slew and capacitance limit and measures the cluster budgets in the four contexts; 211 pins over 320 ps across the cluster pins in run 024; pin limits in the hand-off views; trials of a fifth ECO round with repeaters on those nets (027a to 027d), not adopted.
 * ``028-cluster-view-limits-rebuild.rst``: pin limits in the cluster views that the top reads and a scan input margin in the cluster's ECO; the cluster signed off (028); the top rebuilt on it, stopped in its first ECO round by three M3 spacing markers at a cluster's edge; both changes on trial, off by default.
+* ``029-cluster-edge-keepout.rst``: a keep-out along the clusters' edges in the top's floorplan (on trial behind ``CLUSTER_EDGE_KEEPOUT``): on M2 and M3 it moved the marker to its own border (029a), on the layer along each edge only it left the routed base without a marker at a cluster; the first ECO round's detailed route did not converge and was stopped; the cluster's shift constraints get the function mode's negative minimums, and run 028's cluster signs off with them (029).
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

@@ -44,10 +44,28 @@ the cluster's M3 blockage. A trial of the second round on that database
 met timing in the flow's extraction (+36.5 ps of setup at SS, +2.4 ps of
 hold at FF) and left two markers of the same kind. On that database, a
 keep-out of two tracks on M2 and M3 along the clusters' edges routed every
-net clean in 18 minutes (trial 028k); it belongs in the top's floorplan,
-and the top is to be run again with it and both switches on. Both changes are on trial
+net clean in 18 minutes (trial 028k). Both changes are on trial
 behind `CLUSTER_VIEW_LIMITS=1` and `CLUSTER_ECO_SCAN_MARGIN=1`, off by
 default, and `make` still builds run 026's layout.
+
+Run 029 (`runs/029-cluster-edge-keepout.rst`) put that keep-out into the
+top's floorplan, behind `CLUSTER_EDGE_KEEPOUT=1`, off by default, and ran
+the top again with all three switches on. With M2 and M3 blocked along
+every edge (029a), the routed base kept the same marker, moved to the M3
+strip's border: the router keeps a track's wire clear of a blockage on its
+own layer, but not a via's pad on the layer across. The keep-out now blocks
+only the layer whose tracks run along each edge, M2 on the north and south
+edges and M3 on the east and west edges; with it the routed base had no
+marker at a cluster's edge, and three against the supply in a channel.
+Its first ECO round's detailed route did not converge (27 violations after
+100 minutes, stopped), so this top has no final database and no sign-off,
+flat timing or hand-off check yet.
+The cluster's shift constraints now carry the function mode's negative
+minimums on `feed_req_*`, `report_*`, `ring_in_*` and `ring_rst_n`; run
+028's cluster signed off with them (run 029, SIGNOFF PASS, 29 checks,
+hold +1.01 ps at FF). The release run's cluster, which `make` builds, was
+not signed off again with them; an own probe of its shift hold at FF on
+its sign-off extraction read +0.8 ps.
 
 Run 027 (`runs/027-cluster-pin-slew-round.rst`) found the slew misses. The
 clusters' views, written by OpenSTA's timing model, carry no transition or
@@ -144,8 +162,9 @@ pins (run 027), and the hand-off check on `scan_in[27]`. Run 028's
 trial of the fixes for both (the cluster views' pin limits and the
 cluster ECO's scan margin, with the top rebuilt on them) signed off the
 cluster, and its top stopped in its first ECO round on routing markers at
-a cluster's edge; the top still has to be routed clean, signed off and
-timed flat with them.
+a cluster's edge. Run 029's keep-out along the clusters' edges cleared
+those, and its first ECO round then did not converge in the channels; the
+top still has to be routed clean, signed off and timed flat with them.
 
 ## Verification
 
@@ -206,7 +225,9 @@ against a sequential one on random tables, guesses and lengths.
   from a BUFx3 (run 027). The hand-off views now carry pin limits. The
   cluster views of the top's flow get them with `CLUSTER_VIEW_LIMITS=1`,
   on trial: run 028's top, built on them, had 77 nets over the bound at
-  global route against 483, but stopped in its first ECO round. A fifth
+  global route against 483, but stopped in its first ECO round, and run
+  029's, with a keep-out along the clusters' edges, in its first ECO
+  round's detailed route, which did not converge. A fifth
   ECO round that puts repeaters on these nets is on trial and not in the
   layout (run 027).
 * The cluster's hold slack is thin: +0.85 ps at sign-off (run 021d), after
