@@ -15,7 +15,8 @@ Cluster
 The cluster's ECO stage ran again, because a script that it reads
 (``flow/dfa_cluster/eco_repair_edits.tcl``) had been edited after run 028
 built it, when the margin was put behind its switch. It made the same
-database: its DEF and netlist are byte for byte those of run 028, and its
+database: its DEF is byte for byte run 028's, its netlist differs in no
+line but dated ones, and its
 report reads the same figures (24 cells added, 3 resized, 59 nets
 rerouted, 0 violations, setup +20.6 ps at SS and hold +1.2 ps at FF in its
 own extraction). The views were written again, one corner a session, with
