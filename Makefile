@@ -20,7 +20,7 @@ CLUSTER_FLOW = $(CLUSTER)
 CLUSTER_PLACE = $(CLUSTER_FLOW) SLEW_MARGIN=
 TOP_NUM_CORES ?= 12
 TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk WORK_HOME=build/dfa_engine \
-  CLUSTER_EDGE_KEEPOUT=$(CLUSTER_EDGE_KEEPOUT)
+  CLUSTER_EDGE_KEEPOUT=$(CLUSTER_EDGE_KEEPOUT) TOP_CHANNEL_RELIEF=$(TOP_CHANNEL_RELIEF)
 # The cluster's layout ends in the ECO stage (scripts/eco.mk), whose flow variant holds the final database that the
 # views, the top and the sign-off run read. The stages up to routing stay in the base variant.
 CLUSTER_VARIANT ?= eco
@@ -102,6 +102,11 @@ CLUSTER_ECO_SCAN_MARGIN ?= 0
 # two tracks wide (flow/dfa_engine/floorplan.tcl), against the M3 spacing markers that stopped run 028's first ECO round.
 # On trial with the two above (run 029).
 CLUSTER_EDGE_KEEPOUT ?= 0
+# 1 relieves the channel between the cluster rows, where run 030's probe of the first ECO round kept 63 of its 66
+# routing markers: the repair buffers that placement leaves off the rows are spread over the nearest rows with room
+# before legalisation (flow/dfa_engine/spread.tcl), and global routing counts 40% fewer horizontal tracks in the
+# channel (flow/dfa_engine/global_route.tcl). On trial with the three above (run 030).
+TOP_CHANNEL_RELIEF ?= 0
 CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluster_slow.lib \
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 
@@ -161,7 +166,7 @@ TOP_ECO4_ODB = build/dfa_engine/results/asap7/dfa_engine/eco4/6_final.odb
 TOP_ECO5_ODB = build/dfa_engine/results/asap7/dfa_engine/eco5/6_final.odb
 TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl flow/lib/eco_repairs.tcl \
   flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl \
-  constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
+  flow/dfa_engine/global_route.tcl constraints/dfa_engine_func.sdc constraints/dfa_engine_shift.sdc
 
 final-top: route-top
 	$(TOP) finish

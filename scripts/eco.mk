@@ -26,6 +26,10 @@ ECO_VIEW_MARGINS ?= 0
 ECO_CLUSTER_PIN_SLEW ?= 0
 # Routing left data slews up to 9% over Liberty's limit in run 006, so repair keeps 20% in hand.
 ECO_SLEW_MARGIN ?= 20
+# a cap on the passes of each detailed route run and the number of runs (flow/lib/eco.tcl); empty keeps the router's
+# default passes and two runs
+ECO_DROUTE_END_ITER ?=
+ECO_ROUTE_ATTEMPTS ?=
 ECO_CLUSTER_HOME ?= build/dfa_cluster
 ECO_TOP_HOME ?= build/dfa_engine
 
@@ -53,6 +57,7 @@ define eco_stage
 	  ECO_STRONG_BUFFER=$(ECO_STRONG_BUFFER) ECO_SETUP_STRONG_BUFFER=$(ECO_SETUP_STRONG_BUFFER) \
 	  ECO_LONG_NET_REPEATERS=$(ECO_LONG_NET_REPEATERS) ECO_VIEW_MARGINS=$(ECO_VIEW_MARGINS) \
 	  ECO_CLUSTER_PIN_SLEW=$(ECO_CLUSTER_PIN_SLEW) ECO_CLUSTER_SCAN_MARGIN=$(ECO_CLUSTER_SCAN_MARGIN) \
+	  ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
 	  ECO_EDITS_TCL=$(if $(filter 1,$(ECO_OWN_EDITS)),$(wildcard flow/$(1)/eco_edits.tcl)) ECO_REPAIR_EDITS_TCL=$(wildcard flow/$(1)/eco_repair_edits.tcl)
 	cp $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(2)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc
 	$(ORFS) NUM_CORES=$(3) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -76,6 +76,8 @@ export PRE_IO_PLACEMENT_TCL = flow/dfa_engine/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/dfa_engine/scan.tcl
 export POST_GLOBAL_PLACE_TCL = flow/dfa_engine/global_place.tcl
 export PRE_RESIZE_TCL = flow/dfa_engine/resize.tcl
+# repair buffers left over a macro are spread over the rows before legalisation, with TOP_CHANNEL_RELIEF=1 (run 030)
+export PRE_DETAIL_PLACE_TCL = flow/dfa_engine/spread.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 # Repair puts buffers on long wires where the Steiner tree runs, which can be on a cluster, and the nearest free row
 # can be 80 um away, beyond the placer's default reach of 100 rows.

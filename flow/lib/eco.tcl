@@ -224,19 +224,32 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # nets, which a second run with the blocking net's wire destroyed kept through all its passes, and so did a second
 # run with every touched net's wires destroyed again. After a failed run, or one that ends with violations, every
 # signal wire is destroyed and the router runs again on the global route's guides.
+# ECO_DROUTE_END_ITER caps the passes of each run and ECO_ROUTE_ATTEMPTS the runs (2 unless set); each run's markers
+# are kept in 6_eco_drc_<run>.rpt.
+set route_args {}
+if {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_DROUTE_END_ITER)
+}
+set attempts 2
+if {[info exists ::env(ECO_ROUTE_ATTEMPTS)] && $::env(ECO_ROUTE_ATTEMPTS) ne ""} {
+  set attempts $::env(ECO_ROUTE_ATTEMPTS)
+}
 set attempt 0
 while 1 {
   incr attempt
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args} message]
   set log [utl::teeStringEnd]
+  if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
+    file copy -force $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(REPORTS_DIR)/6_eco_drc_$attempt.rpt
+  }
   if {$failed && ![regexp {DRT-1231} $log]} {
     error $message
   }
   if {!$failed && [drt::detailed_route_num_drvs] == 0} {
     break
   }
-  if {$attempt >= 2} {
+  if {$attempt >= $attempts} {
     if {$failed} {
       error $message
     }
