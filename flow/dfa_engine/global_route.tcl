@@ -20,7 +20,7 @@ if {[info exists ::env(TOP_CHANNEL_RELIEF)] && $::env(TOP_CHANNEL_RELIEF) eq "1"
   foreach layer {M2 M4 M6} {
     set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.4
   }
-  utl::info FLW 81 "channel [join $channel { }] um: M2, M4 and M6 at 60% of their tracks in global routing"
+  utl::info FLW 131 "channel [join $channel { }] um: M2, M4 and M6 at 60% of their tracks in global routing"
 }
 
 # The flow's own incremental route after power recovery stopped on such gcells (GRT-0116), so every global route

@@ -151,6 +151,6 @@ namespace eval ::spread {
       incr unplaced
     }
   }
-  utl::info FLW 80 [format "orphan cells spread over the rows: %d of %d, mean move %.1f um, %d left to the legaliser" \
+  utl::info FLW 130 [format "orphan cells spread over the rows: %d of %d, mean move %.1f um, %d left to the legaliser" \
     $moved [llength $orphans] [expr {$moved ? $distance / $moved : 0}] $unplaced]
 }
