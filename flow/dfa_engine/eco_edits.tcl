@@ -14,5 +14,6 @@ for {set chain 0} {$chain < 80} {incr chain} {
     lappend clk_ports "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
   }
 }
-hoist_late_port_registers $clk_ports 30
+# A register is hung higher only within the routed tree's reach of 30 um from the buffer above its leaf (run 030).
+hoist_late_port_registers $clk_ports 30 30
 

@@ -71,7 +71,7 @@ proc reattach_far_sinks {clock_port max_distance} {
 # 50 ps. A register later than the mean by more than the given margin is hung one buffer higher, on the net that feeds
 # its leaf buffer, when that net is driven by a clock buffer or a clock gate. Arrivals are read at the slow corner
 # from the session's parasitics, and the port registers are those that a data port reaches through logic alone.
-proc hoist_late_port_registers {port_patterns margin_ps} {
+proc hoist_late_port_registers {port_patterns margin_ps {reach_um ""}} {
   set block [ord::get_db_block]
   set ports {}
   foreach pattern $port_patterns {
@@ -118,6 +118,18 @@ proc hoist_late_port_registers {port_patterns margin_ps} {
       }
     }
     if {$feeder eq "NULL" || !([string match BUF* [[$feeder getMaster] getName]] || [string match ICG* [[$feeder getMaster] getName]])} {
+      continue
+    }
+    # The net one level up can be long: in run 030 the top's ran 80 um from its buffer to eleven leaf buffers, and
+    # the register hung on it read 169.2 ps of clock pin slew at TT at sign-off, against 60 ps. With a reach given, a
+    # register farther than that from the feeding buffer keeps its leaf.
+    set units [$block getDbUnitsPerMicron]
+    lassign [$feeder getLocation] fx fy
+    lassign [$inst getLocation] rx ry
+    set reach [expr {double(abs($fx - $rx) + abs($fy - $ry)) / $units}]
+    if {$reach_um ne "" && $reach > $reach_um} {
+      utl::info FLW 69 [format "%s at %.1f ps against a mean of %.1f ps: kept on %s, %.1f um from %s" $name $arrival \
+        $mean [$leaf getName] $reach [$feeder getName]]
       continue
     }
     set held [list [$net isDoNotTouch] [$feed isDoNotTouch]]
