@@ -749,15 +749,19 @@ slew across the cluster pins           flat timing reads 211 pins over the cell 
                                        signed off with carry no pin limits, so neither level's sign-off
                                        sees them. A fifth ECO round did not route clean (run 027); a
                                        top rebuilt on cluster views with pin limits stopped in its first
-                                       ECO round (runs 028 and 029)
+                                       ECO round (runs 028 and 029). With the channel relief as well,
+                                       on trial, that top signs off and reads 3 pins over the limit,
+                                       on the nets from the clusters' ``scan_out[10]`` (run 030b)
 flat timing, setup                     -27.2 ps at SS in function mode on one endpoint, from
                                        ``scan_in[27]`` to the SI pin of
                                        ``g_lane[3].u_lane.u_log.g_entry[56].state_q[3]`` in
                                        ``u_cluster0``; the cluster's ECO with a 650 ps scan input
-                                       margin repairs its part (run 028, on trial), not yet timed flat
+                                       margin repairs its part (run 028, on trial); flat timing of the
+                                       trial build meets setup, +20.6 ps at SS (run 030b)
 hand-off views                         the fast views read the clusters' scan input setup 6.8 ps below
                                        the sign-off at FF (213.8 against 220.6 ps on ``scan_in[27]``),
-                                       over the 5 ps tolerance
+                                       over the 5 ps tolerance; on the trial build 20.4 ps at SS on
+                                       ``scan_in[71]`` (run 030b)
 top sign-off                           signed off (run 024); the RTL comparison failed once on the same
                                        layout (run 024a) and passed when run again, cause not found
 cluster scan port registers            up to 42.7 ps from the mean arrival at SS, against the
@@ -767,7 +771,8 @@ cluster scan budgets                   missed late in every context, up to 589.6
                                        series with the engine's own scan budgets
 cluster shift budgets, early           ``report_*`` at -9.5 ps and ``ring_in_*`` at -26.6 ps at FF (run
                                        024) missed the old minimum of 0; the shift constraints now carry
-                                       the function mode's -40 ps (run 029), not yet timed flat
+                                       the function mode's -40 ps (run 029), met flat on the trial
+                                       build (``report_*`` -7.6 ps, ``ring_in_*`` -24.4 ps, run 030b)
 =====================================  ====================================================================
 
 The release run's misses in the top's setup and data slew are closed. Run

@@ -73,6 +73,15 @@ rel    both         fa779c4       release run         -23.1    -46.9    +1.8    
 029    dfa_engine   2137b92       global route        +12.1    n/a      -3.9    0         n/a    n/a    n/a     n/a
 029    dfa_engine   2137b92       detailed route      -52.4    -487.8   n/a     0         3      n/a    n/a     n/a
 029    dfa_engine   2137b92       ECO, first, stop    n/a      n/a      n/a     n/a       27     n/a    n/a     n/a
+030p   dfa_engine   743ced0       ECO, first, probe   -39.1    -82.2    -6.7    n/a       66     n/a    n/a     n/a
+030r   dfa_cluster  5d29677       sign-off, PASS      +21.3    0        +0.85   0         0      n/a    3747    n/a
+030a   dfa_engine   uncommitted   detail route, stop  +4.8     n/a      0.0     0         460    n/a    n/a     n/a
+030    dfa_engine   6db8ac5       global route        +1.9     n/a      -22.4   0         n/a    n/a    n/a     n/a
+030    dfa_engine   6db8ac5       detailed route      -50.0    -319.8   -12.4   0         0      n/a    n/a     n/a
+030    dfa_engine   6db8ac5       ECO, fourth round   +33.3    0        +5.1    n/a       0      n/a    n/a     n/a
+030    dfa_engine   6db8ac5       sign-off, FAIL      +32.5    0        +5.1    0         0      n/a    3608    n/a
+030b   dfa_engine   eac6ae9       ECO, fourth round   +28.2    0        +5.1    n/a       0      n/a    n/a     n/a
+030b   dfa_engine   eac6ae9       sign-off, PASS      +27.5    0        +5.13   0         0      n/a    3607    n/a
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -105,4 +114,5 @@ Records:
 * ``027-cluster-pin-slew-round.rst``: flat timing checks every pin's slew and capacitance limit and measures the cluster budgets in the four contexts; 211 pins over 320 ps across the cluster pins in run 024; pin limits in the hand-off views; trials of a fifth ECO round with repeaters on those nets (027a to 027d), not adopted.
 * ``028-cluster-view-limits-rebuild.rst``: pin limits in the cluster views that the top reads and a scan input margin in the cluster's ECO; the cluster signed off (028); the top rebuilt on it, stopped in its first ECO round by three M3 spacing markers at a cluster's edge; both changes on trial, off by default.
 * ``029-cluster-edge-keepout.rst``: a keep-out along the clusters' edges in the top's floorplan (on trial behind ``CLUSTER_EDGE_KEEPOUT``): on M2 and M3 it moved the marker to its own border (029a), on the layer along each edge only it left the routed base without a marker at a cluster; the first ECO round's detailed route did not converge and was stopped; the cluster's shift constraints get the function mode's negative minimums, and run 028's cluster signs off with them (029).
+* ``030-channel-relief.rst``: the first ECO round's markers read (030p): 63 of 66 in the channel between the cluster rows, where the legaliser had piled the repair buffers left over the clusters and global routing filled M2, M4 and M6 to 83 to 91%; the spread of those buffers alone did not route (030a); with the channel derated as well (on trial behind ``TOP_CHANNEL_RELIEF``) the base and all four ECO rounds routed clean, and sign-off failed on one hoisted register's clock pin slew (030); with the hoist held to 30 um the top signs off on trial, and its flat timing meets setup and hold with 3 slew pins left (030b); the release run's cluster signs off with the new shift constraints (030r).
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

@@ -67,6 +67,33 @@ hold +1.01 ps at FF). The release run's cluster, which `make` builds, was
 not signed off again with them; an own probe of its shift hold at FF on
 its sign-off extraction read +0.8 ps.
 
+Run 030 (`runs/030-channel-relief.rst`) read where that round's markers
+stand: 63 of 66 in the channel between the cluster rows. Placement repair
+had left 1,148 buffers over the clusters, the legaliser had piled them into
+the channel (up to 92 to a 5 um bin), and global routing had filled the
+channel's M2, M4 and M6 to 83 to 91% of their tracks, against 49 to 64% in
+run 026. Behind a fourth switch, `TOP_CHANNEL_RELIEF=1`, off by default,
+cells off the rows are spread over the nearest rows with room before
+legalisation, and global routing counts 40% fewer horizontal tracks in the
+channel, so that the long runs go over the clusters on M6. With all four
+switches the top's routed base and all four ECO rounds routed clean (the
+first round in 8 minutes of detailed route), at +33.3 ps of setup and
++5.1 ps of hold in the flow. Its sign-off failed on one register that the
+first round had hung one buffer higher, on a net 86 um long (169.2 ps of
+clock pin slew at TT against 60 ps), and on the record of run 026's
+figures; the ECO now hangs a register higher only within 30 um.
+With that, the four rounds ran again and the top signed off on trial (run
+030b, SIGNOFF PASS, 28 checks, setup +27.5 ps at SS, hold +5.13 ps at FF,
+with run 029's cluster). Its flat timing meets setup and hold in both modes
+(+20.6 ps at SS, +1.2 ps at FF) and leaves 3 pins over the slew limit at
+SS, against 211 in run 026's layout, each the first pin after a cluster's
+`scan_out[10]` (worst 442.3 ps); its hand-off check reads the scan input
+setup 20.4 ps below sign-off at SS. The switches stay off until a `make
+signoff` from a clean checkout with them on shows that `make` rebuilds
+this layout.
+The release run's cluster signed off with the new shift constraints (run
+030r, SIGNOFF PASS, hold +0.85 ps at FF).
+
 Run 027 (`runs/027-cluster-pin-slew-round.rst`) found the slew misses. The
 clusters' views, written by OpenSTA's timing model, carry no transition or
 capacitance limits, and the cluster's own sign-off drives its ports from a
@@ -134,8 +161,8 @@ estimate.
 | die area | cluster 16,871 um2, top 95,555 um2 | 16,870.5 and 95,554.4 um2 | runs 021d, 021c |
 | SRAMs | 53 | 53 | run 001 |
 | static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 1.62% (VSS, at `u_cluster2`) and 1.58% (VDD) | runs 021d, 024 |
-| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins at most 30.1 ps, data pins at most 304.4 ps, both signed off; flat across both levels: 211 data pins over 320 ps at SS, all on nets that cross a cluster pin, worst 1112.1 ps; not met | runs 021d, 024; run 027 (`make flat-timing` on run 024) |
-| timing with extracted parasitics, flat across levels | met | run 024: -27.2 ps setup at SS (1 endpoint, `scan_in[27]` into `u_cluster0`, function mode), hold met (+1.2 ps at FF, +0.7 ps in scan shift); not met | run 024 (`make flat-timing`) |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins at most 30.1 ps, data pins at most 304.4 ps, both signed off; flat across both levels: 211 data pins over 320 ps at SS, all on nets that cross a cluster pin, worst 1112.1 ps; not met. Trial build with four switches on: 3 pins, worst 442.3 ps | runs 021d, 024; run 027 (`make flat-timing` on run 024); run 030b, on trial |
+| timing with extracted parasitics, flat across levels | met | run 024: -27.2 ps setup at SS (1 endpoint, `scan_in[27]` into `u_cluster0`, function mode), hold met (+1.2 ps at FF, +0.7 ps in scan shift); not met. Trial build with four switches on: setup +20.6 ps at SS, hold +1.2 ps at FF, both modes | run 024 (`make flat-timing`); run 030b, on trial |
 | cluster budgets in the four placed contexts | met, or the miss listed | every figure meets its budget but the scan ports' late figures (up to 589.6 ps against 0.4 ns at SS), which stand in series with the engine's scan budgets, and two early figures in scan shift at FF (`report_*` -9.5 ps, `ring_in_*` -26.6 ps against 0) | run 027 (`make flat-timing` on run 024, `doc/integration.rst`) |
 | skew at port registers | 50 ps | cluster 42.5 ps; top 21.9 ps at SS at sign-off | runs 021d, 024 |
 
@@ -158,7 +185,9 @@ with the top's ECO in four rounds; run 025 at 42f0417 with three).
 
 Open: everything in `signoff/pending`: flat timing, which misses setup
 on `scan_in[27]` and now also the slew limit on 211 pins across the cluster
-pins (run 027), and the hand-off check on `scan_in[27]`. Run 028's
+pins (run 027), and the hand-off check on `scan_in[27]`, both on the layout
+that `make` builds. On the trial build with four switches on (run 030b)
+flat setup and hold are met and 3 slew pins remain. Run 028's
 trial of the fixes for both (the cluster views' pin limits and the
 cluster ECO's scan margin, with the top rebuilt on them) signed off the
 cluster, and its top stopped in its first ECO round on routing markers at
