@@ -255,10 +255,18 @@ With run 029's cluster and its sign-off extraction (run 029), in the clone:
   layout reads 6.8 ps at FF. The engine's views are timed from both
   levels' netlists and extractions, its sign-off through the cluster
   views, as in run 024.
-* Not run on this top: ``check-layout-targets``, ``scan-shift-top``,
-  ``four-state``, ``port-clocks``, ``routed-figures``, and the cluster's
-  views and port clock tables (the cluster's own checks were run 029's).
-  Run 030's flat timing (with the hoisted register) read the same setup at SS, hold and slew figures.
+* ``make check-layout-targets``: PASS (the cluster's placement and final
+  database, 6 items each; the top's placement, 11 items).
+* ``make scan-shift-top``: PASS, 80 chains, 24,648 flops, 405 shift cycles.
+* ``make four-state``: PASS.
+* ``make routed-figures`` on the fourth round's netlist with the cluster's
+  in all four instances: PASS, 10.74 bytes per cycle, step 1.00 and
+  verdict 6 cycles.
+* The top's port clock table was written (``build/port_clocks``, read by
+  the hand-off check); the cluster's views, hand-off views and port clock
+  tables were not rebuilt in the clone (the cluster is run 029's).
+* Run 030's flat timing (with the hoisted register) read the same setup at
+  SS, hold and slew figures.
 
 Still open
 ----------
@@ -270,7 +278,12 @@ Still open
   (run 029), the new record in ``runs/signoff.csv``, and a ``make
   signoff`` from a clean checkout to show that ``make`` rebuilds it.
 * Flat slew: the three nets from the clusters' ``scan_out[10]`` pins to
-  the top's output buffer or first repeater.
+  the top's output buffer or first repeater. Inside the cluster (run 029's
+  database, own probe), the pin's driver is the output buffer
+  ``output366``, a BUFx2 at x 124.8 um, 80 um from the pin on the north
+  edge at x 44.3 um; the cluster's sign-off loads the pin with 4 fF, and the
+  engine adds its own wire behind those 80 um. The fix lies in the cluster
+  (its output buffer at the pin, or a stronger one), a cluster rebuild.
 * The hand-off check's scan input setup, now 20.4 ps at SS on the trial
   build.
 * Global routing's congestion table misreports M2's resource under the
