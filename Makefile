@@ -92,21 +92,21 @@ signoff-cluster: final-cluster
 
 # cluster views for the top, one corner a session
 ABSTRACT_SOURCE ?= 6_final
-# On trial, not in the layout (runs/028-cluster-view-limits-rebuild.rst): 1 gives these views the pin limits of the
-# hand-off views, so that the top's repair buffers the nets across the cluster pins and its sign-off checks them, and
-# 1 for CLUSTER_ECO_SCAN_MARGIN gives the cluster ECO's setup repair 650 ps of input delay on the clk scan inputs.
-# Run 028 built both levels with both at 1; its top's first ECO round ended with three routing violations.
-CLUSTER_VIEW_LIMITS ?= 0
-CLUSTER_ECO_SCAN_MARGIN ?= 0
-# 1 blocks M2 along the clusters' north and south edges and M3 along their east and west edges in the top's floorplan,
-# two tracks wide (flow/dfa_engine/floorplan.tcl), against the M3 spacing markers that stopped run 028's first ECO round.
-# On trial with the two above (run 029).
-CLUSTER_EDGE_KEEPOUT ?= 0
-# 1 relieves the channel between the cluster rows, where run 030's probe of the first ECO round kept 63 of its 66
-# routing markers: the repair buffers that placement leaves off the rows are spread over the nearest rows with room
-# before legalisation (flow/dfa_engine/spread.tcl), and global routing counts 40% fewer horizontal tracks in the
-# channel (flow/dfa_engine/global_route.tcl). On trial with the three above (run 030).
-TOP_CHANNEL_RELIEF ?= 0
+# The four switches below are on in the layout; 0 gives back run 026's (runs/030-channel-relief.rst).
+# CLUSTER_VIEW_LIMITS gives the cluster views the pin limits of the hand-off views, so that the top's repair buffers the
+# nets across the cluster pins and its sign-off checks them (run 028); CLUSTER_ECO_SCAN_MARGIN gives the cluster ECO's
+# setup repair 650 ps of input delay on the clk scan inputs (run 028).
+CLUSTER_VIEW_LIMITS ?= 1
+CLUSTER_ECO_SCAN_MARGIN ?= 1
+# CLUSTER_EDGE_KEEPOUT blocks M2 along the clusters' north and south edges and M3 along their east and west edges in
+# the top's floorplan, two tracks wide (flow/dfa_engine/floorplan.tcl), against the M3 spacing markers that stopped
+# run 028's first ECO round (run 029).
+CLUSTER_EDGE_KEEPOUT ?= 1
+# TOP_CHANNEL_RELIEF relieves the channel between the cluster rows, where run 030's probe of the first ECO round kept
+# 63 of its 66 routing markers: the repair buffers that placement leaves off the rows are spread over the nearest rows
+# with room before legalisation (flow/dfa_engine/spread.tcl), and global routing counts 40% fewer horizontal tracks in
+# the channel (flow/dfa_engine/global_route.tcl) (run 030).
+TOP_CHANNEL_RELIEF ?= 1
 CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluster_slow.lib \
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 

@@ -64,7 +64,7 @@ puts "edge strips over the clusters: $strips blocked on M1 to M4"
 # and south edges and on M3 (vertical) along the east and west edges, and the layer across is left open: a blockage on
 # M3 along a south edge moved the same marker to its own border in run 029a's routed base. The clusters' pins are on M4
 # and M5, so this closes no pin, and the rows keep their 2 um halo beyond it.
-# On trial with the cluster views that carry pin limits, and off by default (CLUSTER_EDGE_KEEPOUT in the Makefile).
+# On with CLUSTER_EDGE_KEEPOUT=1, the default in the Makefile.
 if {[info exists ::env(CLUSTER_EDGE_KEEPOUT)] && $::env(CLUSTER_EDGE_KEEPOUT)} {
   set keepout [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
   set m2 [[ord::get_db_tech] findLayer M2]
