@@ -107,6 +107,13 @@ CLUSTER_EDGE_KEEPOUT ?= 1
 # with room before legalisation (flow/dfa_engine/spread.tcl), and global routing counts 40% fewer horizontal tracks in
 # the channel (flow/dfa_engine/global_route.tcl) (run 030).
 TOP_CHANNEL_RELIEF ?= 1
+# On trial and off by default: 1 gives each cluster output whose driver stands far from its pin a buffer at the pin in
+# the cluster's ECO (flow/lib/port_buffers.tcl), against the slew that flat timing read behind scan_out[10] (run 030b).
+CLUSTER_PORT_BUFFERS ?= 0
+# On trial and off by default: 1 writes the setup and hold checks of the cluster views' data inputs as tables over the
+# pin's transition (flow/lib/view_slews.py), against the 20.4 ps by which the engine's sign-off read scan input setup
+# better through the views than through the cluster's netlist (run 030b's hand-off check).
+CLUSTER_VIEW_SLEWS ?= 0
 CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluster_slow.lib \
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 
@@ -123,12 +130,12 @@ endif
 cluster-views: $(CLUSTER_VIEWS)
 
 $(CLUSTER_VIEWS) &: $(CLUSTER_RESULTS)/$(ABSTRACT_SOURCE).odb flow/dfa_cluster/abstract.tcl flow/lib/view_limits.py \
-  constraints/dfa_cluster_func.sdc
-	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) \
+  flow/lib/view_slews.py constraints/dfa_cluster_func.sdc
+	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) VIEW_SLEW_TABLES=$(CLUSTER_VIEW_SLEWS) \
 	  CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) \
+	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) VIEW_SLEW_TABLES=$(CLUSTER_VIEW_SLEWS) \
 	  CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) \
+	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) VIEW_SLEW_TABLES=$(CLUSTER_VIEW_SLEWS) \
 	  CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
 
 # top
