@@ -452,6 +452,7 @@ ci-cluster:
 # The top is synthesized against cluster views from detailed placement, which is enough for its early check.
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory check-floorplan-negative
+	sh tests/view_slews_test.sh build/view_slews_test
 	signoff run signoff/dfa_cluster.toml -j 4 --early $(CLUSTER_BASE)/3_3_place_gp.odb --out $(SIGNOFF_CI)/dfa_cluster.early
 	$(MAKE) --no-print-directory synth-top ABSTRACT_SOURCE=3_place CLUSTER_VARIANT=base
 	signoff run signoff/dfa_engine.toml -j 4 --early $(TOP_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/dfa_engine.early

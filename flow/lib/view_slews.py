@@ -56,7 +56,7 @@ def main():
                     f"{indent}}}"]
             template_written = True
         if line.strip().startswith("pin("):
-            pin = line.strip()
+            pin = line.strip().split('"')[1] if '"' in line else line.strip()
         if line.strip() == "timing() {":
             timing_type = None
         match = TIMING_TYPE.match(line)
