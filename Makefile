@@ -84,7 +84,7 @@ final-cluster: route-cluster
 	$(MAKE) --no-print-directory $(CLUSTER_ECO_ODB)
 
 $(CLUSTER_ECO_ODB): $(CLUSTER_BASE)/6_final.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl \
-  flow/dfa_cluster/eco_edits.tcl flow/dfa_cluster/eco_repair_edits.tcl constraints/dfa_cluster_func.sdc
+  flow/lib/port_buffers.tcl flow/dfa_cluster/eco_edits.tcl flow/dfa_cluster/eco_repair_edits.tcl constraints/dfa_cluster_func.sdc
 	$(MAKE) --no-print-directory eco-cluster ECO_HOLD_MARGIN=3 ECO_SPEF_DIR=none ECO_CLUSTER_SCAN_MARGIN=$(CLUSTER_ECO_SCAN_MARGIN)
 
 signoff-cluster: final-cluster
