@@ -12,11 +12,3 @@ reattach_far_sinks clk 30
 # margin is 30 ps.
 hoist_late_port_registers {feed_* order_* report_* scan_in* scan_out*} 30
 
-# output buffers at the pins, on trial (CLUSTER_PORT_BUFFERS in the Makefile)
-# The chains are stitched by location and end where their last register stands, while the scan_out pins lie together
-# on the north edge: in run 029's database twelve scan_out drivers stood 33 to 115 um from their pins. The drivers stay
-# and drive the wire to a BUFx4 at each of those pins (flow/lib/port_buffers.tcl).
-if {[info exists ::env(CLUSTER_PORT_BUFFERS)] && $::env(CLUSTER_PORT_BUFFERS) eq "1"} {
-  source $::env(FLOW_LIB)/port_buffers.tcl
-  buffer_far_outputs 30 BUFx4_ASAP7_75t_L
-}

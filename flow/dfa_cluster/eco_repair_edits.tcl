@@ -1,3 +1,13 @@
+# output buffers at the pins, on trial (CLUSTER_PORT_BUFFERS in the Makefile)
+# They add cells, so they stand here, after the slew repair on global routes (flow/lib/eco.tcl).
+# The chains are stitched by location and end where their last register stands, while the scan_out pins lie together
+# on the north edge: in run 029's database twelve scan_out drivers stood 33 to 115 um from their pins. The drivers stay
+# and drive the wire to a BUFx4 at each of those pins (flow/lib/port_buffers.tcl).
+if {[info exists ::env(CLUSTER_PORT_BUFFERS)] && $::env(CLUSTER_PORT_BUFFERS) eq "1"} {
+  source $::env(FLOW_LIB)/port_buffers.tcl
+  buffer_far_outputs 30 BUFx4_ASAP7_75t_L
+}
+
 # scan input margin for the engine's wire, in the ECO's setup repair (flow/lib/eco.tcl), on trial
 # (ECO_CLUSTER_SCAN_MARGIN, scripts/eco.mk; runs/028-cluster-view-limits-rebuild.rst)
 # The clk scan inputs have 400 ps of input delay (constraints/dfa_cluster_func.sdc), as much as the engine's own scan
