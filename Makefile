@@ -110,10 +110,10 @@ TOP_CHANNEL_RELIEF ?= 1
 # On trial and off by default: 1 gives each cluster output whose driver stands far from its pin a buffer at the pin in
 # the cluster's ECO (flow/lib/port_buffers.tcl), against the slew that flat timing read behind scan_out[10] (run 030b).
 CLUSTER_PORT_BUFFERS ?= 0
-# On trial and off by default: 1 writes the setup and hold checks of the cluster views' data inputs as tables over the
-# pin's transition (flow/lib/view_slews.py), against the 20.4 ps by which the engine's sign-off read scan input setup
-# better through the views than through the cluster's netlist (run 030b's hand-off check).
-CLUSTER_VIEW_SLEWS ?= 0
+# On trial and off by default: 1 writes the setup and hold checks of the cluster views' data inputs with the cluster's
+# derates and as tables over the pin's transition (flow/lib/view_checks.tcl), against the 51 ps by which the engine's
+# sign-off read setup from scan_in[71] better through the views than flat timing did (run 030b).
+CLUSTER_VIEW_CHECKS ?= 0
 CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluster_slow.lib \
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 
@@ -130,12 +130,12 @@ endif
 cluster-views: $(CLUSTER_VIEWS)
 
 $(CLUSTER_VIEWS) &: $(CLUSTER_RESULTS)/$(ABSTRACT_SOURCE).odb flow/dfa_cluster/abstract.tcl flow/lib/view_limits.py \
-  flow/lib/view_slews.py constraints/dfa_cluster_func.sdc
-	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) VIEW_SLEW_TABLES=$(CLUSTER_VIEW_SLEWS) \
+  flow/lib/view_checks.tcl flow/lib/view_checks.py constraints/dfa_cluster_func.sdc
+	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) VIEW_CHECK_TABLES=$(CLUSTER_VIEW_CHECKS) \
 	  CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) VIEW_SLEW_TABLES=$(CLUSTER_VIEW_SLEWS) \
+	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) VIEW_CHECK_TABLES=$(CLUSTER_VIEW_CHECKS) \
 	  CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) VIEW_SLEW_TABLES=$(CLUSTER_VIEW_SLEWS) \
+	$(CLUSTER) FLOW_VARIANT=$(CLUSTER_VARIANT) run RUN_SCRIPT=flow/dfa_cluster/abstract.tcl ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_PIN_LIMITS=$(CLUSTER_VIEW_LIMITS) VIEW_CHECK_TABLES=$(CLUSTER_VIEW_CHECKS) \
 	  CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
 
 # top
@@ -452,7 +452,7 @@ ci-cluster:
 # The top is synthesized against cluster views from detailed placement, which is enough for its early check.
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory check-floorplan-negative
-	sh tests/view_slews_test.sh build/view_slews_test
+	sh tests/view_checks_test.sh build/view_checks_test
 	signoff run signoff/dfa_cluster.toml -j 4 --early $(CLUSTER_BASE)/3_3_place_gp.odb --out $(SIGNOFF_CI)/dfa_cluster.early
 	$(MAKE) --no-print-directory synth-top ABSTRACT_SOURCE=3_place CLUSTER_VARIANT=base
 	signoff run signoff/dfa_engine.toml -j 4 --early $(TOP_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/dfa_engine.early

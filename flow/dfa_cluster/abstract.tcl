@@ -4,6 +4,10 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
 # The views leave the drivers off every input, because the timing model would count them into every arc.
 set ::env(DFA_VIEW_WITHOUT_DRIVERS) 1
+# The checks of the data inputs are measured without the port budgets (flow/lib/view_checks.tcl).
+if {[info exists ::env(VIEW_CHECK_TABLES)] && $::env(VIEW_CHECK_TABLES) eq "1"} {
+  set ::env(DFA_VIEW_CHECKS) 1
+}
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 source $::env(LAYER_PARASITICS_FILE)
@@ -19,26 +23,21 @@ set_clock_latency -source 0 [all_clocks]
 # one corner a session, so that no view takes another corner's delays
 set corner [lindex $::env(CORNERS) 0]
 set view $::env(RESULTS_DIR)/dfa_cluster_$corner.lib
-# On trial (VIEW_SLEW_TABLES, Makefile): the setup and hold checks of the data inputs as tables over the data pin's
-# transition, from one copy of the view for each transition (flow/lib/view_slews.py). Without them every check is
-# written at a transition of 0, and the engine's sign-off read scan input setup 20.4 ps better through these views than
-# through the cluster's netlist at SS (run 030b).
-if {[info exists ::env(VIEW_SLEW_TABLES)] && $::env(VIEW_SLEW_TABLES) eq "1"} {
+# On trial (VIEW_CHECK_TABLES, Makefile): the setup and hold checks of the data inputs with the cluster's derates, as
+# tables over the data pin's transition (flow/lib/view_checks.tcl, flow/lib/view_checks.py). The model writer leaves
+# every derate out and writes each check at a transition of 0, and the engine's sign-off read setup from scan_in[71]
+# into u_cluster3 51 ps better through these views than flat timing did (run 030b).
+if {[info exists ::env(VIEW_CHECK_TABLES)] && $::env(VIEW_CHECK_TABLES) eq "1"} {
   set transitions {0 40 80 160 320}
-  set data_inputs [all_inputs -no_clocks]
-  set copies {}
-  foreach transition $transitions {
-    set_input_transition $transition $data_inputs
-    write_timing_model -scene $corner -library_name dfa_cluster_$corner $view.$transition
-    lappend copies $view.$transition
-  }
-  set_input_transition 0 $data_inputs
-  if {[catch {exec python3 $::env(FLOW_LIB)/view_slews.py $view $transitions {*}$copies} message]} {
+  write_timing_model -scene $corner -library_name dfa_cluster_$corner $view.base
+  source $::env(FLOW_LIB)/view_checks.tcl
+  write_view_checks $view.checks $transitions
+  if {[catch {exec python3 $::env(FLOW_LIB)/view_checks.py $view $view.base $view.checks $transitions} message]} {
     file delete $view
-    utl::error FLW 133 "view slews: $message"
+    utl::error FLW 133 "view checks: $message"
   }
   puts $message
-  file delete {*}$copies
+  file delete $view.base
 } else {
   write_timing_model -scene $corner -library_name dfa_cluster_$corner $view
 }
