@@ -635,13 +635,14 @@ tied output, ``out_data[23]``, has no arc and no limit. A chip that
 instantiates the engine therefore checks the slew at the engine's pins and
 the load on its outputs.
 
-The cluster views that the top was built and signed off with carry no such
-limits, so neither the top's sign-off nor the cluster's sees a net that
-crosses a cluster pin whole. ``make flat-timing`` checks every pin's
-transition and capacitance limit across both levels for that reason (see
-Open at hand-off). With ``CLUSTER_VIEW_LIMITS=1``, on trial, the cluster
-views get the same limits; run 028's top was built on them but not yet
-routed clean.
+The cluster views that the top is built and signed off with carry the same
+limits (``CLUSTER_VIEW_LIMITS``, on by default since run 031), so the top's
+repair buffers the nets across the cluster pins and its sign-off checks the
+slew at those pins. Neither level's sign-off sees such a net whole, from a
+driver inside one level to a load in the other, so ``make flat-timing``
+checks every pin's transition and capacitance limit across both levels
+(see Open at hand-off). Run 026's layout, built on views without the
+limits, had 211 pins over the limit there.
 
 The engine's views time the clusters by the cluster views that the top was
 built and signed off with, from the cluster's flow results
@@ -657,6 +658,20 @@ About 33 ps of it is the on-chip variation of the cluster's clock tree that
 the views leave out, and about 35 ps comes from the 136 ps slew at the
 top's pin into the cluster's first buffer. Hold out of the clusters read
 about 6.8 ps better in the views than in flat timing.
+
+Run 032 measured both effects and fixes them on trial
+(``CLUSTER_VIEW_CHECKS=1``, off by default). OpenSTA's model writer leaves
+every derate out: the cluster's views written with and without its 5% of
+on-chip variation were the same file. ``flow/lib/view_checks.tcl`` measures
+each data input's setup and hold checks with the timer, with the
+constraints' derates, at input transitions of 0, 40, 80, 160 and 320 ps, and
+writes them as tables over the data pin's transition; a last pass without
+derates must reproduce the model writer's 960 checks within 0.05 ps. With
+such views of run 029's cluster, the engine's sign-off reads the scan input
+setup that flat timing reads within 1 ps on the ports probed (82.7 against
+83.5 ps on ``scan_in[30]`` at SS, 287.2 against 286.8 ps on ``scan_in[71]``
+at FF), where it read 51 ps better before. The top is not yet built on
+them.
 
 The top's ECO keeps 5 ps of hold at FF. Its fourth round, in run 024,
 repairs with two margins for the views, which it takes back before it
@@ -736,50 +751,41 @@ sign-off.
 Open at hand-off
 ----------------
 
-These items are open at hand-off, all from run 024's databases unless
-another run is named:
+These items are open at hand-off, all from run 031's databases (the layout
+that ``make`` builds, equal to run 030b's) unless another run is named:
 
 =====================================  ====================================================================
 item                                   state
 =====================================  ====================================================================
-slew across the cluster pins           flat timing reads 211 pins over the cell library's 320 ps at SS
-                                       (151 at TT, 130 at FF), all on nets that cross a cluster pin, the
-                                       worst 1112.1 ps at the first buffer inside ``u_cluster3`` on
-                                       ``feed_data[25]``; the cluster views that the top is built and
-                                       signed off with carry no pin limits, so neither level's sign-off
-                                       sees them. A fifth ECO round did not route clean (run 027); a
-                                       top rebuilt on cluster views with pin limits stopped in its first
-                                       ECO round (runs 028 and 029). With the channel relief as well,
-                                       on trial, that top signs off and reads 3 pins over the limit,
-                                       on the nets from the clusters' ``scan_out[10]`` (run 030b)
-flat timing, setup                     -27.2 ps at SS in function mode on one endpoint, from
-                                       ``scan_in[27]`` to the SI pin of
-                                       ``g_lane[3].u_lane.u_log.g_entry[56].state_q[3]`` in
-                                       ``u_cluster0``; the cluster's ECO with a 650 ps scan input
-                                       margin repairs its part (run 028, on trial); flat timing of the
-                                       trial build meets setup, +20.6 ps at SS (run 030b)
-hand-off views                         the fast views read the clusters' scan input setup 6.8 ps below
-                                       the sign-off at FF (213.8 against 220.6 ps on ``scan_in[27]``),
-                                       over the 5 ps tolerance; on the trial build 20.4 ps at SS on
-                                       ``scan_in[71]`` (run 030b)
-top sign-off                           signed off (run 024); the RTL comparison failed once on the same
+slew across the cluster pins           flat timing reads 3 pins over the cell library's 320 ps at SS (2 at
+                                       FF), each the first pin after a cluster's ``scan_out[10]``, worst
+                                       442.3 ps at ``output405/A``: that output's BUFx2 stands 80 um from
+                                       its pin inside the cluster. Run 024's layout had 211 such pins. A
+                                       BUFx4 at each far output pin in the cluster's ECO (run 032, on
+                                       trial) leaves none in flat timing of run 030b's top
+hand-off views                         the slow views read the clusters' scan input setup 20.4 ps below
+                                       the sign-off at SS (134.7 against 155.1 ps on ``scan_in[71]``) and
+                                       the fast views 12.7 ps at FF, over the 5 ps tolerance; with the
+                                       cluster views' checks of run 032 (on trial) the sign-off reads flat
+                                       timing's figures and the engine's fast views stay 13.4 ps below
+top sign-off                           signed off (run 031); the RTL comparison failed once on run 024's
                                        layout (run 024a) and passed when run again, cause not found
 cluster scan port registers            up to 42.7 ps from the mean arrival at SS, against the
                                        specification's 30 ps (release run)
 cluster scan budgets                   missed late in every context, up to 589.6 ps against 0.4 ns
-                                       (``scan_out[14:0]`` of ``u_cluster0``, SS), because they stand in
-                                       series with the engine's own scan budgets
-cluster shift budgets, early           ``report_*`` at -9.5 ps and ``ring_in_*`` at -26.6 ps at FF (run
-                                       024) missed the old minimum of 0; the shift constraints now carry
-                                       the function mode's -40 ps (run 029), met flat on the trial
-                                       build (``report_*`` -7.6 ps, ``ring_in_*`` -24.4 ps, run 030b)
+                                       (``scan_out[14:0]`` of ``u_cluster0``, SS, run 024), because they
+                                       stand in series with the engine's own scan budgets
 =====================================  ====================================================================
 
+Flat timing of run 031 meets setup (+20.6 ps at SS) and hold (+1.2 ps at
+FF) in both modes. The cluster's shift constraints carry the function
+mode's -40 ps minimums (run 029), met flat on run 030b's layout
+(``report_*`` -7.6 ps, ``ring_in_*`` -24.4 ps).
+
 The release run's misses in the top's setup and data slew are closed. Run
-024 reads +25.7 ps of setup at SS and a worst data slew of 304.4 ps at SS
-against the 320 ps limit, on the pins that the top's sign-off checks. Flat timing of run 024 meets hold at every corner
-in both modes (+1.2 ps at FF in function mode and +0.7 ps in shift), where
-the release run missed it by 4.0 ps out of the clusters.
+031 reads +27.5 ps of setup at SS and a worst data slew of 281.5 ps at SS
+against the views' 288 ps at ``u_cluster0/scan_in[0]``, on the pins that
+the top's sign-off checks.
 
 Flat timing counts the top's port budgets from the top's own registers, as
 its sign-off does, joins both levels' parasitics at the cluster pins, and

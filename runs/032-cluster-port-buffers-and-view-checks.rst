@@ -7,7 +7,8 @@ input setup, on run 029's cluster and run 030b's top. Both fixes are on
 trial behind switches that are off by default (``CLUSTER_PORT_BUFFERS``,
 ``CLUSTER_VIEW_CHECKS``), on the branch of commit cd28e46 (the four switches
 of run 030 on). The cluster ran on six threads, its sign-off on four, in a
-clone whose build folder held run 029's base stages.
+clone whose build folder held run 029's base stages: its ECO at commit
+55f0dbd, its views and the hand-off check at ada4672.
 
 Output buffers at the pins
 --------------------------
@@ -191,16 +192,16 @@ timing was read on the ports named (own probe, ``report_checks`` in the
 flat session). Port by port (own probe of the views and the sign-off's
 slack table):
 
-==========  ======  ==============  ========  ===========
-port        corner  engine's views  sign-off  flat timing
-==========  ======  ==============  ========  ===========
-scan_in[30] SS      83.7            82.7      83.5
-scan_in[71] SS      82.4            103.0     103.9
-scan_in[73] SS      126.1           136.1
-scan_in[30] FF      295.6           295.8
-scan_in[71] FF      272.0           287.2     286.8
-scan_in[73] FF      277.6           286.1
-==========  ======  ==============  ========  ===========
+===========  ======  ==============  ========  ===========
+port         corner  engine's views  sign-off  flat timing
+===========  ======  ==============  ========  ===========
+scan_in[30]  SS      83.7            82.7      83.5
+scan_in[71]  SS      82.4            103.0     103.9
+scan_in[73]  SS      126.1           136.1
+scan_in[30]  FF      295.6           295.8
+scan_in[71]  FF      272.0           287.2     286.8
+scan_in[73]  FF      277.6           286.1
+===========  ======  ==============  ========  ===========
 
 The sign-off now reads what flat timing reads within 1 ps on every port
 probed, and the other 15 figures of the check stay within 3.6 ps at each
@@ -214,3 +215,33 @@ the port against 2.5 fF on ``scan_in[30]``), and a view carries that wire
 as one lumped pin capacitance, which slows the chip's driver more than the
 distributed wire does in the sign-off; the fix would be the engine's input
 buffers at its pins, as for the cluster's outputs above.
+
+Both on run 030b's top
+----------------------
+
+In a clone holding run 032's cluster (its routed database, GDS and views
+written with both switches) beside run 030b's top (``eco4``), the whole
+sign-off run of the top, ``signoff run signoff/dfa_engine.toml -j 4``:
+
+::
+
+  SIGNOFF FAIL dfa_engine (not signed off): 27 passed; failed: drc, lvs; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both failures are the combination's, not the design's: the top's GDS was
+streamed with run 029's cluster inside it, and ``drc`` and ``lvs`` each
+stop on ``dfa_cluster is not drawn as in its library`` (the 12 new
+buffers). Every timing, electrical, clock, power and IR check passes, with
+setup +27.5 ps at SS and hold +5.13 ps at FF, and the record's figures are
+run 030b's. The hand-off check, with the engine's views written again on
+this cluster's views and the sign-off's extraction, reads 0 figures
+outside 5 ps at SS (scan input setup 82.4 against 84.7 ps) and 1 at FF
+(272.5 against 285.9 ps, the engine's views on ``scan_in[71]`` as above).
+Scan output setup at SS is now 95.8 ps (``scan_out[24]``), against 112.7
+ps with run 029's cluster, from the new buffer on the way out.
+
+A layout needs the top rebuilt on these views, since its repair read the
+old checks, and a ``make signoff`` from a clean checkout with both
+switches; neither has been run. Both switches stay off by default.
+
+The layout picture of run 032's cluster after its ECO is
+``runs/dfa_cluster-032-eco.png``.

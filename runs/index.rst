@@ -82,6 +82,10 @@ rel    both         fa779c4       release run         -23.1    -46.9    +1.8    
 030    dfa_engine   6db8ac5       sign-off, FAIL      +32.5    0        +5.1    0         0      n/a    3608    n/a
 030b   dfa_engine   eac6ae9       ECO, fourth round   +28.2    0        +5.1    n/a       0      n/a    n/a     n/a
 030b   dfa_engine   eac6ae9       sign-off, PASS      +27.5    0        +5.13   0         0      n/a    3607    n/a
+031    dfa_cluster  cd28e46       sign-off, PASS      +20.6    0        +1.01   0         0      23854  3747    59.0%
+031    dfa_engine   cd28e46       sign-off, PASS      +27.5    0        +5.13   0         0      24791  3607    81.4%
+032a   dfa_cluster  uncommitted   global route, stop  n/a      n/a      n/a     n/a       n/a    n/a    n/a     n/a
+032    dfa_cluster  55f0dbd       sign-off, PASS      +20.2    0        +0.97   0         0      n/a    3748    n/a
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -115,4 +119,6 @@ Records:
 * ``028-cluster-view-limits-rebuild.rst``: pin limits in the cluster views that the top reads and a scan input margin in the cluster's ECO; the cluster signed off (028); the top rebuilt on it, stopped in its first ECO round by three M3 spacing markers at a cluster's edge; both changes on trial, off by default.
 * ``029-cluster-edge-keepout.rst``: a keep-out along the clusters' edges in the top's floorplan (on trial behind ``CLUSTER_EDGE_KEEPOUT``): on M2 and M3 it moved the marker to its own border (029a), on the layer along each edge only it left the routed base without a marker at a cluster; the first ECO round's detailed route did not converge and was stopped; the cluster's shift constraints get the function mode's negative minimums, and run 028's cluster signs off with them (029).
 * ``030-channel-relief.rst``: the first ECO round's markers read (030p): 63 of 66 in the channel between the cluster rows, where the legaliser had piled the repair buffers left over the clusters and global routing filled M2, M4 and M6 to 83 to 91%; the spread of those buffers alone did not route (030a); with the channel derated as well (on trial behind ``TOP_CHANNEL_RELIEF``) the base and all four ECO rounds routed clean, and sign-off failed on one hoisted register's clock pin slew (030); with the hoist held to 30 um the top signs off on trial, and its flat timing meets setup and hold with 3 slew pins left (030b); the release run's cluster signs off with the new shift constraints (030r).
+* ``031-clean-checkout-four-switches.rst``: ``make signoff`` on a clean clone of cd28e46, the four switches of runs 028 to 030 on by default: both levels signed off from one build, their DEFs equal to run 029's cluster and run 030b's top; flat timing meets setup and hold and misses the slew limit on 3 pins, and the hand-off check misses scan input setup by 20.4 ps at SS.
+* ``032-cluster-port-buffers-and-view-checks.rst``: twelve ``scan_out`` drivers 33 to 115 um from their pins; moving the port buffers before placement's repair overflowed global route (032a); a BUFx4 at each far pin in the cluster's ECO (on trial behind ``CLUSTER_PORT_BUFFERS``): the cluster signs off and flat timing of run 030b's top with it passes (032); the cluster views' checks measured with the derates as tables over the pin's slew (on trial behind ``CLUSTER_VIEW_CHECKS``): the top's sign-off reads flat timing's scan input setup within 1 ps, and the hand-off check passes at SS and misses at FF on the engine's own views.
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

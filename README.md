@@ -8,25 +8,49 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: run 026, `make signoff` on a clean clone of commit e607587 with
-an empty `build/`, signs off both levels from one build with the top's ECO
-in four rounds: SIGNOFF PASS for `dfa_cluster` and for `dfa_engine`, 29
-checks each (top: setup +25.7 ps at SS, hold +0.68 ps at FF). Flat timing
-across both levels misses setup by 27.2 ps on one scan input and, since it
-now checks every pin's limits, the 320 ps slew limit on 211 pins at SS, all
-on nets that cross a cluster pin, which neither level's sign-off checks
-(run 027). The design is not closed.
+**Status: run 031, `make signoff` on a clean clone of commit cd28e46 with
+an empty `build/`, signs off both levels from one build with the four
+switches of runs 028 to 030 on by default: SIGNOFF PASS for `dfa_cluster`
+(29 checks) and for `dfa_engine` (29 checks; top: setup +27.5 ps at
+SS, hold +5.13 ps at FF). Its routed DEFs equal run 029's cluster and run
+030b's top byte for byte. Flat timing across both levels meets setup
+(+20.6 ps at SS) and hold (+1.2 ps at FF) in both modes, and misses the
+320 ps slew limit on 3 pins at SS, each the first pin after a cluster's
+`scan_out[10]`; the hand-off check misses scan input setup by 20.4 ps at
+SS. Run 032 found both causes and fixes them on trial, not yet in the
+layout that `make` builds. The design is not closed.
 Release 1.0 (commit fa779c4) signed off the cluster only.**
 
-Run 026 (`runs/026-clean-checkout-fourth-round.rst`) took 315 minutes: 66
-for the cluster and 229 for the top, flows and sign-off runs together,
-beside other runs. Its routed DEFs equal the release run's cluster and runs 023
-and 024's top, round by round, byte for byte, so its top is run 024's
-signed-off database. Of its own checks only flat timing and the hand-off
-check fail, as in run 024, and the bench on both levels' routed netlists
-gives 10.74 bytes per cycle, step 1.00 and verdict 6.
-Run 025, at commit 42f0417 with three ECO rounds, signed off both levels
-from one build (289 minutes, `runs/024-view-margins-round.rst`).
+Run 031 (`runs/031-clean-checkout-four-switches.rst`) took 257
+minutes: 62 for the cluster and 174 for the top, flows and sign-off runs
+together, beside other runs. Of its own checks only flat timing and the
+hand-off check fail, as on run 030b, and the bench on both levels' routed
+netlists gives 10.74 bytes per cycle, step 1.00 and verdict 6.
+
+Run 032 (`runs/032-cluster-port-buffers-and-view-checks.rst`) took up
+both misses on run 029's cluster and run 030b's top, behind two switches
+that are off by default. Twelve of the cluster's `scan_out` drivers stand
+33 to 115 um from their pins, since the chains end where their last
+register stands; the BUFx2 on `scan_out[10]` stood 80 um away, and the
+engine's own 48 um behind the pin took the slew to 442.3 ps.
+`CLUSTER_PORT_BUFFERS=1` puts a BUFx4 at each such pin in the cluster's
+ECO; that cluster signs off (SIGNOFF PASS, 29 checks, setup +20.2 ps, hold
++0.97 ps), and flat timing of run 030b's top with it passes in all six
+sessions, with no pin over a limit. The hand-off check's miss came from
+the cluster views' checks: OpenSTA's model writer leaves every derate out
+and writes each check at no input slew, so the top's sign-off read setup
+from `scan_in[71]` 51 ps better than flat timing. `CLUSTER_VIEW_CHECKS=1`
+measures the checks with the timer, with the cluster's derates, as tables
+over the pin's slew, after reproducing the model writer's 960 checks within
+0.05 ps without them; the top's sign-off then reads flat timing's figures
+within 1 ps on the ports probed, and the hand-off check passes at SS and
+misses at FF by 13.4 ps, on the engine's own views. A top rebuilt on both
+and a `make signoff` from a clean checkout with them have not been run.
+
+Run 026 (`runs/026-clean-checkout-fourth-round.rst`), at commit e607587
+before the four switches, signed off both levels from one build in 315
+minutes; flat timing of that layout missed setup by 27.2 ps on one scan
+input and the slew limit on 211 pins across the cluster pins (run 027).
 
 Run 028 (`runs/028-cluster-view-limits-rebuild.rst`) tried the fixes that
 those misses' causes call for, on both levels. The cluster views that the
@@ -46,7 +70,7 @@ hold at FF) and left two markers of the same kind. On that database, a
 keep-out of two tracks on M2 and M3 along the clusters' edges routed every
 net clean in 18 minutes (trial 028k). Both changes are on trial
 behind `CLUSTER_VIEW_LIMITS=1` and `CLUSTER_ECO_SCAN_MARGIN=1`, off by
-default, and `make` still builds run 026's layout.
+default, and `make` then still built run 026's layout.
 
 Run 029 (`runs/029-cluster-edge-keepout.rst`) put that keep-out into the
 top's floorplan, behind `CLUSTER_EDGE_KEEPOUT=1`, off by default, and ran
@@ -88,9 +112,8 @@ with run 029's cluster). Its flat timing meets setup and hold in both modes
 (+20.6 ps at SS, +1.2 ps at FF) and leaves 3 pins over the slew limit at
 SS, against 211 in run 026's layout, each the first pin after a cluster's
 `scan_out[10]` (worst 442.3 ps); its hand-off check reads the scan input
-setup 20.4 ps below sign-off at SS. The switches stay off until a `make
-signoff` from a clean checkout with them on shows that `make` rebuilds
-this layout.
+setup 20.4 ps below sign-off at SS. The switches stayed off until run 031's
+`make signoff` from a clean checkout with them on rebuilt this layout.
 The release run's cluster signed off with the new shift constraints (run
 030r, SIGNOFF PASS, hold +0.85 ps at FF).
 
@@ -137,34 +160,35 @@ port, and the cluster's own path from the pin to its first scan flop takes
 ## Targets and results
 
 Each row names the run that gave its figures (`runs/index.rst` gives the
-commit). Cluster figures are the sign-off command's, with extracted
-parasitics (run 021d, signed off). Top figures are from run 024's sign-off
-run (signed off), and rest on the cluster's Liberty views; flat timing is
-run 024's. Rows whose figures come from earlier runs name those runs. The SRAM views
+commit). Cluster and top figures are the sign-off command's, with
+extracted parasitics, from run 031 (`make signoff` from a clean checkout,
+both signed off; its cluster is run 029's and its top run 030b's, byte for
+byte); the top's rest on the cluster's Liberty views. Flat timing is run
+031's. Rows whose figures come from earlier runs name those runs. The SRAM views
 are typical only, derated by 10%, so every figure that crosses an SRAM is an
 estimate.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +21.3 ps setup, +0.85 ps hold (signed off); top: +25.7 ps setup at SS, +0.68 ps hold at FF (scan shift), removal in scan shift met (signed off) | runs 021d, 024; both again in run 026 |
-| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; 10.74 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024, 026 (`make routed-figures`) |
-| lane step | 1 cycle per byte | 1.00 on the RTL; 1.00 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024, 026 (`make routed-figures`) |
-| final state to successor's verdict | at most 7 cycles | 6 on the RTL; 6 on the routed netlists of both levels together (runs 023 and 024 top, cluster from the release build) | run 021d; runs 023, 024, 026 (`make routed-figures`) |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +20.6 ps setup at SS, +1.01 ps hold at FF (signed off); top: +27.5 ps setup at SS, +5.13 ps hold at FF, removal in scan shift met (signed off) | run 031 |
+| throughput, back-to-back 1,536-byte packets | at least 10 bytes per cycle | 10.74 on the RTL; 10.74 on the routed netlists of both levels together | run 021d; run 031 (`make routed-figures`) |
+| lane step | 1 cycle per byte | 1.00 on the RTL; 1.00 on the routed netlists of both levels together | run 021d; run 031 (`make routed-figures`) |
+| final state to successor's verdict | at most 7 cycles | 6 on the RTL; 6 on the routed netlists of both levels together | run 021d; run 031 (`make routed-figures`) |
 | cluster utilization | 56% | 56.0% placed, 59.0% routed (tree, hold and repair buffers) | runs 002, 021d |
 | channels between clusters | at most 10 um | 9.97 to 9.99 um | run 021c (`scripts/layout_targets.tcl`) |
-| SLVT share | at most 25% per level | cluster 5.8%, top 5.9% (1,328 of 22,628 cells), both routed | runs 021d, 023 (`scripts/layout_targets.tcl`) |
+| SLVT share | at most 25% per level | cluster 5.8%, top 5.9% (1,328 of 22,628 cells), both routed; the check passes on run 031's layout | runs 021d, 023; run 031 (`scripts/layout_targets.tcl`) |
 | routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, top on M2 to M7, 0 router violations at both | runs 021d, 021c |
-| DRC, LVS | no error beyond a stock block's | cluster: clean; top: clean | runs 021d, 024 |
+| DRC, LVS | no error beyond a stock block's | cluster: clean; top: clean | run 031 |
 | scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops, every chain shifts; top 16 chains of its own, at most 246 flops; all 80 chains shift on the routed netlists | `scripts/scan_shift.py`, run 015 |
 | unknown control outputs after reset | none | none from the second edge of either reset | `scripts/four_state.sh` |
-| cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,830 synthesized, 23,854 routed; top 17,671 of its own synthesized, 25,294 routed | runs 021d, 021c |
+| cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,830 synthesized, 23,854 routed; top 17,861 synthesized (its own cells), 24,791 routed | run 031 |
 | die area | cluster 16,871 um2, top 95,555 um2 | 16,870.5 and 95,554.4 um2 | runs 021d, 021c |
 | SRAMs | 53 | 53 | run 001 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 1.62% (VSS, at `u_cluster2`) and 1.58% (VDD) | runs 021d, 024 |
-| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.2 ps; top: clock pins at most 30.1 ps, data pins at most 304.4 ps, both signed off; flat across both levels: 211 data pins over 320 ps at SS, all on nets that cross a cluster pin, worst 1112.1 ps; not met. Trial build with four switches on: 3 pins, worst 442.3 ps | runs 021d, 024; run 027 (`make flat-timing` on run 024); run 030b, on trial |
-| timing with extracted parasitics, flat across levels | met | run 024: -27.2 ps setup at SS (1 endpoint, `scan_in[27]` into `u_cluster0`, function mode), hold met (+1.2 ps at FF, +0.7 ps in scan shift); not met. Trial build with four switches on: setup +20.6 ps at SS, hold +1.2 ps at FF, both modes | run 024 (`make flat-timing`); run 030b, on trial |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%; top 1.62% | run 031 |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 51.4 ps, data pins at most 284.4 ps; top: clock pins at most 26.7 ps, data pins at most 281.5 ps against the cluster views' 288 ps, both signed off; flat across both levels: 3 data pins over 320 ps at SS, each the first after a cluster's `scan_out[10]`, worst 442.3 ps; not met (run 024's layout: 211 pins). With run 032's cluster on trial: none | run 031 (`make flat-timing`); run 032, on trial |
+| timing with extracted parasitics, flat across levels | met | setup +20.6 ps at SS, hold +1.2 ps at FF, both modes; met | run 031 (`make flat-timing`) |
 | cluster budgets in the four placed contexts | met, or the miss listed | every figure meets its budget but the scan ports' late figures (up to 589.6 ps against 0.4 ns at SS), which stand in series with the engine's scan budgets, and two early figures in scan shift at FF (`report_*` -9.5 ps, `ring_in_*` -26.6 ps against 0) | run 027 (`make flat-timing` on run 024, `doc/integration.rst`) |
-| skew at port registers | 50 ps | cluster 42.5 ps; top 21.9 ps at SS at sign-off | runs 021d, 024 |
+| skew at port registers | 50 ps | cluster 42.5 ps; top 28.4 ps at SS in function mode, at sign-off | run 031 |
 
 ### Closed and open
 
@@ -172,28 +196,27 @@ Closed: the specification, both levels' RTL (frozen, with one recorded
 change in egress), the reference model, the testbench with all runs
 passing on the RTL and on the routed netlists, 100% line and branch
 coverage of the cluster, scan inserted and shifted through every chain at
-both levels, the top signed off (run 024, its ECO in four rounds; run 023
-with three), flat hold across both levels (run 024), the pin order from run
-023's routed top (the fourth round moves no pin), the cluster signed off from its flow with the ECO as its
+both levels, the top signed off (run 031, its ECO in four rounds; runs 024
+and 023 before), flat setup and hold across both levels in both modes (run
+031), the cluster signed off from its flow with the ECO as its
 layout's last step (run 021d, again in the release run), register names
 kept in the top's synthesis and proved on its routed netlist, the
 throughput and both fixed latencies measured by the bench on the routed
-netlists of both levels together (runs 023 and 024), and a
+netlists of both levels together (run 031), and a
 `make signoff` from a clean checkout (the release run).
-Both levels signed off from one clean build (run 026, at commit e607587,
-with the top's ECO in four rounds; run 025 at 42f0417 with three).
+Both levels signed off from one clean build (run 031, at commit cd28e46,
+with the four switches on, flat setup and hold met; run 026 at e607587
+and run 025 at 42f0417 before them).
 
-Open: everything in `signoff/pending`: flat timing, which misses setup
-on `scan_in[27]` and now also the slew limit on 211 pins across the cluster
-pins (run 027), and the hand-off check on `scan_in[27]`, both on the layout
-that `make` builds. On the trial build with four switches on (run 030b)
-flat setup and hold are met and 3 slew pins remain. Run 028's
-trial of the fixes for both (the cluster views' pin limits and the
-cluster ECO's scan margin, with the top rebuilt on them) signed off the
-cluster, and its top stopped in its first ECO round on routing markers at
-a cluster's edge. Run 029's keep-out along the clusters' edges cleared
-those, and its first ECO round then did not converge in the channels; the
-top still has to be routed clean, signed off and timed flat with them.
+Open: everything in `signoff/pending`, on the layout that `make` builds
+(run 031): flat timing, which meets setup and hold and misses the slew
+limit on 3 pins behind the clusters' `scan_out[10]`, and the hand-off
+check, which reads scan input setup 20.4 ps apart at SS and 12.7 ps at FF.
+Run 032's two trial switches fix the first and the SS part of the second
+on run 030b's top with a new cluster; the top has to be rebuilt on that
+cluster and run from a clean checkout before they become the default.
+The engine's own views then still read two scan inputs 13 to 21 ps below
+its sign-off, a cause found by reasoning and not yet tested.
 
 ## Verification
 
