@@ -209,12 +209,16 @@ corner. The check passes at SS only because its two worst ports differ:
 the engine's views read ``scan_in[71]`` 20.6 ps below the sign-off at SS
 and 15.2 ps at FF, and ``scan_in[73]`` 10.0 and 8.5 ps below, while
 ``scan_in[30]`` agrees within 1 ps. That miss lies in the engine's views,
-not in the cluster views. By reasoning, not yet tested: the two ports that
-differ drive long wires with no buffer at the port (23.2 and 14.8 fF at
-the port against 2.5 fF on ``scan_in[30]``), and a view carries that wire
-as one lumped pin capacitance, which slows the chip's driver more than the
-distributed wire does in the sign-off; the fix would be the engine's input
-buffers at its pins, as for the cluster's outputs above.
+not in the cluster views. The two ports that differ drive long wires with
+no buffer at the port (23.2 and 14.8 fF at the port, against 2.5 fF on
+``scan_in[30]``), and the first guess was that the view's lumped pin
+capacitance slows the chip's driver more than the distributed wire does in
+the sign-off. A probe of the check's own session refutes it: at FF the
+chip's BUFx2 takes 30.3 ps into the view's lumped 23.2 fF on
+``scan_in[71]``, against 51.2 ps into the wire in the sign-off. The
+difference therefore lies in the view's own setup check at that port
+(196.0 ps at FF, against the engine's ``clk`` pin), and its cause is not
+found.
 
 Both on run 030b's top
 ----------------------

@@ -216,7 +216,8 @@ Run 032's two trial switches fix the first and the SS part of the second
 on run 030b's top with a new cluster; the top has to be rebuilt on that
 cluster and run from a clean checkout before they become the default.
 The engine's own views then still read two scan inputs 13 to 21 ps below
-its sign-off, a cause found by reasoning and not yet tested.
+its sign-off, in their own setup check at those ports; the cause is not
+found.
 
 ## Verification
 
