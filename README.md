@@ -17,8 +17,10 @@ SS, hold +5.13 ps at FF). Its routed DEFs equal run 029's cluster and run
 (+20.6 ps at SS) and hold (+1.2 ps at FF) in both modes, and misses the
 320 ps slew limit on 3 pins at SS, each the first pin after a cluster's
 `scan_out[10]`; the hand-off check misses scan input setup by 20.4 ps at
-SS. Run 032 found both causes and fixes them on trial, not yet in the
-layout that `make` builds. The design is not closed.
+SS. Run 032 found the causes of both and, on trial and not yet in the
+layout that `make` builds, clears the slew pins and the hand-off check at
+SS; at FF the engine's own views stay 13.4 ps apart. The design is not
+closed.
 Release 1.0 (commit fa779c4) signed off the cluster only.**
 
 Run 031 (`runs/031-clean-checkout-four-switches.rst`) took 257
