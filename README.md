@@ -303,8 +303,10 @@ against a sequential one on random tables, guesses and lengths.
   function mode at both levels, in series; output setup passes at the top
   since the eastern clusters' scan pins stand over the vertical channel
   (run 022).
-* The CI run took 28.0 minutes on a clean clone at commit 4cd6c21 with
-  its signoff runs on three threads beside run 031's top flow. It took 16.5 minutes on a clean clone at commit acbe9a5 with an
+* The CI run (`.ci/run`) took 19.3 minutes on a clean clone at commit
+  d02cb96 with an empty HOME and nothing else running, and 28.0 minutes at
+  4cd6c21 with its sign-off runs on three threads beside run 031's top
+  flow. It took 16.5 minutes on a clean clone at commit acbe9a5 with an
   empty HOME and nothing else running, with the two function runs on six
   threads each (mutant checks 906 and 991 s), against an aim of 20. At four
   threads each it took 28.4 minutes at commit b1fb230, beside run 026's top
