@@ -92,7 +92,8 @@ signoff-cluster: final-cluster
 
 # cluster views for the top, one corner a session
 ABSTRACT_SOURCE ?= 6_final
-# The four switches below are on in the layout; 0 gives back run 026's (runs/030-channel-relief.rst).
+# The six switches below are on in the layout; the first four at 0 give back run 026's (runs/030-channel-relief.rst),
+# the last two at 0 give back run 031's (runs/031-clean-checkout-four-switches.rst).
 # CLUSTER_VIEW_LIMITS gives the cluster views the pin limits of the hand-off views, so that the top's repair buffers the
 # nets across the cluster pins and its sign-off checks them (run 028); CLUSTER_ECO_SCAN_MARGIN gives the cluster ECO's
 # setup repair 650 ps of input delay on the clk scan inputs (run 028).
@@ -107,13 +108,13 @@ CLUSTER_EDGE_KEEPOUT ?= 1
 # with room before legalisation (flow/dfa_engine/spread.tcl), and global routing counts 40% fewer horizontal tracks in
 # the channel (flow/dfa_engine/global_route.tcl) (run 030).
 TOP_CHANNEL_RELIEF ?= 1
-# On trial and off by default: 1 gives each cluster output whose driver stands far from its pin a buffer at the pin in
-# the cluster's ECO (flow/lib/port_buffers.tcl), against the slew that flat timing read behind scan_out[10] (run 030b).
-CLUSTER_PORT_BUFFERS ?= 0
-# On trial and off by default: 1 writes the setup and hold checks of the cluster views' data inputs with the cluster's
-# derates and as tables over the pin's transition (flow/lib/view_checks.tcl), against the 51 ps by which the engine's
-# sign-off read setup from scan_in[71] better through the views than flat timing did (run 030b).
-CLUSTER_VIEW_CHECKS ?= 0
+# CLUSTER_PORT_BUFFERS gives each cluster output whose driver stands far from its pin a buffer at the pin in the
+# cluster's ECO (flow/lib/port_buffers.tcl), against the slew that flat timing read behind scan_out[10] (runs 030b, 032).
+CLUSTER_PORT_BUFFERS ?= 1
+# CLUSTER_VIEW_CHECKS writes the setup and hold checks of the cluster views' data inputs with the cluster's derates and
+# as tables over the pin's transition (flow/lib/view_checks.tcl), against the 51 ps by which the engine's sign-off read
+# setup from scan_in[71] better through the views than flat timing did (runs 030b, 032).
+CLUSTER_VIEW_CHECKS ?= 1
 CLUSTER_VIEWS = $(CLUSTER_RESULTS)/dfa_cluster.lef $(CLUSTER_RESULTS)/dfa_cluster_slow.lib \
   $(CLUSTER_RESULTS)/dfa_cluster_fast.lib $(CLUSTER_RESULTS)/dfa_cluster_typ.lib
 
