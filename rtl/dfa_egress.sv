@@ -17,6 +17,7 @@ module dfa_egress (
 
   // out_ready is the one port input used in its own cycle, because the head
   // entry drives out_valid and out_data. It only selects the head's next value.
+  logic        head_valid;
   logic [6:0]  head_size;
   logic        spare_valid;
   logic [63:0] spare_data;
@@ -33,8 +34,8 @@ module dfa_egress (
   logic [63:0] arrive_data;
   logic [6:0]  arrive_size;
 
-  assign take = out_valid && out_ready;
-  assign head_free = take || !out_valid;
+  assign take = head_valid && out_ready;
+  assign head_free = take || !head_valid;
   assign push_room = !spare_valid && !arrive_valid;
 
   always_ff @(posedge clk) begin
@@ -52,11 +53,11 @@ module dfa_egress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      head_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       if (head_free) begin
-        out_valid <= spare_valid || arrive_valid;
+        head_valid <= spare_valid || arrive_valid;
       end
       if (spare_valid) begin
         spare_valid <= !head_free;
@@ -79,6 +80,10 @@ module dfa_egress (
       spare_size <= arrive_size;
     end
   end
+
+  // The port is gated with the reset, which asserts asynchronously, so that
+  // no result is taken at the first edge of a core reset.
+  assign out_valid = head_valid && rst_n;
 
   // buffer space returns one cycle after the result is taken
   always_ff @(posedge clk) begin

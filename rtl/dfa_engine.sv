@@ -400,7 +400,9 @@ module dfa_engine
   );
 
   // clusters
-  dfa_cluster u_cluster0 (
+  dfa_cluster #(
+    .LANES(LANES)
+  ) u_cluster0 (
     .clk(clk),
     .rst_n(cluster_rst_n),
     .ring_clk(ring_clk),
@@ -433,7 +435,9 @@ module dfa_engine
     .test_mode(test_mode)
   );
 
-  dfa_cluster u_cluster1 (
+  dfa_cluster #(
+    .LANES(LANES)
+  ) u_cluster1 (
     .clk(clk),
     .rst_n(cluster_rst_n),
     .ring_clk(ring_clk),
@@ -466,7 +470,9 @@ module dfa_engine
     .test_mode(test_mode)
   );
 
-  dfa_cluster u_cluster2 (
+  dfa_cluster #(
+    .LANES(LANES)
+  ) u_cluster2 (
     .clk(clk),
     .rst_n(cluster_rst_n),
     .ring_clk(ring_clk),
@@ -499,7 +505,9 @@ module dfa_engine
     .test_mode(test_mode)
   );
 
-  dfa_cluster u_cluster3 (
+  dfa_cluster #(
+    .LANES(LANES)
+  ) u_cluster3 (
     .clk(clk),
     .rst_n(cluster_rst_n),
     .ring_clk(ring_clk),

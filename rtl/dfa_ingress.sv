@@ -26,6 +26,7 @@ module dfa_ingress
   // port registers
   logic         pin_valid;
   logic         pin_taken;
+  logic         ready;
   logic         pin_first;
   logic [127:0] pin_data;
 
@@ -39,7 +40,7 @@ module dfa_ingress
     if (!rst_n) begin
       pin_taken <= 1'b0;
     end else begin
-      pin_taken <= in_ready;
+      pin_taken <= ready;
     end
   end
 
@@ -140,18 +141,22 @@ module dfa_ingress
   logic open_after;
   logic [3:0] occupancy;
 
-  assign occupancy = {1'b0, count} + {3'd0, push} + {3'd0, in_ready};
+  assign occupancy = {1'b0, count} + {3'd0, push} + {3'd0, ready};
   assign room = occupancy <= 4'(DEPTH - 1);
-  assign open_after = remaining_next > {8'd0, in_ready};
+  assign open_after = remaining_next > {8'd0, ready};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      in_ready <= room && (enable || open_after);
+      ready <= room && (enable || open_after);
     end
   end
 
-  assign idle = !in_ready && !beat && remaining == 9'd0 && count == 3'd0;
+  // The port is gated with the reset, which asserts asynchronously, so that
+  // no beat is taken at the first edge of a core reset.
+  assign in_ready = ready && rst_n;
+
+  assign idle = !ready && !beat && remaining == 9'd0 && count == 3'd0;
 
 endmodule

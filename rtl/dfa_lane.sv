@@ -88,6 +88,8 @@ module dfa_lane
   logic pass_accept_q;
   logic [LENGTH_W-1:0] pass_offset_q;
   logic [SEGMENT_W-1:0] compare_index_q;
+  logic segment_end_ahead;
+  logic [SEGMENT_W-1:0] search_above_q;
   logic [STATE_W-1:0] entry_state;
   logic logged_accept;
   logic [LENGTH_W-1:0] logged_offset;
@@ -306,6 +308,18 @@ module dfa_lane
     end
   end
 
+  // The log's accept search reads its start entry two cycles before the result is used, so search_above_q runs two
+  // cycles ahead of compare_index_q. It steps on the segment end that the class stage predicts for two edges later.
+  assign segment_end_ahead = class_valid_q && (class_last_q || (!class_first_q && step_index_q[1:0] == 2'd2));
+
+  always_ff @(posedge step_clk) begin
+    if (order_valid) begin
+      search_above_q <= '0;
+    end else if (segment_end_ahead) begin
+      search_above_q <= search_above_q + SEGMENT_W'(1);
+    end
+  end
+
   dfa_lane_log #(
     .DEPTH(LOG_DEPTH),
     .INDEX_W(SEGMENT_W)
@@ -316,6 +330,7 @@ module dfa_lane
     .scan_en(scan_en),
     .write(segment_end_q),
     .index(compare_index_q),
+    .search_above(search_above_q),
     .write_state(state_q),
     .write_accept(segment_accept_q),
     .write_position(segment_position_q),

@@ -11,6 +11,7 @@ module dfa_lane_log
 
   input  logic write,
   input  logic [INDEX_W-1:0] index,
+  input  logic [INDEX_W-1:0] search_above,
   input  logic [STATE_W-1:0] write_state,
   input  logic write_accept,
   input  logic [1:0] write_position,
@@ -57,12 +58,14 @@ module dfa_lane_log
     assign position[entry] = position_q;
   end
 
-  // first logged accept after the compared entry
+  // The search takes two register stages, so it looks above the entry that the compare will hold when its result
+  // is read (search_above), not above the current one. A last segment of one or two bytes ends within those two
+  // cycles, and a search from the current entry would still see that segment's own first-pass accept.
   always_comb begin
     search_found = 1'b0;
     search_index = '0;
     for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-      if (accept[entry] && INDEX_W'(entry) > index) begin
+      if (accept[entry] && INDEX_W'(entry) > search_above) begin
         search_found = 1'b1;
         search_index = INDEX_W'(entry);
       end

@@ -117,15 +117,21 @@ module dfa_ring_regs
   end
 
   // port registers
+  logic out_word_valid;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
+      out_word_valid <= 1'b0;
       ring_out_start <= 1'b0;
     end else begin
-      ring_out_valid <= word_valid;
+      out_word_valid <= word_valid;
       ring_out_start <= word_start;
     end
   end
+
+  // The valid is gated with the reset, which asserts asynchronously, so that
+  // no word leaves at the first edge of a ring reset.
+  assign ring_out_valid = out_word_valid && ring_rst_n;
 
   always_ff @(posedge ring_clk) begin
     if (data_word && !frame_write) begin

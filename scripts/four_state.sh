@@ -10,14 +10,14 @@ if ! command -v iverilog > /dev/null || ! command -v vvp > /dev/null; then
   exit 2
 fi
 
-# in_ready loses its reset in a copy of the RTL, and the run must then fail
+# the ingress ready register loses its reset in a copy of the RTL, and the run must then fail
 if [ "${1:-}" = "--unreset-ready" ]; then
   rtl=$work/rtl
   rm -rf "$rtl"
   cp -r rtl "$rtl"
-  sed -i "s/^\(\s*\)in_ready <= 1'b0;/\1in_ready <= in_ready;/" "$rtl/dfa_ingress.sv"
-  if ! grep -q "in_ready <= in_ready;" "$rtl/dfa_ingress.sv"; then
-    echo "four_state: FAIL (the reset of in_ready was not found in dfa_ingress.sv)"
+  sed -i "s/^\(\s*\)ready <= 1'b0;/\1ready <= ready;/" "$rtl/dfa_ingress.sv"
+  if ! grep -q "^\s*ready <= ready;" "$rtl/dfa_ingress.sv"; then
+    echo "four_state: FAIL (the reset of the ready register was not found in dfa_ingress.sv)"
     exit 2
   fi
 elif [ $# -gt 0 ]; then

@@ -40,7 +40,8 @@ scan-shift-top-negative:
 four-state:
 	WORK_DIR=$(FOUR_STATE_WORK) scripts/four_state.sh
 
-# in_ready without its reset must be caught while the reset is still asserted
+# An ingress ready register without its reset must be caught. The reset itself holds in_ready low, so the unknown
+# shows from the release of rst_n, still within the run's reset phase, which ends when both resets are released.
 four-state-negative:
 	mkdir -p $(FOUR_STATE_WORK)
 	! WORK_DIR=$(FOUR_STATE_WORK)/negative scripts/four_state.sh --unreset-ready > $(FOUR_STATE_WORK)/negative.log

@@ -2,7 +2,9 @@ export DESIGN_NAME = dfa_engine
 export DESIGN_NICKNAME = dfa_engine
 export PLATFORM = asap7
 
-# The cluster enters as its abstract, so its own sources stay out.
+# The cluster enters as its abstract, so its own sources stay out. Its Liberty cell has no LANES parameter, so slang
+# warns that it drops the top's LANES override (undefined-param-override) and the netlist's cluster instances carry
+# no parameter. The cluster's view must therefore be built at the top's LANES.
 RTL_DIR ?= rtl
 CLUSTER_SOURCES = $(wildcard $(RTL_DIR)/dfa_cluster*.sv $(RTL_DIR)/dfa_lane*.sv) $(RTL_DIR)/dfa_trans_bank.sv $(RTL_DIR)/dfa_class_map.sv
 export VERILOG_FILES = $(filter-out $(CLUSTER_SOURCES), $(sort $(wildcard $(RTL_DIR)/*.sv)))
