@@ -1,7 +1,7 @@
 module dfa_cluster
   import dfa_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = CLUSTER_LANES
 ) (
   input  logic clk,
   input  logic rst_n,

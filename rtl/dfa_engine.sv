@@ -1,7 +1,7 @@
 module dfa_engine
   import dfa_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = CLUSTER_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -400,9 +400,7 @@ module dfa_engine
   );
 
   // clusters
-  dfa_cluster #(
-    .LANES(LANES)
-  ) u_cluster0 (
+  dfa_cluster u_cluster0 (
     .clk(clk),
     .rst_n(cluster_rst_n),
     .ring_clk(ring_clk),
@@ -435,9 +433,7 @@ module dfa_engine
     .test_mode(test_mode)
   );
 
-  dfa_cluster #(
-    .LANES(LANES)
-  ) u_cluster1 (
+  dfa_cluster u_cluster1 (
     .clk(clk),
     .rst_n(cluster_rst_n),
     .ring_clk(ring_clk),
@@ -470,9 +466,7 @@ module dfa_engine
     .test_mode(test_mode)
   );
 
-  dfa_cluster #(
-    .LANES(LANES)
-  ) u_cluster2 (
+  dfa_cluster u_cluster2 (
     .clk(clk),
     .rst_n(cluster_rst_n),
     .ring_clk(ring_clk),
@@ -505,9 +499,7 @@ module dfa_engine
     .test_mode(test_mode)
   );
 
-  dfa_cluster #(
-    .LANES(LANES)
-  ) u_cluster3 (
+  dfa_cluster u_cluster3 (
     .clk(clk),
     .rst_n(cluster_rst_n),
     .ring_clk(ring_clk),

@@ -9,6 +9,11 @@ package dfa_pkg;
   localparam int MAX_PACKET_BYTES = 4096;
   localparam int CLUSTERS = 4;
 
+  // lanes per cluster, 3 to 6
+  // Both levels take their default from here, so that the clusters always match the top: the cluster is hardened
+  // and read as a Liberty cell at the top, which can carry no parameter.
+  localparam int CLUSTER_LANES = 4;
+
   // report kinds
   localparam logic [1:0] REPORT_FIRST = 2'd0;
   localparam logic [1:0] REPORT_CONVERGED = 2'd1;
