@@ -1,4 +1,10 @@
-# output buffers at the pins, on trial (CLUSTER_PORT_BUFFERS in the Makefile)
+source $::env(FLOW_LIB)/eco_repairs.tcl
+
+# data slew on the extraction
+# 320 ps is the cell library's max_transition, the limit that sign-off applies (flow/lib/eco_repairs.tcl).
+split_slow_nets 320 0.8 16 BUFx4
+
+# output buffers at the pins (CLUSTER_PORT_BUFFERS in the Makefile)
 # They add cells, so they stand here, after the slew repair on global routes (flow/lib/eco.tcl).
 # The chains are stitched by location and end where their last register stands, while the scan_out pins lie together
 # on the north edge: in run 029's database twelve scan_out drivers stood 33 to 115 um from their pins. The drivers stay

@@ -1117,3 +1117,99 @@ proc indexed_on_row {x y} {
   }
   return 0
 }
+
+# split loads of slow nets
+# A strong driver does not help where the routed tree among many loads is itself slow: in run 034's cluster the
+# scan_en branch net3334, a BUFx16f with 45 loads over 28 um of lane 2's log, read 14 ps at the driver and 547 ps at SS
+# at its far loads on the extraction, which the slew repair on global routes had passed. Each net with an input pin over
+# the fraction of the limit on the extraction gets its loads split into groups of at most group_size, taken in order
+# along the longer side of their box, each group behind a buffer of the driver's flavour on the free row nearest the
+# group's centre. Returns the nets treated.
+proc split_slow_nets {limit_ps fraction group_size buffer_size} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bound [expr {$limit_ps * $fraction}]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK} ||
+          ![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $bound} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {![info exists ::split_buffers]} {
+    set ::split_buffers 0
+  }
+  set treated {}
+  foreach net [dict values $nets] {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+    if {$driver eq "NULL" || [llength $loads] < 2 || [llength [$net getBTerms]]} {
+      utl::warn FLW 137 "[$net getName]: its loads are not split"
+      continue
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis 1
+    if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
+      set axis 2
+    }
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
+    set per_group [expr {([llength $loads] + $groups - 1) / $groups}]
+    set flavour R
+    regexp {_ASAP7_75t_([A-Z]+)$} [[[$driver getInst] getMaster] getName] -> flavour
+    for {set first 0} {$first < [llength $loads]} {incr first $per_group} {
+      set group [lrange $loads $first [expr {$first + $per_group - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $group {
+        lassign $load name x y
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+          utl::error FLW 138 "no pin $name in the timing graph"
+        }
+        lappend pins $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set point [nearest_row_point [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] [expr {20 * $units}]]
+      if {$point eq {}} {
+        utl::warn FLW 139 "[$net getName]: no free row near a group of its loads"
+        continue
+      }
+      set name split_buffer_$::split_buffers
+      set count [llength [$block getInsts]]
+      insert_buffer -buffer_cell ${buffer_size}_ASAP7_75t_$flavour -load_pins $pins \
+        -location [list [expr {double([lindex $point 0]) / $units}] [expr {double([lindex $point 1]) / $units}]] \
+        -buffer_name $name -net_name ${name}_net
+      if {[llength [$block getInsts]] != $count + 1} {
+        utl::error FLW 140 "[$net getName]: the buffer $name was not inserted"
+      }
+      incr ::split_buffers
+    }
+    lappend treated [$net getName]
+    utl::info FLW 141 "[$net getName]: [llength $loads] loads behind $groups buffers"
+  }
+  utl::info FLW 142 "[dict size $nets] nets over [format %.0f $bound] ps of slew: [llength $treated] split"
+  return $treated
+}
