@@ -12,7 +12,8 @@ Terms
 ========  ==============================================================
 symbol    meaning
 ========  ==============================================================
-``N``     lanes per cluster, the parameter ``LANES`` (3 to 6, planned 4)
+``N``     lanes per cluster, the parameter ``LANES`` (3 to 6, planned 4), whose
+          default ``CLUSTER_LANES`` in ``dfa_pkg`` sets both levels
 ``T``     lanes in the engine, 4 x ``N``
 ``L``     packet length in bytes, 1 to 4096
 ``C``     chunk length in bytes, 16 x ceil(L / (16 x T))
@@ -31,6 +32,10 @@ Every input is registered at the pin, and every output comes from a
 register, except the scan ports, which are stitched after synthesis, and
 ``out_ready``. ``out_ready`` only selects the next value of the egress output
 register, because a registered copy would let one result be taken twice.
+``in_ready``, ``out_valid`` and ``ring_out_valid`` leave their register
+through an AND with the synchronized reset of their domain. That reset is
+asserted asynchronously, so each of them is already low at the first clock
+edge at which its reset is low, and no transfer completes at that edge.
 
 =====================  =====  =====  ============  ==========================================
 port                   dir    width  clock         function
@@ -62,8 +67,8 @@ Ingress
 -------
 
 A transfer happens on a rising ``clk`` edge with ``in_valid`` and ``in_ready``
-both high. ``in_ready`` is a register output and does not depend on the
-inputs in the same cycle. A packet is one descriptor beat (``in_first`` = 1)
+both high. ``in_ready`` comes from a register and does not depend on the
+other inputs in the same cycle. A packet is one descriptor beat (``in_first`` = 1)
 followed by ceil(L / 16) data beats (``in_first`` = 0). Data beat b carries
 packet bytes 16b to 16b + 15, byte 16b + i in ``in_data[8i+7:8i]``. Bytes of
 the last beat past L are ignored.
@@ -86,7 +91,8 @@ Framing rules:
 case                                             outcome
 ===============================================  ======================================================
 L = 0 or L > 4096                                no scan; the data beats up to the next descriptor are
-                                                 discarded; result with status 1
+                                                 discarded without being counted, and are taken only
+                                                 while the enable is set; result with status 1
 descriptor before ceil(L / 16) data beats        the incomplete packet is not scanned; result with
                                                  status 2; the new descriptor starts the next packet
 more data beats than ceil(L / 16)                the extra beats are discarded and counted in ERRORS
@@ -99,7 +105,8 @@ after a core reset                               every beat is discarded, withou
 the packet queue or the bank port is busy. Clearing the enable stops ingress
 at a packet boundary. The data beats of a packet whose descriptor was taken
 are still taken, and no further descriptor is taken until the enable is set
-again. Beats that are discarded are taken like any other. ``in_ready`` is
+again. A descriptor that ends a short packet is still taken, and its packet
+is scanned. Beats that are discarded are taken like any other. ``in_ready`` is
 low from the first edge at which ``rst_n`` is low until the engine has left
 reset. With the enable set, ``in_ready`` rises exactly at the 8th rising
 ``clk`` edge after the first edge that samples ``rst_n`` high, and a beat
@@ -156,7 +163,8 @@ class map          64           28 bits     row r = byte[7:2]; entry byte[1:0] i
                                             7e+6:7e; the class is the entry's low 5 bits
 =================  ===========  ==========  ===============================================
 
-Tables keep their contents through both resets. Their contents after power-up
+A class row write uses the low 6 bits of its address. Tables keep their
+contents through both resets. Their contents after power-up
 are undefined until written.
 
 Control ring
@@ -199,7 +207,8 @@ Rules for every node:
 * A word with start = 0 that is not expected by an open frame is passed on
   and otherwise ignored.
 * A header always ends an unfinished frame, which then has no effect.
-* After either reset a node ignores words until the next header.
+* After a ring reset a node ignores words until the next header. A core
+  reset does not affect the ring nodes.
 * A valid word that arrives while ``ring_rst_n`` is low is lost, and
   ``ring_out_valid`` is 0 during the reset. The reset reaches the last
   cluster three ``ring_clk`` edges after the entry stage, so a word is taken
@@ -214,10 +223,13 @@ Rules for every node:
 engine is stopped. The decision is taken once for each frame, where it enters
 the engine, before cluster 0. A transition row, class row or GUESS write is
 refused there, and its refused bit set, unless the STATUS stopped bit (as
-seen in ``ring_clk``) is 1, the last CTRL write that passed the entry left
-the enable clear, and at least 16 ``ring_clk`` cycles have passed since the
-last CTRL write passed the entry. A refused frame changes nothing in any
-node, and sets STATUS.refused. A write frame that arrives with its refused
+seen in ``ring_clk``) is 1, the last CTRL write that passed the entry wrote 0
+to the enable bit, and the frame's header enters the entry stage at least 17
+``ring_clk`` cycles after that write's data word did. A ring reset counts as
+such a write, at the first ``ring_clk`` edge that samples ``ring_rst_n``
+high. The refusal is decided at the header, so a refused frame that the next
+header ends early still sets STATUS.refused. A refused frame changes nothing
+in any node, and sets STATUS.refused. A write frame that arrives with its refused
 bit already set is treated as refused. Read frames are never refused, and
 leave with their header unchanged.
 
@@ -245,7 +257,7 @@ addr     name        access  fields
 0x01     CTRL        RW      0 enable; 1 clear errors (write 1, reads 0)
 0x02     STATUS      RO      0 stopped; 1 overrun; 2 refused
 0x03     GUESS       RW      6:0 guess state G
-0x04     PACKETS     RO      packets judged since the last core reset, their results
+0x04     PACKETS     RO      packets judged since the last core reset, status 1 and 2
                              included, low 16 bits
 0x05     ERRORS      RO      results with status 1 or 2, and beats discarded outside a
                              packet (extra beats, beats with no packet open), since
@@ -253,12 +265,13 @@ addr     name        access  fields
 =======  ==========  ======  ========================================================
 
 Other addresses read 0, and writes to them or to RO registers do nothing.
+Bits outside the fields read 0, and writes to them are ignored.
 A register read frame leaves the engine with its data word replaced by the
 register's value. PACKETS and ERRORS count in ``clk``, and the ring reads
 them only while STATUS.stopped is 1; otherwise they read 0.
 
 A CTRL write that sets the enable while STATUS.overrun is 1 leaves the
-enable clear. Writing 1 to CTRL bit 1 clears STATUS.overrun and
+enable clear, also when the same write clears the errors. Writing 1 to CTRL bit 1 clears STATUS.overrun and
 STATUS.refused. The ring reset clears CTRL, GUESS, overrun and refused.
 
 **Enable and stopped.** The enable crosses into ``clk`` through a two-flop
@@ -403,8 +416,16 @@ of segment k loads the lane's final state register in cycle t + R + 4(k + 1).
 A rescan that does not converge is compared at the end of its last segment,
 and loads its final state in cycle t + R + m for a chunk of m bytes. Its
 report then takes the same path as a first-pass report. So in a packet in
-which the rescans of lanes g to g + k - 1 do not converge, each further
-non-converging lane adds exactly 6 + R + C cycles to the packet's latency.
+which the rescans of lanes g to g + k - 1 do not converge, the chain adds
+exactly 6 + R + C cycles a lane after its first rescan order. That order can
+move by up to N - 1 cycles from packet to packet, with the lane that the
+cluster's feed served last, because the feed serves its lanes in turn from
+the lane after that one, across packets too.
+
+A packet is judged only once every word read for it has returned, which can
+delay its result by up to 8 cycles after the last report at N = 4. A lane
+whose rescan converges can leave up to two word reads in flight, and a
+cluster's reads wait their turn with the packet writer at the bank.
 
 Where requests meet
 -------------------

@@ -23,7 +23,7 @@ item                name
 top level           ``dfa_engine``
 partition           ``dfa_cluster``, instances ``u_cluster0`` to ``u_cluster3``
 lane                ``dfa_lane``, ``LANES`` instances per cluster
-sizing parameter    ``LANES``, lanes per cluster: 4, accepted 3 to 6
+sizing parameter    ``LANES``, lanes per cluster: 4, accepted 3 to 6, set for both levels by ``CLUSTER_LANES`` in ``dfa_pkg``
 clocks              ``clk`` (core, 1.0 GHz), ``ring_clk`` (control ring, 200 MHz, asynchronous)
 resets              ``rst_n`` (core), ``ring_rst_n`` (ring), both active low
 modes               ``func``, and ``shift`` with both clock ports at the 100 MHz shift clock
@@ -188,7 +188,7 @@ The handshake takes at most 8 ``ring_clk`` cycles: 1 to raise the request, 3
 acknowledge, and the same again for the return to idle, of which the
 ``clk`` side takes under one ``ring_clk`` cycle. Table row frames are
 therefore spaced by at least 10 ``ring_clk`` cycles, and a row that arrives
-earlier is dropped and flagged.
+while a cluster still holds the previous one is dropped and flagged.
 
 Clocks, resets and test
 -----------------------
@@ -626,13 +626,25 @@ rescan restart and 16 bytes                     20
 report and final verdict                        3
 ==============================================  =======
 
-That is 138 cycles, or 11.1 bytes per cycle against the goal of 10, a margin
-of about 11%. The testbench's workload run measures 143 cycles a packet after
-warm-up, 10.74 bytes per cycle, on the RTL and on each level's routed netlist
-(runs 011, 015). The five cycles between the count and the measurement were
-not examined. Every packet whose rescans all converge in one round takes this
-time. Each further round adds the verdict path, the restart and the rescan's
-length. Throughput follows the lane count.
+That is 138 cycles of the packet's own steps. The worst packet that the goal
+covers has every rescan meet its log at the end of its fourth segment, and
+the testbench's workload run measures that case: 152 cycles a packet after
+warm-up, or 10.11 bytes per cycle against the goal of 10, a margin of 1%.
+The 14 cycles between the count and the measurement have not been broken
+down. Each further round adds the verdict path, the restart and the
+rescan's length.
+
+Throughput follows the lane count. The same workload gives at each accepted
+count:
+
+=====  ===============  ===============
+lanes  cycles a packet  bytes per cycle
+=====  ===============  ===============
+3      181.0            8.49
+4      152.0            10.11
+5      138.3            11.11
+6      133.9            11.47
+=====  ===============  ===============
 
 Verification
 ------------
