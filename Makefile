@@ -42,8 +42,8 @@ STAGE ?= 3_3_place_gp
 .PHONY: all synth-cluster floorplan-cluster place-cluster cluster route-cluster final-cluster signoff-cluster
 .PHONY: abstract-cluster cluster-views
 .PHONY: synth-top floorplan-top place-top top route-top final-top signoff-top ci-flow check-floorplan check-floorplan-negative images clean
-.PHONY: check-layout-targets check-layout-targets-negative pin-order handoff handoff-check handoff-check-negative port-clocks signoff
-.PHONY: ci ci-model ci-engine ci-cluster ci-layout
+.PHONY: check-layout-targets check-layout-targets-negative handoff handoff-check handoff-check-negative port-clocks signoff
+.PHONY: ci ci-model ci-engine ci-cluster ci-layout lint lint-negative
 
 # a view that a failed session left half written must not pass for a finished one
 .DELETE_ON_ERROR:
@@ -51,15 +51,15 @@ STAGE ?= 3_3_place_gp
 all: top
 
 # cluster
-synth-cluster:
+synth-cluster: lint
 	$(CLUSTER_PLACE) synth
 
 # ORFS has no rule for 2_1_floorplan.sdc, which its floorplan target needs, so that step is made first
-floorplan-cluster:
+floorplan-cluster: lint
 	$(CLUSTER_PLACE) 2_1_floorplan
 	$(CLUSTER_PLACE) floorplan
 
-place-cluster:
+place-cluster: lint
 	$(CLUSTER_PLACE) 2_1_floorplan
 	$(CLUSTER_PLACE) floorplan
 	$(CLUSTER_PLACE) $(CLUSTER_BASE)/3_3_place_gp.odb
@@ -84,7 +84,8 @@ final-cluster: route-cluster
 	$(MAKE) --no-print-directory $(CLUSTER_ECO_ODB)
 
 $(CLUSTER_ECO_ODB): $(CLUSTER_BASE)/6_final.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl \
-  flow/lib/port_buffers.tcl flow/dfa_cluster/eco_edits.tcl flow/dfa_cluster/eco_repair_edits.tcl constraints/dfa_cluster_func.sdc
+  flow/lib/port_buffers.tcl flow/lib/eco_repairs.tcl flow/dfa_cluster/eco_edits.tcl flow/dfa_cluster/eco_repair_edits.tcl \
+  constraints/dfa_cluster_func.sdc
 	$(MAKE) --no-print-directory eco-cluster ECO_HOLD_MARGIN=3 ECO_SPEF_DIR=none ECO_CLUSTER_SCAN_MARGIN=$(CLUSTER_ECO_SCAN_MARGIN)
 
 signoff-cluster: final-cluster
@@ -140,7 +141,7 @@ $(CLUSTER_VIEWS) &: $(CLUSTER_RESULTS)/$(ABSTRACT_SOURCE).odb flow/dfa_cluster/a
 	  CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
 
 # top
-synth-top: abstract-cluster
+synth-top: lint abstract-cluster
 	$(TOP) synth
 
 floorplan-top: synth-top
@@ -233,6 +234,33 @@ check-floorplan-negative:
 	! FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=dfa_cluster CHECK_ODB=$(CLUSTER_BASE)/$(STAGE).odb CHECK_CONFIG=build/check_negative.mk \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl > build/check_negative.log 2>&1
 	grep -q '^MISS  MAX_ROUTING_LAYER M7 is M5' build/check_negative.log
+
+# RTL lint at every accepted lane count, cluster included
+# Verilator stops on any warning, so a port connected at the wrong width stops the build. Each count is set in a copy
+# of the package, from which both levels take their LANES, as a build at that count would.
+LINT_LANES = 3 4 5 6
+LINT_WORK = build/lint
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
+LINT_SOURCES = $(filter-out $(RTL_DIR)/dfa_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
+  sim/fakeram7_64x28.sv sim/fakeregfile_64x64.sv
+LINT = verilator --lint-only --timescale 1ns/1ps -Wno-SPECIFYIGN -Wwarn-PINMISSING -Wwarn-PINCONNECTEMPTY \
+  -Wwarn-PINNOCONNECT -v $(KIT_VERILOG)/fakeram_256x64.v -v $(KIT_VERILOG)/fakeram_256x128.v \
+  -v $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+lint:
+	for lanes in $(LINT_LANES); do \
+	  mkdir -p $(LINT_WORK)/$$lanes; \
+	  sed "s/^\( *localparam int CLUSTER_LANES = \)[0-9]*;/\1$$lanes;/" $(RTL_DIR)/dfa_pkg.sv > $(LINT_WORK)/$$lanes/dfa_pkg.sv; \
+	  grep -q "^ *localparam int CLUSTER_LANES = $$lanes;" $(LINT_WORK)/$$lanes/dfa_pkg.sv || exit 1; \
+	  $(LINT) $(LINT_WORK)/$$lanes/dfa_pkg.sv $(LINT_SOURCES) --top-module dfa_engine || exit 1; \
+	  $(LINT) $(LINT_WORK)/$$lanes/dfa_pkg.sv $(LINT_SOURCES) --top-module dfa_cluster || exit 1; \
+	done
+
+# A top set to 6 lanes over clusters of the package's 4 must stop on its port widths.
+lint-negative:
+	mkdir -p $(LINT_WORK)
+	! $(LINT) $(RTL_DIR)/dfa_pkg.sv $(LINT_SOURCES) --top-module dfa_engine -GLANES=6 > $(LINT_WORK)/negative.log 2>&1
+	grep -q "^%Warning-WIDTHTRUNC: $(RTL_DIR)/dfa_engine.sv:.*'order_valid' expects 4 bits" $(LINT_WORK)/negative.log
 
 # hand-off views of both levels, from their routed databases and the sign-off run's extraction
 # The sign-off run extracts each level once per corner, so the views, parasitics and constraints are all timed on what
@@ -387,7 +415,7 @@ handoff-check-negative: $(call view_pair,fast) $(CLOCKS)/dfa_engine_SS.tsv
 # Every step runs even when one before it fails (a level's SIGNOFF FAIL verdict among them), so that one run gives
 # every result; each step's outcome is printed at the end, and the target fails if any step failed.
 SIGNOFF_STEPS = signoff-cluster signoff-top handoff flat-timing check-layout-targets scan-shift-cluster scan-shift-top \
-  four-state port-clocks handoff-check routed-figures
+  four-state port-clocks handoff-check routed-figures publish-check
 
 signoff:
 	@mkdir -p build; rm -f build/signoff-steps.txt; failed=""; \
@@ -412,23 +440,11 @@ check-layout-targets-negative:
 	WORK_DIR=build/layout_targets_negative CLUSTER_ODB=$(CLUSTER_BASE)/3_place.odb \
 	  TOP_ODB=$(TOP_BASE)/$(TOP_STAGE).odb NUM_CORES=$(NUM_CORES) tests/layout_targets_negative.sh
 
-# the published pin order, from the routed top
-# Name the run, for example PIN_ORDER_RUN=015. Its flow commit is read from the run index, and a run that is not in the
-# index yet takes the checkout's own commit.
-PIN_ORDER_RUN ?=
-PIN_ORDER_COMMIT ?= $(shell git rev-parse --verify --quiet --short \
-  "$(or $(shell awk '$$1 == "$(PIN_ORDER_RUN)" && $$2 == "dfa_engine" { print $$3 }' runs/index.rst),HEAD)^{commit}")
-
-pin-order:
-	test -n "$(PIN_ORDER_RUN)" || { echo "pin-order: name the run of the routed top, PIN_ORDER_RUN=NNN"; exit 1; }
-	test -n "$(PIN_ORDER_COMMIT)" || { echo "pin-order: no commit found for run $(PIN_ORDER_RUN)"; exit 1; }
-	PIN_ORDER_ODB=$(TOP_RESULTS)/6_final.odb PIN_ORDER_RST=doc/pin_order.rst PIN_ORDER_RUN=$(PIN_ORDER_RUN) \
-	  PIN_ORDER_COMMIT=$(PIN_ORDER_COMMIT) openroad -exit -no_init -no_splash -threads 2 scripts/pin_order.tcl
-
 # flat timing across both levels, from the sign-off runs' netlists and parasitics
 include scripts/flat_timing.mk
 include scripts/own_checks.mk
 include scripts/eco.mk
+include scripts/publish.mk
 
 # continuous integration: the function checks run beside the layout steps
 # The two function runs take most of the time, in their mutant checks (1,701 and 1,597 s at four threads each on a
@@ -438,10 +454,11 @@ SIGNOFF_CI = build/signoff-ci
 CI_SIGNOFF_THREADS = 6
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-model ci-engine ci-cluster ci-layout
+	$(MAKE) --no-print-directory -j 4 ci-model ci-engine ci-cluster ci-layout bench-lanes
 
-ci-model:
+ci-model: lint
 	python3 model/dfa_model.py selftest
+	$(MAKE) --no-print-directory lint-negative
 	$(MAKE) --no-print-directory four-state four-state-negative
 
 ci-engine:
@@ -450,10 +467,18 @@ ci-engine:
 ci-cluster:
 	signoff run signoff/dfa_cluster.toml -j $(CI_SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/dfa_cluster
 
+# the bench's lane-dependent runs at the lane counts that the sign-off bench cannot set
+.PHONY: bench-lanes
+BENCH_LANES_THREADS ?= 3
+
+bench-lanes:
+	WORK_DIR=build/bench_lanes THREADS=$(BENCH_LANES_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/bench_lanes.sh 3 5 6
+
 # The top is synthesized against cluster views from detailed placement, which is enough for its early check.
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory check-floorplan-negative
 	sh tests/view_checks_test.sh build/view_checks_test
+	sh tests/publish_check_test.sh build/publish_check_test
 	signoff run signoff/dfa_cluster.toml -j 4 --early $(CLUSTER_BASE)/3_3_place_gp.odb --out $(SIGNOFF_CI)/dfa_cluster.early
 	$(MAKE) --no-print-directory synth-top ABSTRACT_SOURCE=3_place CLUSTER_VARIANT=base
 	signoff run signoff/dfa_engine.toml -j 4 --early $(TOP_BASE)/1_2_yosys.v --out $(SIGNOFF_CI)/dfa_engine.early

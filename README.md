@@ -347,13 +347,13 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make place-cluster`, `make place-top` | through global placement |
 | `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the fourth of four ECO rounds (flow variant `eco4`) |
 | `make signoff-cluster`, `make signoff-top` | a level to GDS and its whole `signoff run` |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views, flat timing and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views, flat timing, the project's own checks and the comparison of the published layout figures with the build |
 | `make handoff` | for each level: GDS, LEF abstract, routed netlist, parasitics per corner, constraints per mode, and a late and early Liberty pair per corner with transition limits on the inputs and capacitance limits on the outputs, in `build/handoff` |
 | `make flat-timing` | flat timing across both levels, per corner and mode, from the sign-off runs' netlists and parasitics, with every pin's slew and capacitance limit, and the cluster's budgets measured in its four placed contexts (`build/flat_timing/budgets.rst`); `flat-timing-slew-negative` shows it failing on the top's wires at twenty times their resistance |
 | `make check-layout-targets` | cluster utilization, channels, SLVT share, outline, mesh and clock gates |
 | `make scan-shift-cluster`, `make scan-shift-top`, `make four-state` | scan shift through every chain, and the four-state run from an unknown start; each has a `-negative` target |
 | `make eco-cluster`, `make eco-top` | the timing ECO on a level's routed database, as a flow variant |
-| `make pin-order PIN_ORDER_RUN=NNN` | the published pin order, from the routed top of the named run |
+| `make publish`, `make publish-check` | the layout figures of the integration notes (pin order, port slacks, clock arrivals, cluster budgets, flat timing, view agreement, scan chains, supply) written from the build into `doc/published`, or written into `build/published` and compared with it; `tests/publish_check_test.sh` shows the check failing on one changed figure and on missing inputs |
 | `make images` | pictures of both levels' final databases, at most 256 colours, as committed in `runs/` |
 | `make port-clocks` | clock arrival and skew at the port registers of every interface of both levels, per corner |
 | `make routed-figures` | the bench's `workload` and `latency` runs on the top's routed netlist with the cluster's in all four instances, in Verilator, with the throughput and both fixed latencies held to their targets; `-negative` shows it failing on a copy of the top whose ingress takes a beat every second cycle, and on a missing netlist |
