@@ -11,8 +11,8 @@ gds = "build/dfa_cluster/results/asap7/dfa_cluster/eco/6_final.gds"
 [frozen]
 start = "build/dfa_cluster/results/asap7/dfa_cluster/base/6_final.odb"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["hold3685", "input243"]
-reason = "the ECO raises these two buffers on the path from scan_in[11] to its chain's first register, and legalizing the larger cells moves them; every other start cell keeps its place"
+except = ["_19235_"]
+reason = "the ECO's setup repair raises this inverter on lane 0's report state from INVx1 to INVx2, and legalizing the larger cell moves it 0.27 um; every other start cell keeps its place"
 
 [[mode]]
 name = "func"

@@ -255,23 +255,35 @@ module dfa_engine_tb;
     guess_state = dfa_states[random32() % states];
   endfunction
 
-  // state 0 of the list is the guess and is never entered; sync_byte takes every state to state 1
+  // States 0 to 4 of the list are the true set and 5 to 9 the guess set, with the guess state 5. Every class but
+  // that of sync_byte permutes each set within itself, so a first pass from the guess meets the true path only
+  // behind sync_byte, which takes every state to state 0.
   logic [7:0] sync_byte;
 
   function automatic void build_workload_dfa();
+    int order [$];
     clear_wanted();
-    pick_states(6);
+    pick_states(10);
     pick_bytes(4, 32);
     sync_byte = alphabet[random32() % alphabet.size()];
+    for (int klass = 0; klass < 32; klass++)
+      for (int group = 0; group < 2; group++) begin
+        order = '{0, 1, 2, 3, 4};
+        for (int index = 4; index > 0; index--) begin
+          int other = int'(random32() % (index + 1));
+          int keep = order[index];
+          order[index] = order[other];
+          order[other] = keep;
+        end
+        for (int index = 0; index < 5; index++)
+          set_trans(dfa_states[5 * group + index], klass, dfa_states[5 * group + order[index]], chance(2));
+      end
     foreach (dfa_states[index])
-      for (int klass = 0; klass < 32; klass++)
-        set_trans(dfa_states[index], klass, dfa_states[random_range(1, 5)], chance(2));
-    foreach (dfa_states[index])
-      set_trans(dfa_states[index], int'(want_class[sync_byte][4:0]), dfa_states[1], 1'b0);
+      set_trans(dfa_states[index], int'(want_class[sync_byte][4:0]), dfa_states[0], 1'b0);
     for (int index = 0; index < alphabet.size(); index++)
       if (alphabet[index] != sync_byte && want_class[alphabet[index]][4:0] == want_class[sync_byte][4:0])
         want_class[alphabet[index]][4:0] = want_class[sync_byte][4:0] ^ 5'd1;
-    guess_state = dfa_states[0];
+    guess_state = dfa_states[5];
   endfunction
 
   // neutral, to_guess and to_other bytes; probe bytes add an accept and a change of state
@@ -398,6 +410,72 @@ module dfa_engine_tb;
     guess_state = dfa_states[0];
   endfunction
 
+  // keep_byte keeps both states, mark_byte keeps them and accepts from B alone, own_byte keeps them and accepts from
+  // A alone, join_byte leads both to B, and marked_join_byte does so and accepts from B alone. The guess is B, so a
+  // lane past lane 0 of a packet started in A rescans from A and meets its log behind the first join.
+  localparam logic [6:0] SEGMENT_A = 7'd61;
+  localparam logic [6:0] SEGMENT_B = 7'd66;
+  logic [7:0] keep_byte;
+  logic [7:0] mark_byte;
+  logic [7:0] own_byte;
+  logic [7:0] join_byte;
+  logic [7:0] marked_join_byte;
+
+  function automatic void build_segment_dfa();
+    int row;
+    clear_wanted();
+    dfa_states.push_back(SEGMENT_A);
+    dfa_states.push_back(SEGMENT_B);
+    foreach (dfa_states[index])
+      for (int klass = 0; klass < 32; klass++) set_trans(dfa_states[index], klass, dfa_states[index], 1'b0);
+    row = int'(random32() % 64);
+    keep_byte = 8'(4 * row);
+    mark_byte = 8'(4 * row + 1);
+    own_byte = 8'(4 * row + 2);
+    join_byte = 8'(4 * row + 3);
+    set_class(keep_byte, 0);
+    set_class(mark_byte, 9);
+    set_class(own_byte, 18);
+    set_class(join_byte, 27);
+    marked_join_byte = 8'(4 * ((row + 1) % 64));
+    for (int entry = 0; entry < 4; entry++) set_class(8'(marked_join_byte + entry), entry == 0 ? 30 : 0);
+    set_trans(SEGMENT_A, 30, SEGMENT_B, 1'b0);
+    set_trans(SEGMENT_B, 30, SEGMENT_B, 1'b1);
+    set_trans(SEGMENT_B, 9, SEGMENT_B, 1'b1);
+    set_trans(SEGMENT_A, 18, SEGMENT_A, 1'b1);
+    set_trans(SEGMENT_A, 27, SEGMENT_B, 1'b0);
+    guess_state = SEGMENT_B;
+  endfunction
+
+  // swap_byte exchanges A and B, merge_byte leads both to A, mark_byte keeps them and accepts from B alone, and
+  // keep_byte keeps them. The guess is A, so a rescan from B meets its log only behind the first merge_byte of its
+  // chunk.
+  localparam logic [6:0] SWAP_A = 7'd115;
+  localparam logic [6:0] SWAP_B = 7'd29;
+
+  function automatic void build_swap_dfa();
+    int row;
+    clear_wanted();
+    dfa_states.push_back(SWAP_A);
+    dfa_states.push_back(SWAP_B);
+    foreach (dfa_states[index])
+      for (int klass = 0; klass < 32; klass++) set_trans(dfa_states[index], klass, dfa_states[index], 1'b0);
+    row = int'(random32() % 64);
+    keep_byte = 8'(4 * row);
+    swap_byte = 8'(4 * row + 1);
+    merge_byte = 8'(4 * row + 2);
+    mark_byte = 8'(4 * row + 3);
+    set_class(keep_byte, 3);
+    set_class(swap_byte, 12);
+    set_class(merge_byte, 21);
+    set_class(mark_byte, 30);
+    set_trans(SWAP_A, 12, SWAP_B, 1'b0);
+    set_trans(SWAP_B, 12, SWAP_A, 1'b0);
+    set_trans(SWAP_B, 21, SWAP_A, 1'b0);
+    set_trans(SWAP_B, 30, SWAP_B, 1'b1);
+    guess_state = SWAP_A;
+  endfunction
+
   // reference scan
 
   byte unsigned packet_bytes [0:8191];
@@ -460,6 +538,8 @@ module dfa_engine_tb;
   int unsigned rst_high_edges = 0;
   int unsigned first_beat_cycle = 0;
   bit first_beat_descriptor = 1'b0;
+  logic [127:0] first_beat_data;
+  int unsigned first_edge_takes = 0;
   int unsigned ready_drops = 0;
   int unsigned ready_rise_cycle = 0;
   int unsigned ready_rise_edge = 0;
@@ -485,6 +565,11 @@ module dfa_engine_tb;
     if (!rst_n) begin
       rst_low_edges++;
       rst_high_edges = 0;
+      if (rst_low_edges == 1 && in_ready)
+        fail($sformatf("in_ready high at the first clk edge of a core reset, in_valid %b", in_valid));
+      if (rst_low_edges == 1 && out_valid)
+        fail($sformatf("out_valid high at the first clk edge of a core reset, out_ready %b", out_ready));
+      if (rst_low_edges == 1 && in_valid && in_ready) first_edge_takes++;
       if (rst_low_edges >= 2 && in_ready) fail("in_ready high during core reset");
       if (rst_low_edges >= 2 && out_valid) fail("out_valid high during core reset");
       monitor_silent = 1'b1;
@@ -513,6 +598,7 @@ module dfa_engine_tb;
         if (watch_first_beat) begin
           first_beat_cycle = cycle;
           first_beat_descriptor = in_first;
+          first_beat_data = in_data;
           watch_first_beat = 1'b0;
         end
         if (in_first && descriptors_barred)
@@ -763,6 +849,7 @@ module dfa_engine_tb;
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_low_edges++;
+      if (ring_low_edges == 1 && ring_out_valid) fail("ring_out_valid high at the first ring_clk edge of a ring reset");
       if (ring_low_edges >= 2 && ring_out_valid) fail("ring_out_valid high during ring reset");
       bar_descriptors();
       foreach (pending_frames[index]) frame_lost[pending_frames[index].id] = 1'b1;
@@ -1019,14 +1106,18 @@ module dfa_engine_tb;
     start_engine();
   endtask
 
+  // a build for another lane count names it with +lanes, so that a copy which kept 4 lanes fails
   task automatic read_id();
     logic [15:0] id_value;
+    int expected_lanes = 0;
     reg_read(REG_ID, id_value);
     if (id_value[15:4] !== 12'hdf1 || id_value[3:0] < 3 || id_value[3:0] > 6)
       fail($sformatf("ID reads %h", id_value));
     else
       lanes = int'(id_value[3:0]);
     total_lanes = 4 * lanes;
+    if ($value$plusargs("lanes=%d", expected_lanes) && expected_lanes != lanes)
+      fail($sformatf("ID gives %0d lanes, the build %0d", lanes, expected_lanes));
   endtask
 
   // every accepted packet is judged once stopped, taken or not
@@ -1092,29 +1183,35 @@ module dfa_engine_tb;
     end
   endtask
 
+  // Every lane but lane 0 rescans once and meets its log at the end of segment 3, the latest that the
+  // throughput goal allows, because the only sync_byte of a chunk is one of its bytes 12 to 15.
   task automatic test_workload();
     int packets = 40;
     int warm = 8;
-    real rate;
+    int chunk = chunk_of(1536);
+    real rate, period;
     build_workload_dfa();
     load_and_start();
     ready_percent = 100;
     gap_percent = 0;
     taken_cycles.delete();
     for (int packet = 0; packet < packets; packet++) begin
-      int chunk = chunk_of(1536);
       fill_random(1536);
       for (int index = 0; index < 1536; index++)
         if (send_bytes[index] == sync_byte) send_bytes[index] = sync_byte ^ 8'd1;
-      for (int lane = 0; lane < 1536 / chunk; lane++) send_bytes[lane * chunk + random_range(0, 15)] = sync_byte;
-      send_legal(1536, dfa_states[random_range(1, 5)]);
+      for (int lane = 0; lane * chunk < 1536; lane++) send_bytes[lane * chunk + random_range(12, 15)] = sync_byte;
+      send_legal(1536, dfa_states[random_range(0, 4)]);
     end
     drain(20000);
     if (taken_cycles.size() == packets) begin
-      rate = 1536.0 * real'(packets - 1 - warm) / real'(taken_cycles[packets - 1] - taken_cycles[warm]);
-      $display("workload: %0d packets of 1536 bytes, %0d cycles a packet after warm-up", packets,
-               (taken_cycles[packets - 1] - taken_cycles[warm]) / (packets - 1 - warm));
+      period = real'(taken_cycles[packets - 1] - taken_cycles[warm]) / real'(packets - 1 - warm);
+      rate = 1536.0 / period;
+      $display("workload: %0d packets of 1536 bytes at %0d lanes, rescans meeting the log in segment 3", packets,
+               lanes);
+      $display("FIGURE cycles_per_packet %0.1f", period);
       $display("FIGURE bytes_per_cycle %0.2f", rate);
+      // the goal of 10 bytes per cycle is set for 4 lanes alone
+      if (lanes == 4 && rate < 10.0) fail($sformatf("%0.2f bytes per cycle, goal 10", rate));
     end else begin
       fail("workload results missing");
     end
@@ -1271,8 +1368,30 @@ module dfa_engine_tb;
 
   task automatic test_lengths();
     int lengths [$] = '{1, 16, 17, 255, 256, 4096, 2, 3, 4, 5, 15, 31, 33, 100, 257, 1000, 1536, 2047, 4095};
+    logic [6:0] random_guess;
     build_random_dfa(5, 6, 4);
+    random_guess = guess_state;
+
+    // each lane of each cluster in turn the last taking lane, in chunks of 16 bytes, one packet at a time
+    guess_state = dfa_states[0];
     load_and_start();
+    ready_percent = 100;
+    gap_percent = 0;
+    for (int lane = 0; lane < total_lanes; lane++) begin
+      int taken = results_taken;
+      fill_random(16 * (lane + 1));
+      send_legal(16 * (lane + 1), dfa_states[0]);
+      drain(2000);
+      if (results_taken == taken) begin
+        fail($sformatf("no result for %0d bytes, whose last taking lane is lane %0d of cluster %0d", 16 * (lane + 1),
+                       lane % lanes, lane / lanes));
+        break;
+      end
+    end
+
+    stop_engine();
+    guess_state = random_guess;
+    start_engine();
     ready_percent = 70;
     gap_percent = 5;
     foreach (lengths[index]) begin
@@ -1294,8 +1413,76 @@ module dfa_engine_tb;
     end
     drain(50000);
     run_directed();
+    segment_cases();
     stop_engine();
     check_counters();
+  endtask
+
+  // Rescans in chunks of 16 bytes that meet the log in the last segment of the packet, of 1 to 4 bytes, behind a
+  // first-pass accept in that segment or the one before, then the controls: the rescan's own accept there, a meeting
+  // in a middle segment, and a logged accept behind the meeting.
+  task automatic segment_cases();
+    int stale [$] = '{30, 46, 62, 94, 126, 29, 45, 61, 31, 32, 47, 48};
+    int joins [$] = '{29, 45, 61, 93, 125, 30, 31, 32};
+    int own [$] = '{30, 46, 29, 32};
+    int ahead [$] = '{31, 47, 31, 47, 27, 23, 63, 27, 63};
+    int count = 0;
+    int errors = error_count;
+    stop_engine();
+    build_segment_dfa();
+    load_rows();
+    start_engine();
+    ready_percent = 100;
+    gap_percent = 0;
+    foreach (stale[index]) begin
+      for (int position = 0; position < stale[index]; position++) send_bytes[position] = keep_byte;
+      send_bytes[stale[index] - 2] = mark_byte;
+      send_bytes[stale[index] - 1] = join_byte;
+      send_legal(stale[index], SEGMENT_A);
+      count++;
+    end
+    foreach (joins[index]) begin
+      for (int position = 0; position < joins[index]; position++) send_bytes[position] = keep_byte;
+      send_bytes[joins[index] - 1] = marked_join_byte;
+      send_legal(joins[index], SEGMENT_A);
+      count++;
+    end
+    foreach (own[index]) begin
+      for (int position = 0; position < own[index]; position++) send_bytes[position] = keep_byte;
+      send_bytes[own[index] - 2] = own_byte;
+      send_bytes[own[index] - 1] = join_byte;
+      send_legal(own[index], SEGMENT_A);
+      count++;
+    end
+
+    // lane 1 of 48 bytes meets its log in segment 1, then in segment 0 ahead of a logged accept in segment 3
+    for (int position = 0; position < 48; position++) send_bytes[position] = keep_byte;
+    send_bytes[20] = mark_byte;
+    send_bytes[21] = join_byte;
+    send_legal(48, SEGMENT_A);
+    send_bytes[20] = keep_byte;
+    send_bytes[21] = keep_byte;
+    send_bytes[17] = join_byte;
+    send_bytes[30] = mark_byte;
+    send_legal(48, SEGMENT_A);
+
+    // A last lane of 7, 11 or 15 bytes ends its first pass on the third byte of a segment, and its rescan starts
+    // with that index still in the step register. It meets its log in segment k and the only accept of the packet
+    // is logged in segment k + 1, which the search misses if it starts one entry too high.
+    foreach (ahead[index]) begin
+      int length = ahead[index];
+      int base = 16 * ((length - 1) / 16);
+      int meet = index < 2 ? 0 : random_range(0, (length - base) / 4 - 1);
+      int mark = base + 4 * (meet + 1) + (index < 2 ? 0 : random_range(0, 3));
+      for (int position = 0; position < length; position++) send_bytes[position] = keep_byte;
+      send_bytes[base + 4 * meet + (index < 2 ? 0 : random_range(0, 3))] = join_byte;
+      send_bytes[mark < length ? mark : length - 1] = mark_byte;
+      send_legal(length, SEGMENT_A);
+    end
+    drain(20000);
+    $display("segments: %0d packets whose last lane meets its log a segment ahead of the only accept", ahead.size());
+    $display("segments: %0d packets meeting the log in their last segment, 2 in a middle segment, %0d errors", count,
+             error_count - errors);
   endtask
 
   task automatic test_illegal();
@@ -1357,7 +1544,43 @@ module dfa_engine_tb;
     start_engine();
     random_packets(12, 1536);
     drain(100000);
+    test_long_chunks();
     test_deep();
+  endtask
+
+  // About 2% of the bytes swap or merge the states. A third of the chunks have no merge_byte, and another third none
+  // in their first 260 bytes, so that at 3 lanes rescans meet the log beyond its 64th entry or not at all. One
+  // mark_byte in a random lane past lane 0 shows in the match whether the state there is right.
+  task automatic test_long_chunks();
+    int lengths [$] = '{3206, 4096, 4096, 3900, 4096, 3500, 4096, 4096};
+    int errors = error_count;
+    int unsigned begin_cycle;
+    stop_engine();
+    build_swap_dfa();
+    load_rows();
+    start_engine();
+    ready_percent = 100;
+    gap_percent = 0;
+    begin_cycle = cycle;
+    foreach (lengths[index]) begin
+      int length = lengths[index];
+      int chunk = chunk_of(length);
+      for (int position = 0; position < length; position++) begin
+        int draw = int'(random32() % 100);
+        send_bytes[position] = draw == 0 ? swap_byte : draw == 1 ? merge_byte : keep_byte;
+      end
+      for (int lane = 1; lane * chunk < length; lane++) begin
+        int clear = chance(50) ? chunk : 260;
+        if (chance(67))
+          for (int position = lane * chunk; position < lane * chunk + clear && position < length; position++)
+            if (send_bytes[position] == merge_byte) send_bytes[position] = keep_byte;
+      end
+      send_bytes[random_range(chunk, length - 1)] = mark_byte;
+      send_legal(length, SWAP_B);
+    end
+    drain(100000);
+    $display("long chunks: %0d packets of up to 4096 bytes in chunks of %0d bytes, in %0d cycles, %0d errors",
+             lengths.size(), chunk_of(4096), cycle - begin_cycle, error_count - errors);
   endtask
 
   localparam int MEET_EARLY = 0;
@@ -1881,11 +2104,62 @@ module dfa_engine_tb;
     $display("core_reset: in_ready rose at most %0d cycles after the release, %0d descriptors taken in that cycle",
              latest_rise, first_cycle_descriptors);
     if (first_cycle_descriptors == 0) fail("no descriptor met the first cycle after a core reset");
+    reset_behind_beats();
     stop_engine();
     check_counters();
     start_engine();
     random_packets(5, 1024);
     drain(30000);
+  endtask
+
+  // rst_n falls 300 ps after an edge behind which a beat waits with in_ready high, in traffic at full rate. The
+  // first edge of the reset must not take that beat, and the source offers it again until in_ready rises.
+  task automatic reset_behind_beats();
+    int held_descriptors = 0;
+    int takes_before = first_edge_takes;
+    ready_percent = 100;
+    gap_percent = 0;
+    traffic_max_length = 64;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    for (int round = 0; round < 12; round++) begin
+      logic [127:0] held_data;
+      bit held_first;
+      int unsigned waited = 0;
+      repeat (random_range(20, 200)) @(posedge clk);
+      forever begin
+        @(posedge clk);
+        #(0.3 * clk_period);
+        waited++;
+        if ((in_valid && in_ready) || waited > 2000) break;
+      end
+      if (waited > 2000) begin
+        fail("no beat offered at full rate");
+        break;
+      end
+      rst_n = 1'b0;
+
+      // the driver puts the next beat on at the falling edge, so the beat held is the one seen at the next edge
+      @(posedge clk);
+      held_data = in_data;
+      held_first = in_first;
+      #(clk_period * real'(CORE_RESET_CYCLES - 1) + 0.3 * clk_period);
+      rst_n = 1'b1;
+      wait (!watch_ready_rise);
+      repeat (2) @(posedge clk);
+      if (watch_first_beat || first_beat_cycle != ready_rise_cycle || first_beat_descriptor != held_first
+          || first_beat_data !== held_data)
+        fail($sformatf("beat held through the core reset (%s) was not the first beat taken after it",
+                       held_first ? "descriptor" : "data"));
+      if (held_first) held_descriptors++;
+    end
+    stop_traffic();
+    drain(50000);
+    $display("core_reset: 12 resets 300 ps behind an edge with a beat waiting, %0d of them a descriptor",
+             held_descriptors);
+    $display("core_reset: %0d beats taken at the first edge of those resets", first_edge_takes - takes_before);
   endtask
 
   // a read whose header is sampled by the first edge from which every node takes words
@@ -1939,10 +2213,40 @@ module dfa_engine_tb;
       stop_traffic();
       drain(50000);
     end
+    reset_behind_words();
+    wait_stopped(20000);
+    start_engine();
     random_packets(6, 2048);
     drain(30000);
     stop_engine();
     check_counters();
+  endtask
+
+  // ring_rst_n falls 5% to 45% of a ring_clk period after an edge behind which a word of back-to-back read frames
+  // leaves, so the first edge of the reset finds that word still in the output register.
+  task automatic reset_behind_words();
+    int rounds = 8;
+    for (int round = 0; round < rounds; round++) begin
+      int words = random_range(7, 24);
+      for (int word = 0; word < words; word++) begin
+        @(negedge ring_clk);
+        if (word % 2 == 0) void'(register_frame({OP_READ, 3'b000, REG_ID}, 64'h0));
+        ring_in_valid = 1'b1;
+        ring_in_start = word % 2 == 0;
+        ring_in_data = word % 2 == 0 ? {OP_READ, 3'b000, REG_ID} : 16'(random32());
+      end
+      @(posedge ring_clk);
+      #(ring_period * (0.05 + 0.4 * real'(random32() % 100) / 100.0));
+      if (!ring_out_valid) fail("no word leaving on ring_out ahead of the ring reset");
+      ring_rst_n = 1'b0;
+      ring_in_valid = 1'b0;
+      #(ring_period * real'(RING_RESET_CYCLES));
+      ring_rst_n = 1'b1;
+      last_ctrl_write = ring_cycle;
+      last_row_end = 0;
+      repeat (RING_FIRST_EDGE) @(posedge ring_clk);
+    end
+    $display("ring_reset: %0d resets a fraction of a period behind an edge with a word leaving", rounds);
   endtask
 
   // probes every lane for the row {state 0, group 0}; returns the lanes that hold the new row
