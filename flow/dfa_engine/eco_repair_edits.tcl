@@ -15,7 +15,8 @@ if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
 
 # removal in scan shift
 # Run 021c missed removal at the ring reset synchronizer by 60.1 ps at SS in scan shift (flow/lib/eco_repairs.tcl).
-delay_reset_removal $::env(SHIFT_SDC) {rst_n ring_rst_n} 10 BUFx2_ASAP7_75t_R 8
+# Run 034 needed more than 8 buffers at FF, each about 10.6 ps, so up to 12 are allowed.
+delay_reset_removal $::env(SHIFT_SDC) {rst_n ring_rst_n} 10 BUFx2_ASAP7_75t_R 12
 
 # data slew on the extraction
 # 320 ps is the cell library's max_transition, the limit that sign-off applies.
