@@ -7,9 +7,12 @@ placed instances of ``dfa_cluster``. Its signals are routed on M2 to M7, and
 its supply mesh on M8 and M9, whose M9 straps are the supply pins. The
 ports, fields and protocols are given in the Interface chapter.
 
-The layout figures in this chapter are those of run NNN. Every one of them
-stands in a table that is generated from that layout's build (see Published
-figures), and every timing figure is read with extracted parasitics. The
+Every layout figure in this chapter stands in a table that ``make
+publish`` generates from the build (see Published figures), and every
+timing figure is read with extracted parasitics. The tables have not yet
+been generated from run 034, the first layout of the current RTL, whose top
+was not finished: the pin order list is still run 023's, and the other
+tables are missing. The
 SRAM views are typical only and derated by 10%, so every timing, power and
 drop figure is an estimate.
 

@@ -86,6 +86,10 @@ rel    both         fa779c4       release run         -23.1    -46.9    +1.8    
 031    dfa_engine   cd28e46       sign-off, PASS      +27.5    0        +5.13   0         0      24791  3607    81.4%
 032a   dfa_cluster  uncommitted   global route, stop  n/a      n/a      n/a     n/a       n/a    n/a    n/a     n/a
 032    dfa_cluster  55f0dbd       sign-off, PASS      +20.2    0        +0.97   0         0      n/a    3748    n/a
+033    dfa_cluster  0fc14dc       ECO, stopped        n/a      n/a      n/a     n/a       n/a    n/a    n/a     n/a
+034a   dfa_cluster  dab3aef       sign-off, FAIL      +107.0   0        +2.09   0         0      n/a    3773    59.2%
+034    dfa_cluster  c4507d7       sign-off, PASS      +107.0   0        +2.45   0         0      24273  3774    59.2%
+034    dfa_engine   2156313       ECO round 1, stop   n/a      n/a      n/a     0         5      n/a    n/a     n/a
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -121,4 +125,5 @@ Records:
 * ``030-channel-relief.rst``: the first ECO round's markers read (030p): 63 of 66 in the channel between the cluster rows, where the legaliser had piled the repair buffers left over the clusters and global routing filled M2, M4 and M6 to 83 to 91%; the spread of those buffers alone did not route (030a); with the channel derated as well (on trial behind ``TOP_CHANNEL_RELIEF``) the base and all four ECO rounds routed clean, and sign-off failed on one hoisted register's clock pin slew (030); with the hoist held to 30 um the top signs off on trial, and its flat timing meets setup and hold with 3 slew pins left (030b); the release run's cluster signs off with the new shift constraints (030r).
 * ``031-clean-checkout-four-switches.rst``: ``make signoff`` on a clean clone of cd28e46, the four switches of runs 028 to 030 on by default: both levels signed off from one build, their DEFs equal to run 029's cluster and run 030b's top; flat timing meets setup and hold and misses the slew limit on 3 pins, and the hand-off check misses scan input setup by 20.4 ps at SS.
 * ``032-cluster-port-buffers-and-view-checks.rst``: twelve ``scan_out`` drivers 33 to 115 um from their pins; moving the port buffers before placement's repair overflowed global route (032a); a BUFx4 at each far pin in the cluster's ECO (on trial behind ``CLUSTER_PORT_BUFFERS``): the cluster signs off and flat timing of run 030b's top with it passes (032); the cluster views' checks measured with the derates as tables over the pin's slew (on trial behind ``CLUSTER_VIEW_CHECKS``): the top's sign-off reads flat timing's scan input setup within 1 ps, and the hand-off check passes at SS and misses at FF on the engine's own views.
+* ``034-rtl-mends-clean-build.rst``: the RTL mends (lane count from the package, the lane log's look-ahead search, ports gated with their reset) laid out from a clean clone; the cluster's first sign-off failed on one slow ``scan_en`` branch (034a), its ECO now splits the loads of slow nets, and it signs off (034); the top's first ECO round stopped on the scan-shift removal count, and its second start was left unfinished at the end of the session. Run 033, the earlier RTL with the six switches, was stopped.
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

@@ -1,20 +1,21 @@
 name,figure,value
-dfa_cluster,bench_bytes_per_cycle,10.74
+dfa_cluster,bench_bytes_per_cycle,10.11
+dfa_cluster,bench_cycles_per_packet,152
 dfa_cluster,bench_step_cycles,1
 dfa_cluster,bench_verdict_cycles,6
-dfa_cluster,cell_area_um2,3746.58
+dfa_cluster,cell_area_um2,3774.09
 dfa_cluster,core_area_um2,16566.4
 dfa_cluster,die_area_um2,16870.5
 dfa_cluster,excepted_endpoints,304
 dfa_cluster,exceptions,12
-dfa_cluster,hold_slack_ns,0.000846
+dfa_cluster,hold_slack_ns,0.002446
 dfa_cluster,max_delays_ns,11
 dfa_cluster,period_ns,1
-dfa_cluster,power_mw,66.8892
-dfa_cluster,setup_slack_ns,0.021259
-dfa_cluster,synth_cells,19830
-dfa_cluster,timed_endpoints,23112
-dfa_cluster,wire_length_um,186732
+dfa_cluster,power_mw,66.7032
+dfa_cluster,setup_slack_ns,0.107032
+dfa_cluster,synth_cells,19987
+dfa_cluster,timed_endpoints,23208
+dfa_cluster,wire_length_um,182722
 dfa_engine,bench_bytes_per_cycle,10.74
 dfa_engine,bench_step_cycles,1
 dfa_engine,bench_verdict_cycles,6
