@@ -18,6 +18,13 @@ if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
 # Run 034 needed more than 8 buffers at FF, each about 10.6 ps, so up to 12 are allowed.
 delay_reset_removal $::env(SHIFT_SDC) {rst_n ring_rst_n} 10 BUFx2_ASAP7_75t_R 12
 
+# recovery against removal, in the fifth round (ECO_RESET_WINDOW, Makefile)
+# Run 035's fourth round left recovery at SS at -19.0 ps behind the core reset's ten removal buffers, which the setup
+# steps of rounds 2 to 4 had raised to BUFx16f, and removal at FF in scan shift at +62.8 ps (flow/lib/eco_repairs.tcl).
+if {[info exists ::env(ECO_RESET_WINDOW)] && $::env(ECO_RESET_WINDOW) eq "1"} {
+  trim_reset_removal $::env(SDC_FILE) $::env(SHIFT_SDC) {rst_n ring_rst_n} removal_delay_ 10
+}
+
 # data slew on the extraction
 # 320 ps is the cell library's max_transition, the limit that sign-off applies.
 # Later rounds raise a driver that is already the strong buffer once more, to BUFx16f, and move input buffers that
@@ -41,6 +48,12 @@ if {[env_var_exists_and_non_empty ECO_EDITS_TCL]} {
   if {[info exists ::env(ECO_CLUSTER_PIN_SLEW)] && $::env(ECO_CLUSTER_PIN_SLEW) eq "1"} {
     lappend repeated {*}[repeat_cluster_pin_nets 320 0.9 170]
     lappend repeated {*}[buffer_cluster_output_pins scan_out* 40 $repeated]
+  }
+  # The fifth round puts repeaters on the nets into cluster pins over the bound alone (ECO_CLUSTER_PIN_REPEATERS,
+  # Makefile): run 035's sign-off read u_cluster2/scan_en at 327 ps at SS against the view's 288 ps, at the end of a
+  # BUFx16f's wire of about 280 um.
+  if {[info exists ::env(ECO_CLUSTER_PIN_REPEATERS)] && $::env(ECO_CLUSTER_PIN_REPEATERS) eq "1"} {
+    lappend repeated {*}[repeat_cluster_pin_nets 320 0.9 170]
   }
   strengthen_slow_nets 320 0.9 BUFx16f $repeated
 }

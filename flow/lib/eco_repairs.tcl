@@ -93,6 +93,154 @@ proc delay_reset_removal {shift_sdc ports margin_ps buffer_cell max_buffers} {
   return $count
 }
 
+# reset recovery against removal
+# The first round counts the removal buffers at FF in scan shift, each as the BUFx2 that it inserts, on a session in
+# which their placement is not yet legal, and later rounds' setup steps raise them, so a chain can end longer than
+# removal needs and late for recovery: in run 035 the engine's sign-off read recovery at SS in the function mode at
+# -19.0 ps from rst_n to the core reset synchronizer, behind ten BUFx16f, where removal at FF in scan shift held
+# +62.8 ps. Each chain whose recovery slack is under the margin loses its last buffers, those nearest its pins, as many
+# as give the largest smaller one of its two slacks: recovery at SS in both modes and removal at FF in scan shift, each
+# read with its mode's constraints alone in a session of its own on the database before the edits
+# (flow/lib/reset_window.tcl), from which the change that each buffer makes is its own delay there.
+proc reset_window_session {corner sdc check ports prefix} {
+  set libs [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+  if {[info exists ::signoff_spef] && [dict size $::signoff_spef]} {
+    set spef [dict get $::signoff_spef $corner]
+  } else {
+    set spef $::env(EXTRACT_SPEF)
+  }
+  set env_vars [list WINDOW_LIBS $libs WINDOW_ODB $::env(ECO_SOURCE_ODB) WINDOW_SPEF $spef WINDOW_SDC $sdc \
+    WINDOW_CHECK $check WINDOW_PORTS $ports WINDOW_PREFIX $prefix]
+  foreach {name value} $env_vars {
+    set ::env($name) $value
+  }
+  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 \
+    $::env(FLOW_LIB)/reset_window.tcl 2>@1} output]
+  foreach {name value} $env_vars {
+    unset ::env($name)
+  }
+  set pins [dict create]
+  set buffers [dict create]
+  set done 0
+  foreach line [split $output "\n"] {
+    if {[regexp {^reset_window: pin (\S+) (-?[0-9.]+)$} $line -> name value]} {
+      dict set pins $name $value
+    } elseif {[regexp {^reset_window: buffer (\S+) (-?[0-9.]+)$} $line -> name value]} {
+      dict set buffers $name $value
+    } elseif {$line eq "reset_window: done"} {
+      set done 1
+    }
+  }
+  if {$failed || !$done} {
+    puts $output
+    utl::error FLW 143 "the reset window session at $corner on $sdc ($check) failed"
+  }
+  return [list $pins $buffers]
+}
+
+proc remove_chain_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {[llength [$out_net getBTerms]]} {
+    utl::error FLW 144 "[$inst getName] drives a port"
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc trim_reset_removal {func_sdc shift_sdc ports prefix margin_ps} {
+  set recovery [dict create]
+  set late_delay [dict create]
+  foreach sdc [list $func_sdc $shift_sdc] {
+    lassign [reset_window_session slow $sdc max $ports $prefix] pins buffers
+    dict for {name slack} $pins {
+      if {![dict exists $recovery $name] || $slack < [dict get $recovery $name]} {
+        dict set recovery $name $slack
+      }
+    }
+    set late_delay [dict merge $late_delay $buffers]
+  }
+  lassign [reset_window_session fast $shift_sdc min $ports $prefix] removal early_delay
+  # chains, from the buffer nearest the pins back to the first one
+  set block [ord::get_db_block]
+  set chains [dict create]
+  set chain_pins [dict create]
+  foreach name [reset_async_pins $ports] {
+    set split [string last / $name]
+    set net [[[$block findInst [string range $name 0 [expr {$split - 1}]]] findITerm \
+      [string range $name [expr {$split + 1}] end]] getNet]
+    set chain {}
+    while 1 {
+      set driver [net_driver_iterm $net]
+      if {$driver eq "NULL" || ![string match $prefix* [[$driver getInst] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      lappend chain [$inst getName]
+      set net [[$inst findITerm A] getNet]
+    }
+    if {[llength $chain]} {
+      dict set chains [lindex $chain 0] $chain
+      dict lappend chain_pins [lindex $chain 0] $name
+    }
+  }
+  set removed 0
+  dict for {last chain} $chains {
+    set pins [dict get $chain_pins $last]
+    set late 1e9
+    set early 1e9
+    foreach pin $pins {
+      if {![dict exists $removal $pin]} {
+        utl::error FLW 145 "$pin has no removal check at FF in scan shift"
+      }
+      if {[dict exists $recovery $pin]} {
+        set late [expr {min($late, [dict get $recovery $pin])}]
+      }
+      set early [expr {min($early, [dict get $removal $pin])}]
+    }
+    if {$late >= $margin_ps} {
+      continue
+    }
+    set best 0
+    set best_score [expr {min($late, $early)}]
+    set gain 0.0
+    set loss 0.0
+    set index 0
+    foreach name $chain {
+      incr index
+      if {![dict exists $late_delay $name] || ![dict exists $early_delay $name]} {
+        utl::error FLW 146 "no delay of $name at both corners"
+      }
+      set gain [expr {$gain + [dict get $late_delay $name]}]
+      set loss [expr {$loss + [dict get $early_delay $name]}]
+      set score [expr {min($late + $gain, $early - $loss)}]
+      if {$score > $best_score} {
+        set best $index
+        set best_score $score
+        set best_gain $gain
+        set best_loss $loss
+      }
+    }
+    if {$best == 0} {
+      utl::warn FLW 147 [format "%s: recovery %.1f ps and removal %.1f ps, and no buffer taken out helps" $last $late $early]
+      continue
+    }
+    foreach name [lrange $chain 0 [expr {$best - 1}]] {
+      remove_chain_buffer [$block findInst $name]
+    }
+    incr removed $best
+    utl::info FLW 148 [format "%d of %d buffers taken out in front of %s: recovery %.1f to %.1f ps at SS, removal %.1f to %.1f ps at FF" \
+      $best [llength $chain] [join $pins ", "] $late [expr {$late + $best_gain}] $early [expr {$early - $best_loss}]]
+  }
+  return $removed
+}
+
 # strong drivers for slow nets
 # The resizer repairs slew on the global route's parasitics, and sign-off's extraction of the routed wires can read
 # more: in run 021c a 166 um net along the horizontal channel, driven by a BUFx3, reached 388 ps at SS against 320 ps.

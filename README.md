@@ -175,7 +175,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make bench-lanes` | the bench's `lengths`, `rounds`, `workload`, `latency` and `core_reset` runs at 3, 5 and 6 lanes, each on a copy of the RTL whose package sets that count, with the throughput at each |
 | `make synth-cluster`, `make synth-top` | synthesis |
 | `make place-cluster`, `make place-top` | through global placement |
-| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the fourth of four ECO rounds (flow variant `eco4`) |
+| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the fifth of five ECO rounds (flow variant `eco5`) |
 | `make signoff-cluster`, `make signoff-top` | a level to GDS and its whole `signoff run` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views, flat timing, the project's own checks and the comparison of the published layout figures with the build |
 | `make handoff` | for each level: GDS, LEF abstract, routed netlist, parasitics per corner, constraints per mode, and a late and early Liberty pair per corner with transition limits on the inputs and capacitance limits on the outputs, in `build/handoff` |
