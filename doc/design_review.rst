@@ -39,13 +39,15 @@ R5    serious   The second bank column blocks 84 um of each      The west column
                                                                                                                   the resources, and its detailed route 0
                                                                                                                   violations. CI runs the floorplan check on the
                                                                                                                   cluster only.
-R6    minor     Port registers balanced to the clusters carry    Port budgets count from the mean arrival at the  sign-off run 015: the mean arrival at the port
-                their insertion delay, which the neighbouring    port registers; the integration notes publish    registers (646.5 ps at SS) is published in the
-                blocks see.                                      each interface's insertion delay.                integration notes. Open: one port register
-                                                                                                                  stands 53.8 ps from that mean at SS, and
-                                                                                                                  ``out_ready`` misses its 0.5 ns budget by
-                                                                                                                  0.3 ps at SS. The cluster's port registers
-                                                                                                                  lie within 29.8 ps of their mean (run 011).
+R6    minor     Port registers balanced to the clusters carry    Port budgets count from the mean arrival at the  sign-off run 035: the mean arrival at the port
+                their insertion delay, which the neighbouring    port registers; the integration notes publish    registers of each interface is published in the
+                blocks see.                                      each interface's insertion delay.                integration notes from the build (``make
+                                                                                                                  publish``), 675.9 ps at SS for ``clk``. The
+                                                                                                                  engine's port registers lie within 38.7 ps of
+                                                                                                                  their mean at SS, under 50 ps, and every engine
+                                                                                                                  port meets its budget at sign-off. In run 015
+                                                                                                                  one port register stood 53.8 ps from the mean
+                                                                                                                  and ``out_ready`` missed its budget by 0.3 ps.
 R7    minor     A converged rescan reports the stale accept of   The rescan rewrites entries 0 to k and reports   bench run ``lengths``: the "ab" case with a
                 the merge segment from the first pass.           its own accept there; logged accepts count only  first pass from a guess over "bxxx".
                                                                  from k + 1.

@@ -9,12 +9,10 @@ ports, fields and protocols are given in the Interface chapter.
 
 Every layout figure in this chapter stands in a table that ``make
 publish`` generates from the build (see Published figures), and every
-timing figure is read with extracted parasitics. The tables have not yet
-been generated from run 034, the first layout of the current RTL, whose top
-was not finished: the pin order list is still run 023's, and the other
-tables are missing. The
-SRAM views are typical only and derated by 10%, so every timing, power and
-drop figure is an estimate.
+timing figure is read with extracted parasitics. The tables in this
+revision were generated from run 035, in which both levels of the current
+RTL signed off. The SRAM views are typical only and derated by 10%, so every
+timing, power and drop figure is an estimate.
 
 Pins
 ----
@@ -502,6 +500,25 @@ Slacks are in ps, for the views and the top's sign-off:
 
 The check reads and times the slow and fast pairs only, and the cluster's
 pair is not compared with the cluster's own sign-off.
+
+Two rows of run 035 lie outside the tolerance, and ``make handoff-check``
+fails on them:
+
+* Ingress output hold: the early views read ``in_ready`` 204 ps (SS) and
+  137 ps (FF) later than the sign-off, which is optimistic for hold.
+  ``in_ready`` is the ingress ready register ANDed with the core reset
+  synchronizer's output, so two registers launch it: the sign-off's hold
+  path starts at the ready register and its setup path at the
+  synchronizer, and the views' one clock-to-output arc agrees with the
+  setup figure. The likely cause, not yet confirmed, is that the model
+  writer takes the early arc along the late path. Until the views are
+  mended, take the hold of ``in_ready`` from the sign-off figure in the
+  table above. ``out_valid`` and ``ring_out_valid`` are gated the same way,
+  and the egress and ring interfaces' worst hold is on other ports, so this
+  check cannot show whether their arcs are also wrong.
+* Scan input setup: the views read 18.1 ps (SS, ``scan_in[78]``) and
+  12.6 ps (FF, ``scan_in[71]``) less slack than the sign-off. This side is
+  pessimistic, and the cause is not found.
 
 Flat timing
 -----------

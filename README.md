@@ -8,52 +8,60 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: run 034 lays out the RTL with three mends (the clusters take the top's lane count from the package, the lane log's accept search no longer lags its compare, and `in_ready`, `out_valid` and `ring_out_valid` are gated with their reset). Its cluster signs off: SIGNOFF PASS, 29 checks (the record written by that run, not compared), setup +107.0 ps at SS, hold +2.45 ps at FF. Its top was still in its ECO rounds when this was written, so the engine is not signed off on the mended RTL, and flat timing, the hand-off views and the layout figures of the integration notes have not been made from it. The design is not closed.**
+**Status: run 035 signs off both levels of the current RTL, with the record compared (`dfa_cluster`: SIGNOFF PASS, 30 checks, setup +107.0 ps at SS, hold +2.45 ps at FF; `dfa_engine`: SIGNOFF PASS, 29 checks, with its record written by that run, setup +18.0 ps at SS, hold +5.14 ps at FF). Flat timing across both levels meets setup and hold in all six sessions with no pin over a limit. The throughput in requirement 5's worst case is 10.11 bytes per cycle on both levels' routed netlists. One of the project's own checks misses: the engine's hand-off views disagree with its sign-off in two rows, and one of those misses is optimistic for hold on `in_ready` (see Open).**
 
-![dfa_cluster routed, after its ECO (run 034)](runs/dfa_cluster-034-eco.png)
+
+![dfa_engine routed, after its fifth ECO round (run 035)](runs/dfa_engine-035-eco5.png)
+
+![dfa_cluster routed, after its ECO (runs 034 and 035)](runs/dfa_cluster-034-eco.png)
 
 ## Targets and results
 
 Figures are the sign-off command's, with extracted parasitics, from run
-034 (`runs/034-rtl-mends-clean-build.rst`). The SRAM views are typical only,
+035 (`runs/035-top-of-mended-rtl.rst`), whose cluster is run 034's
+(`runs/034-rtl-mends-clean-build.rst`). The SRAM views are typical only,
 derated by 10%, so every figure that crosses an SRAM is an estimate. Rows
 whose figures come from another run name it, and `runs/index.rst` gives
 each run's commit.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +107.0 ps setup at SS, +2.45 ps hold at FF (signed off); top: not yet signed off on the mended RTL (run 031, before the mends: +27.5 ps setup, +5.13 ps hold, signed off) | runs 034, 031 |
-| throughput, back-to-back 1,536-byte packets, every rescan meeting its log at the end of its fourth segment | at least 10 bytes per cycle | 10.11 (152 cycles a packet) on the RTL; not yet measured on the routed netlists of both levels together | run 034 (sign-off bench) |
-| lane step | 1 cycle per byte | 1.00 on the RTL | run 034 (sign-off bench) |
-| final state to successor's verdict | at most 7 cycles | 6 on the RTL | run 034 (sign-off bench) |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +107.0 ps setup at SS, +2.45 ps hold at FF; top: +18.0 ps setup at SS, +5.14 ps hold at FF, recovery from `rst_n` +31.8 ps at SS (both signed off) | run 035 |
+| throughput, back-to-back 1,536-byte packets, every rescan meeting its log at the end of its fourth segment | at least 10 bytes per cycle | 10.11 (152 cycles a packet) on the RTL and on both levels' routed netlists | run 035 (sign-off bench, `make routed-figures`) |
+| lane step | 1 cycle per byte | 1.00 on the RTL and on the routed netlists | run 035 (sign-off bench, `make routed-figures`) |
+| final state to successor's verdict | at most 7 cycles | 6 on the RTL and on the routed netlists | run 035 (sign-off bench, `make routed-figures`) |
 | throughput at other lane counts | follows the lane count | 8.49, 11.11 and 11.47 bytes per cycle at 3, 5 and 6 lanes, on the RTL | `make bench-lanes` at 0412dc8 |
 | cluster utilization | 56% | 59.2% routed (tree, hold and repair buffers) | run 034 |
-| routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, 0 router violations | run 034 |
-| DRC, LVS | no error beyond a stock block's | cluster: clean | run 034 |
-| scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops, every chain shifts on its routed netlist | run 034 (`make scan-shift-cluster`) |
+| routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, top on M2 to M7, 0 router violations on either | run 035 |
+| DRC, LVS | no error beyond a stock block's | both levels clean | run 035 |
+| scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops; top 80 chains through the clusters, 24,744 flops; every chain shifts on the routed netlists | run 035 (`make scan-shift-cluster`, `make scan-shift-top`) |
 | unknown control outputs after reset | none | none from the second edge of either reset | `make four-state` at 0412dc8 |
-| cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,987 synthesized, 24,273 routed | run 034 |
-| die area | cluster 16,871 um2, top 95,555 um2 | cluster 16,870.5 um2 | run 034 |
+| cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,987 synthesized, 24,273 routed; top 17,711 synthesized, 24,120 placed | run 035 |
+| die area | cluster 16,871 um2, top 95,555 um2 | cluster 16,870.5 um2, top 95,554.4 um2 | run 035 |
 | SRAMs | 53 | 53 | run 001 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57% | run 034 |
-| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | cluster: clock pins at most 44.5 ps, no data pin over 320 ps (signed off) | run 034 |
-| timing flat across levels, cluster budgets in the placed contexts, channels, SLVT share | met, or the miss listed | not yet measured on the mended RTL | |
-| skew at port registers | 50 ps | cluster 38.7 ps | run 034 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%, top 1.62% | run 035 |
+| clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | clock pins at most 44.5 ps (cluster) and 26.3 ps (top), no data pin over its limit on either level or in flat timing | run 035 |
+| timing flat across levels, cluster budgets in the placed contexts, channels, SLVT share | met, or the miss listed | flat timing met in both modes at SS, FF and TT (setup +18.0 ps at SS, hold +3.0 ps at FF, no pin over a limit); layout targets met (`make check-layout-targets`); the cluster's scan budgets miss in every context (see Known weaknesses) | run 035 |
+| skew at port registers | 50 ps | cluster 38.7 ps, top 38.7 ps (`clk`) and 1.7 ps (`ring_clk`) at SS | run 035 |
 
 ### Open
 
-* The top of the mended RTL: run 034's top had not finished its ECO rounds
-  when this was written, so it has no sign-off, and flat timing, the
-  hand-off views and their check, the port clocks of the top, the routed
-  figures of both levels together and `make publish` have not been run on
-  it. The integration notes include tables (`doc/published`) that `make
-  publish` writes from that build; until then only the pin order list is
-  there, and it is run 023's.
-* On the layout before the mends (run 031), flat timing missed the slew
-  limit on 3 pins behind the clusters' `scan_out[10]` and the hand-off
-  check missed scan input setup (`signoff/pending`). The cluster's port
-  buffers and measured view checks, on by default from run 034, answer
-  both, but neither check has run on a top built with them.
+* `make handoff-check` fails on run 035's views (`signoff/pending`).
+  Ingress output hold: the early views read `in_ready` 204 ps (SS) and
+  137 ps (FF) later than the sign-off, which is optimistic for hold. Since
+  the RTL mend, `in_ready` is the ready register ANDed with the core reset
+  synchronizer's output. The sign-off's hold path starts at the ready
+  register, while the views' one clock-to-output arc agrees with the setup
+  path from the synchronizer. The likely cause, not yet confirmed, is that
+  the model writer takes the early arc along the late path. The integration
+  notes tell integrators to take that port's hold from the sign-off figure.
+  Scan input setup: the views read 18.1 ps (SS) and 12.6 ps (FF) less than
+  the sign-off, the pessimistic side; the cause is not found.
+* `make signoff` did not run as one command on run 035's build. Its stages
+  came from two sessions (run 034's cluster and base, run 035's ECO rounds
+  and checks), and the steps were run one by one. The fifth ECO round ran
+  on the fourth round's database. Rounds 1 to 4 were not run again after
+  the script change, whose new steps are off in those rounds.
 
 ## Verification
 
@@ -113,7 +121,9 @@ against a sequential one on random tables, guesses and lengths.
   another count needs both levels laid out again.
 * `in_ready`, `out_valid` and `ring_out_valid` are each an AND of their
   register with the synchronized reset, so the reset synchronizer's output
-  reaches those ports through logic. Its timing at the top has not been signed off yet.
+  reaches those ports through logic. The top's sign-off times those paths
+  (run 035), but the early hand-off views misstate the hold of `in_ready`
+  (see Open).
 * The cluster's hold slack is thin: +2.45 ps at sign-off (run 034), after an
   ECO that repairs hold only below 3 ps, since larger ECOs left routing
   violations (runs 021, 021d).
@@ -126,6 +136,11 @@ against a sequential one on random tables, guesses and lengths.
   higher (3 in run 034).
 * The top's detailed route stops after 17 passes with markers left, for the
   ECO's detailed route to clear.
+* The first ECO round counts the removal buffers in front of the reset
+  synchronizers in a session in which the new buffers are not yet legally
+  placed, and later rounds raise them. In run 035 this left ten buffers
+  where removal needed fewer, and recovery at SS missed until the fifth
+  round took three out. Recovery from `rst_n` is +31.8 ps at SS.
 * The top's main flow leaves data pins over 288 ps of slew at SS, most on
   the report nets from the eastern clusters to the sequencer; the ECO's
   rounds repair them.
