@@ -323,7 +323,7 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$
 # one pair for each corner: the late view for setup analysis and the early view for hold analysis
 $(HANDOFF)/$(1)/$(1)_%_late.lib $(HANDOFF)/$(1)/$(1)_%_early.lib: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef \
   $(HANDOFF)/work/$(1)_func_%.slews.tcl constraints/$(1)_func.sdc flow/lib/views.tcl flow/lib/derate_sdf.py \
-  flow/lib/early_view.py flow/lib/view_limits.py
+  flow/lib/early_view.py flow/lib/early_arcs.py flow/lib/view_limits.py
 	mkdir -p $(HANDOFF)/logs
 	VIEW_KIND=liberty VIEW_DESIGN=$(1) VIEW_CORNER=$$* VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef \
 	  VIEW_SDC=constraints/$(1)_func.sdc VIEW_SLEWS=$(HANDOFF)/work/$(1)_func_$$*.slews.tcl \

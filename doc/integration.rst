@@ -501,24 +501,21 @@ Slacks are in ps, for the views and the top's sign-off:
 The check reads and times the slow and fast pairs only, and the cluster's
 pair is not compared with the cluster's own sign-off.
 
-Two rows of run 035 lie outside the tolerance, and ``make handoff-check``
-fails on them:
+One row of run 035 lies outside the tolerance, and ``make handoff-check``
+fails on it. For scan input setup, the views read 18.1 ps (SS,
+``scan_in[78]``) and 12.6 ps (FF, ``scan_in[71]``) less slack than the
+sign-off. This side is pessimistic, and the cause is not found. Both
+figures are close to 5% of the clock arrival at the clock pin of
+``u_cluster3``, which captures those inputs: 350.7 ps at SS and 232.0 ps
+at FF in flat timing.
 
-* Ingress output hold: the early views read ``in_ready`` 204 ps (SS) and
-  137 ps (FF) later than the sign-off, which is optimistic for hold.
-  ``in_ready`` is the ingress ready register ANDed with the core reset
-  synchronizer's output, so two registers launch it: the sign-off's hold
-  path starts at the ready register and its setup path at the
-  synchronizer, and the views' one clock-to-output arc agrees with the
-  setup figure. The likely cause, not yet confirmed, is that the model
-  writer takes the early arc along the late path. Until the views are
-  mended, take the hold of ``in_ready`` from the sign-off figure in the
-  table above. ``out_valid`` and ``ring_out_valid`` are gated the same way,
-  and the egress and ring interfaces' worst hold is on other ports, so this
-  check cannot show whether their arcs are also wrong.
-* Scan input setup: the views read 18.1 ps (SS, ``scan_in[78]``) and
-  12.6 ps (FF, ``scan_in[71]``) less slack than the sign-off. This side is
-  pessimistic, and the cause is not found.
+``in_ready``, ``out_valid`` and ``ring_out_valid`` are each launched by two
+registers, the port's own and the reset synchronizer with which it is
+ANDed. The model writer takes each output's clock-to-output arc along its
+latest path, also from the early delays. The early views of run 035 read
+``in_ready`` 204 ps (SS) late for hold before their early arcs were moved
+down by the gap between the latest and the earliest arrival at each such
+port (``flow/lib/early_arcs.py``). The row above is the result.
 
 Flat timing
 -----------

@@ -141,13 +141,13 @@ step                       result  figures
 ``check-layout-targets``   pass    6, 6 and 11 items
 ``port-clocks``            made    engine: ingress skew 53.0 ps at SS (offset 38.7 ps), cluster: both
 ``handoff``                made    views, parasitics, constraints and GDS of both levels
-``handoff-check``          FAIL    2 of 16 rows outside 5 ps at SS and at FF (below)
+``handoff-check``          FAIL    first 2, then 1 of 16 rows outside 5 ps at SS and at FF (below)
 ``publish``                made    12 files in ``doc/published``
 =========================  ======  ========================================================================
 
 ``routed-figures`` also ran on the fourth round's netlist, with the same
 figures. ``handoff-check`` read both view pairs in OpenROAD and OpenSTA
-without a problem. Two rows miss:
+without a problem. At first two rows missed:
 
 * **Ingress output hold.** The views give 362.0 ps against the sign-off's
   158.3 ps at SS, and 217.9 against 80.6 ps at FF. ``in_ready`` is now the
@@ -156,16 +156,43 @@ without a problem. Two rows miss:
   (``u_ingress.ready$_SDFF_PN0_``) and its setup path at the
   synchronizer. The early view's one clock-to-output arc reads about
   960 ps at SS, and output setup agrees with the sign-off (92.1 against
-  91.7 ps). The likely cause, not yet confirmed, is that the model writer
-  takes the early arc along the late path. The error is optimistic for
-  hold.
+  91.7 ps). The error is optimistic for hold, and its cause was found
+  and mended (below).
 * **Scan input setup.** The views give 38.1 against 56.2 ps at SS
   (``scan_in[78]``) and 227.6 against 240.2 ps at FF (``scan_in[71]``).
   This is the pessimistic side, as in run 032 at FF, and the cause is not
   found.
 
-Both stay in ``signoff/pending``. The integration notes tell integrators
-to take the hold of ``in_ready`` from the sign-off figure.
+The scan input row stays in ``signoff/pending``. Both of its figures are
+close to 5% of the clock arrival at ``u_cluster3``'s clock pin (350.7 ps at
+SS and 232.0 ps at FF in flat timing), which suggests a derate on the
+capture clock path that one side applies and the other does not. This was
+not confirmed.
+
+The in_ready row was checked in a copy of the views session at SS, which
+printed the arrivals at every output on the early delays with the derates
+unset. Only three outputs have a gap between their latest and earliest
+arrival: ``in_ready`` (205.6 ps rising, 190.5 ps falling), ``out_valid``
+(153.3, 143.5) and ``ring_out_valid`` (92.1, 90.8), the three ports that
+the RTL mend gates with the reset. For every other output the two are
+equal. The early view's arc for ``in_ready``, 959.3 ps at 1.44 fF, stands
+near the latest arrival (973.0 ps), as the arc of ``out_data[40]``
+(715.0 ps) stands near its single arrival (721.2 ps). The views session
+now writes each output's gap, and ``flow/lib/early_arcs.py`` moves that
+output's early ``cell_rise`` and ``cell_fall`` tables down by it. The
+views were made again (no cluster output has a gap) and the check ran
+again:
+
+::
+
+  early_arcs: build/handoff/dfa_engine/dfa_engine_slow_early.lib: 3 outputs moved to their earliest path (in_ready 205.6/190.5, out_valid 153.3/143.5, ring_out_valid 92.1/90.8)
+  ingress    output hold   SS      160.4   158.3    2.0         pass    in_ready          in_ready
+  ingress    output hold   FF      81.6    80.6     1.0         pass    in_ready          in_ready
+  view_check: SS: 16 figures, 1 outside 5 ps
+  view_check: FF: 16 figures, 1 outside 5 ps
+
+``make publish`` then wrote the view agreement table again, and
+``publish-check`` passed.
 
 Layout
 ------
@@ -179,4 +206,7 @@ Not run
 
 ``make signoff`` did not run as one command on this build, since the
 stages came from two sessions; its steps were run one by one as listed
-above, and ``publish-check`` passed after ``make publish``.
+above, and ``publish-check`` passed after each ``make publish``. The
+egress and ring interfaces' worst hold is on other ports, so the check
+does not compare ``out_valid``'s and ``ring_out_valid``'s moved arcs with
+the sign-off.

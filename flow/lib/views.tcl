@@ -102,6 +102,35 @@ if {[catch {exec python3 $tools/early_view.py $output $work.early.lib $::env(VIE
   puts "views: $message"
   exit 1
 }
+# Outputs that several registers launch: the model writer takes each output's clock-to-output arc along its latest
+# path, also from the early delays, so run 035's early views read in_ready, the ingress ready register ANDed with the
+# core reset synchronizer's output, 204 ps (SS) later than the sign-off's hold path from the ready register. The early
+# arcs of such outputs are moved down by the gap between the latest and the earliest arrival at the port on the early
+# delays, read without the constraints' derates, which those delays already hold (flow/lib/early_arcs.py).
+unset_timing_derate
+set channel [open $work.gaps w]
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin $port]
+  set gaps {}
+  foreach edge {rise fall} {
+    set late [get_property $pin arrival_max_$edge]
+    set early [get_property $pin arrival_min_$edge]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+      set gaps {}
+      break
+    }
+    lappend gaps [expr {$late - $early}]
+  }
+  if {[llength $gaps] == 2 && max([lindex $gaps 0], [lindex $gaps 1]) > 0.05} {
+    puts $channel [format "%s %.5f %.5f" [get_full_name $port] {*}$gaps]
+  }
+}
+close $channel
+if {[catch {exec python3 $tools/early_arcs.py $::env(VIEW_OUTPUT_EARLY) $work.gaps} message]} {
+  puts "views: $message"
+  exit 1
+}
+puts $message
 # pin limits, which the timing model leaves out: 320 ps is the cell library's max_transition, and 10% of it is left for
 # the wire from an input pin to the first cell inside (flow/lib/view_limits.py)
 foreach view [list $output $::env(VIEW_OUTPUT_EARLY)] {
@@ -111,4 +140,4 @@ foreach view [list $output $::env(VIEW_OUTPUT_EARLY)] {
   }
   puts $message
 }
-file delete $work.sdf $work.late.sdf $work.early.sdf $work.early.lib $work.derates.sdc
+file delete $work.sdf $work.late.sdf $work.early.sdf $work.early.lib $work.derates.sdc $work.gaps

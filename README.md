@@ -8,7 +8,7 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: run 035 signs off both levels of the current RTL, with the record compared (`dfa_cluster`: SIGNOFF PASS, 30 checks, setup +107.0 ps at SS, hold +2.45 ps at FF; `dfa_engine`: SIGNOFF PASS, 29 checks, with its record written by that run, setup +18.0 ps at SS, hold +5.14 ps at FF). Flat timing across both levels meets setup and hold in all six sessions with no pin over a limit. The throughput in requirement 5's worst case is 10.11 bytes per cycle on both levels' routed netlists. One of the project's own checks misses: the engine's hand-off views disagree with its sign-off in two rows, and one of those misses is optimistic for hold on `in_ready` (see Open).**
+**Status: run 035 signs off both levels of the current RTL, with the record compared (`dfa_cluster`: SIGNOFF PASS, 30 checks, setup +107.0 ps at SS, hold +2.45 ps at FF; `dfa_engine`: SIGNOFF PASS, 29 checks, with its record written by that run, setup +18.0 ps at SS, hold +5.14 ps at FF). Flat timing across both levels meets setup and hold in all six sessions with no pin over a limit. The throughput in requirement 5's worst case is 10.11 bytes per cycle on both levels' routed netlists. One of the project's own checks misses: the engine's hand-off views read scan input setup up to 18.1 ps below its sign-off, on the pessimistic side (see Open).**
 
 
 ![dfa_engine routed, after its fifth ECO round (run 035)](runs/dfa_engine-035-eco5.png)
@@ -46,17 +46,14 @@ each run's commit.
 
 ### Open
 
-* `make handoff-check` fails on run 035's views (`signoff/pending`).
-  Ingress output hold: the early views read `in_ready` 204 ps (SS) and
-  137 ps (FF) later than the sign-off, which is optimistic for hold. Since
-  the RTL mend, `in_ready` is the ready register ANDed with the core reset
-  synchronizer's output. The sign-off's hold path starts at the ready
-  register, while the views' one clock-to-output arc agrees with the setup
-  path from the synchronizer. The likely cause, not yet confirmed, is that
-  the model writer takes the early arc along the late path. The integration
-  notes tell integrators to take that port's hold from the sign-off figure.
-  Scan input setup: the views read 18.1 ps (SS) and 12.6 ps (FF) less than
-  the sign-off, the pessimistic side; the cause is not found.
+* `make handoff-check` fails on run 035's views in one row
+  (`signoff/pending`). For scan input setup, the views read 18.1 ps (SS)
+  and 12.6 ps (FF) less than the sign-off. This is the pessimistic side,
+  and the cause is not found. The check also found the early views reading
+  `in_ready` 204 ps late for hold, which was optimistic, because the model
+  writer takes the arc along the later of its two launching registers. The
+  views now move such arcs to the earliest path
+  (`flow/lib/early_arcs.py`), and that row agrees within 2 ps.
 * `make signoff` did not run as one command on run 035's build. Its stages
   came from two sessions (run 034's cluster and base, run 035's ECO rounds
   and checks), and the steps were run one by one. The fifth ECO round ran
@@ -122,8 +119,8 @@ against a sequential one on random tables, guesses and lengths.
 * `in_ready`, `out_valid` and `ring_out_valid` are each an AND of their
   register with the synchronized reset, so the reset synchronizer's output
   reaches those ports through logic. The top's sign-off times those paths
-  (run 035), but the early hand-off views misstate the hold of `in_ready`
-  (see Open).
+  (run 035), and the early hand-off views take their arcs from the earlier
+  of the two launching registers (see Open).
 * The cluster's hold slack is thin: +2.45 ps at sign-off (run 034), after an
   ECO that repairs hold only below 3 ps, since larger ECOs left routing
   violations (runs 021, 021d).
