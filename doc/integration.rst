@@ -504,10 +504,16 @@ pair is not compared with the cluster's own sign-off.
 One row of run 035 lies outside the tolerance, and ``make handoff-check``
 fails on it. For scan input setup, the views read 18.1 ps (SS,
 ``scan_in[78]``) and 12.6 ps (FF, ``scan_in[71]``) less slack than the
-sign-off. This side is pessimistic, and the cause is not found. Both
-figures are close to 5% of the clock arrival at the clock pin of
-``u_cluster3``, which captures those inputs: 350.7 ps at SS and 232.0 ps
-at FF in flat timing.
+sign-off. This side is pessimistic. The 15 scan inputs of ``u_cluster3``
+and four of the others reach their input buffers over long wires, and their
+pins carry 16 to 25 fF in the views, where no ingress or egress input
+carries over 4.5 fF. The model writer times that wire from an ideal source,
+31.4 ps at SS for ``scan_in[78]`` falling, and the check then adds the
+chip's driver into the lumped pin capacitance. The sign-off times the same
+driver into the wire's resistance and capacitance, which gives 13.4 ps more
+driver delay and no separate wire delay. The two differ by 18 ps. Input
+buffers at those pins would shorten the wires; the layout has not been
+changed.
 
 ``in_ready``, ``out_valid`` and ``ring_out_valid`` are each launched by two
 registers, the port's own and the reset synchronizer with which it is

@@ -163,11 +163,30 @@ without a problem. At first two rows missed:
   This is the pessimistic side, as in run 032 at FF, and the cause is not
   found.
 
-The scan input row stays in ``signoff/pending``. Both of its figures are
-close to 5% of the clock arrival at ``u_cluster3``'s clock pin (350.7 ps at
-SS and 232.0 ps at FF in flat timing), which suggests a derate on the
-capture clock path that one side applies and the other does not. This was
-not confirmed.
+The scan input row stays in ``signoff/pending``. Its path was reported
+three times at SS: in a copy of the sign-off's timing session, in a copy of
+the views session with the late delays, and in a copy of the check's
+session:
+
+=================================  ==============  =============  =============
+``scan_in[78]`` to ``u_cluster3``  sign-off        views session  check
+=================================  ==============  =============  =============
+driver delay at the port           86.98 ps        none           73.62 ps
+port to ``input281/A``             0.00 ps         31.41 ps       in the model
+model's setup constraint           \-              \-             -246.06 ps
+slack                              56.21 ps        53.46 ps       38.14 ps
+=================================  ==============  =============  =============
+
+The model's constraint agrees with the sign-off's capture clock, cluster
+check and buffer delay within about 1 ps, apart from the wire from the port
+to ``input281``. The views session times that wire from an ideal source,
+31.4 ps falling. The check then adds the chip's driver into the pin's
+lumped 21.2 fF, whereas the sign-off times the driver into the wire's
+resistance and capacitance. The two differ by 18 ps. The 15 scan inputs of
+``u_cluster3`` and four others have 16 to 25 fF on their pins, and no
+ingress or egress input has over 4.5 fF. Input buffers at those pins would
+shorten the wires, but that changes the layout, and it was not done in
+this run.
 
 The in_ready row was checked in a copy of the views session at SS, which
 printed the arrivals at every output on the early delays with the derates

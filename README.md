@@ -48,8 +48,11 @@ each run's commit.
 
 * `make handoff-check` fails on run 035's views in one row
   (`signoff/pending`). For scan input setup, the views read 18.1 ps (SS)
-  and 12.6 ps (FF) less than the sign-off. This is the pessimistic side,
-  and the cause is not found. The check also found the early views reading
+  and 12.6 ps (FF) less than the sign-off, on the pessimistic side. The
+  scan inputs of `u_cluster3` reach their input buffers over long wires
+  (16 to 25 fF), which the timing model and the sign-off time differently.
+  Input buffers at those pins would mend it, and the layout has not been
+  changed. The check also found the early views reading
   `in_ready` 204 ps late for hold, which was optimistic, because the model
   writer takes the arc along the later of its two launching registers. The
   views now move such arcs to the earliest path
