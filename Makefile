@@ -26,9 +26,9 @@ TOP = $(ORFS) NUM_CORES=$(TOP_NUM_CORES) DESIGN_CONFIG=flow/dfa_engine/config.mk
 CLUSTER_VARIANT ?= eco
 CLUSTER_BASE = build/dfa_cluster/results/asap7/dfa_cluster/base
 CLUSTER_RESULTS = build/dfa_cluster/results/asap7/dfa_cluster/$(CLUSTER_VARIANT)
-# The top's layout ends in its fifth ECO round (variant eco5); its stages up to routing stay in the base variant.
+# The top's layout ends in its sixth ECO round (variant eco6); its stages up to routing stay in the base variant.
 TOP_BASE = build/dfa_engine/results/asap7/dfa_engine/base
-TOP_VARIANT ?= eco5
+TOP_VARIANT ?= eco6
 TOP_RESULTS = build/dfa_engine/results/asap7/dfa_engine/$(TOP_VARIANT)
 
 # KLayout's DEF reader folds a wire's end segment that is shorter than half the wire width into the segment before
@@ -173,6 +173,7 @@ TOP_ECO2_ODB = build/dfa_engine/results/asap7/dfa_engine/eco2/6_final.odb
 TOP_ECO3_ODB = build/dfa_engine/results/asap7/dfa_engine/eco3/6_final.odb
 TOP_ECO4_ODB = build/dfa_engine/results/asap7/dfa_engine/eco4/6_final.odb
 TOP_ECO5_ODB = build/dfa_engine/results/asap7/dfa_engine/eco5/6_final.odb
+TOP_ECO6_ODB = build/dfa_engine/results/asap7/dfa_engine/eco6/6_final.odb
 TOP_ECO_PIN_TRIAL_ODB = build/dfa_engine/results/asap7/dfa_engine/eco_pin_trial/6_final.odb
 TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl flow/lib/eco_repairs.tcl \
   flow/lib/macro_clocks.tcl flow/lib/removal_count.tcl flow/lib/reset_window.tcl flow/dfa_engine/eco_edits.tcl flow/dfa_engine/eco_repair_edits.tcl \
@@ -181,7 +182,7 @@ TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_sinks.tcl 
 final-top: route-top
 	$(TOP) finish
 	$(call stream_check,build/dfa_engine/logs/asap7/dfa_engine/base/6_1_merge.log)
-	$(MAKE) --no-print-directory $(TOP_ECO5_ODB)
+	$(MAKE) --no-print-directory $(TOP_ECO6_ODB)
 
 $(TOP_ECO_ODB): $(TOP_BASE)/6_final.odb $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none
@@ -211,14 +212,22 @@ $(TOP_ECO4_ODB): $(TOP_ECO3_ODB) $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco4 ECO_SOURCE_VARIANT=eco3 ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f ECO_VIEW_MARGINS=1
 
-# The fifth round, the last, takes removal buffers out of the reset chains whose recovery at SS is short while their
-# removal at FF in scan shift has room, and puts repeaters on the nets into cluster pins whose slew is over the views'
-# bound (flow/dfa_engine/eco_repair_edits.tcl): after the fourth, run 035's sign-off missed recovery by 19.0 ps at SS
-# from rst_n and read u_cluster2/scan_en at 327 ps at SS against 288 ps.
+# The fifth round takes removal buffers out of the reset chains whose recovery at SS is short while their removal at
+# FF in scan shift has room, puts repeaters on the nets into cluster pins whose slew is over the views' bound, and
+# moves input buffers that stand far from their pins to the pins (flow/dfa_engine/eco_repair_edits.tcl): after the
+# fourth, run 035's sign-off missed recovery by 19.0 ps at SS from rst_n and read u_cluster2/scan_en at 327 ps at SS
+# against 288 ps, and its hand-off check read scan input setup 18.1 ps below the sign-off behind the long wires from
+# the scan ports of u_cluster3 to their buffers.
 $(TOP_ECO5_ODB): $(TOP_ECO4_ODB) $(TOP_ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco5 ECO_SOURCE_VARIANT=eco4 ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f ECO_RESET_WINDOW=1 \
-	  ECO_CLUSTER_PIN_REPEATERS=1
+	  ECO_CLUSTER_PIN_REPEATERS=1 ECO_INPUT_BUFFERS_AT_PINS=1
+
+# The sixth round, the last, repairs again on the fifth's extraction, on which the moved input buffers drive their
+# long wires: run 035's fifth round routed hold at FF at -2.2 ps on its own extraction.
+$(TOP_ECO6_ODB): $(TOP_ECO5_ODB) $(TOP_ECO_INPUTS)
+	$(MAKE) --no-print-directory eco-top ECO_VARIANT=eco6 ECO_SOURCE_VARIANT=eco5 ECO_OWN_EDITS=0 ECO_REPAIR_DESIGN=0 \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SPEF_DIR=none ECO_SETUP_STRONG_BUFFER=BUFx16f
 
 # A round on trial and not part of the layout treats every net across the cluster pins (flow/dfa_engine/eco_repair_edits.tcl):
 # the clusters' views carried no transition limit then, and flat timing of run 024 read 211 pins at SS over 320 ps,

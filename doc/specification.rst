@@ -316,7 +316,7 @@ more than the strip's other registers. Their inputs come from the
 sequencer's result slots across the die, launched about 105 ps after the
 strip's registers are clocked, while their outputs go on to the egress
 output registers beside them with over 600 ps of setup to spare (run 022).
-The ECO runs in five rounds, each on the routed result of the one before.
+The ECO runs in six rounds, each on the routed result of the one before.
 The first repairs on the extraction of the routed database, on which the
 nets that it adds have no parasitics, and raises slow drivers to BUFx8. The
 second and third repair again without the clock edits and the slew repair
@@ -330,9 +330,12 @@ registers that capture from a cluster 8 ps more hold uncertainty, for its
 repair alone (runs 023 and 024). The fifth round shortens each reset
 synchronizer's chain of removal buffers where recovery at SS is short,
 taking out the buffers nearest the pins, as many as give the largest
-smaller one of recovery at SS and removal at FF in scan shift, and puts
+smaller one of recovery at SS and removal at FF in scan shift. It puts
 repeaters on the nets into cluster pins whose slew is over the views'
-bound (run 035).
+bound, and moves each input buffer that stands over 30 um from its port to
+the pin, so that the hand-off views and the sign-off time the long wire
+from the same driver. The sixth round repairs again on the fifth's
+extraction (run 035).
 
 Insertion delay is the arrival at the register clock pins after the clock
 port, with extracted parasitics, as ``make port-clocks`` measures it in the

@@ -30,6 +30,8 @@ ECO_SLEW_MARGIN ?= 20
 ECO_RESET_WINDOW ?= 0
 # 1 puts repeaters on the nets into the clusters' input pins whose slew is over the bound, alone, in the fifth round
 ECO_CLUSTER_PIN_REPEATERS ?= 0
+# 1 moves every input port's buffer that stands far from its pin to the pin, in the fifth round
+ECO_INPUT_BUFFERS_AT_PINS ?= 0
 # a cap on the passes of each detailed route run and the number of runs (flow/lib/eco.tcl); empty keeps the router's
 # default passes and two runs
 ECO_DROUTE_END_ITER ?=
@@ -61,7 +63,8 @@ define eco_stage
 	  ECO_STRONG_BUFFER=$(ECO_STRONG_BUFFER) ECO_SETUP_STRONG_BUFFER=$(ECO_SETUP_STRONG_BUFFER) \
 	  ECO_LONG_NET_REPEATERS=$(ECO_LONG_NET_REPEATERS) ECO_VIEW_MARGINS=$(ECO_VIEW_MARGINS) \
 	  ECO_CLUSTER_PIN_SLEW=$(ECO_CLUSTER_PIN_SLEW) ECO_RESET_WINDOW=$(ECO_RESET_WINDOW) \
-	  ECO_CLUSTER_PIN_REPEATERS=$(ECO_CLUSTER_PIN_REPEATERS) ECO_CLUSTER_SCAN_MARGIN=$(ECO_CLUSTER_SCAN_MARGIN) \
+	  ECO_CLUSTER_PIN_REPEATERS=$(ECO_CLUSTER_PIN_REPEATERS) ECO_INPUT_BUFFERS_AT_PINS=$(ECO_INPUT_BUFFERS_AT_PINS) \
+	  ECO_CLUSTER_SCAN_MARGIN=$(ECO_CLUSTER_SCAN_MARGIN) \
 	  ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) TOP_CHANNEL_RELIEF=$(TOP_CHANNEL_RELIEF) \
 	  CLUSTER_PORT_BUFFERS=$(CLUSTER_PORT_BUFFERS) \
 	  ECO_EDITS_TCL=$(if $(filter 1,$(ECO_OWN_EDITS)),$(wildcard flow/$(1)/eco_edits.tcl)) ECO_REPAIR_EDITS_TCL=$(wildcard flow/$(1)/eco_repair_edits.tcl)

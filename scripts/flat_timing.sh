@@ -15,7 +15,7 @@ FLAT_FLOW_FALLBACK=${FLAT_FLOW_FALLBACK:-0}
 FLAT_DEVELOPMENT=${FLAT_DEVELOPMENT:-0}
 export FLAT_OUT FLAT_DEVELOPMENT
 
-TOP_RESULTS=build/dfa_engine/results/asap7/dfa_engine/${TOP_VARIANT:-eco5}
+TOP_RESULTS=build/dfa_engine/results/asap7/dfa_engine/${TOP_VARIANT:-eco6}
 CLUSTER_RESULTS=build/dfa_cluster/results/asap7/dfa_cluster/${CLUSTER_VARIANT:-eco}
 NLDM=$FLOW_HOME/platforms/asap7/lib/NLDM
 

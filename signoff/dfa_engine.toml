@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/dfa_engine/results/asap7/dfa_engine/base/1_2_yosys.v"
-odb = "build/dfa_engine/results/asap7/dfa_engine/eco5/6_final.odb"
-gds = "build/dfa_engine/results/asap7/dfa_engine/eco5/6_final.gds"
+odb = "build/dfa_engine/results/asap7/dfa_engine/eco6/6_final.odb"
+gds = "build/dfa_engine/results/asap7/dfa_engine/eco6/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -25,6 +25,13 @@ if {[info exists ::env(ECO_RESET_WINDOW)] && $::env(ECO_RESET_WINDOW) eq "1"} {
   trim_reset_removal $::env(SDC_FILE) $::env(SHIFT_SDC) {rst_n ring_rst_n} removal_delay_ 10
 }
 
+# input buffers at their pins, in the fifth round (ECO_INPUT_BUFFERS_AT_PINS, Makefile)
+# Run 035's hand-off check read scan input setup 18.1 ps below the sign-off at SS behind the long wires from the scan
+# ports of u_cluster3 to their input buffers (flow/lib/eco_repairs.tcl).
+if {[info exists ::env(ECO_INPUT_BUFFERS_AT_PINS)] && $::env(ECO_INPUT_BUFFERS_AT_PINS) eq "1"} {
+  place_input_buffers_at_pins 30
+}
+
 # data slew on the extraction
 # 320 ps is the cell library's max_transition, the limit that sign-off applies.
 # Later rounds raise a driver that is already the strong buffer once more, to BUFx16f, and move input buffers that

@@ -551,6 +551,25 @@ proc place_port_buffers {limit_ps fraction reach_um} {
   return $moved
 }
 
+# input buffers at their pins
+# The hand-off views time the wire from an input port to its buffer from an ideal source and give the chip's driver
+# that wire's capacitance lumped on the pin, while the sign-off times the driver into the wire: run 035's views read
+# scan_in[78]'s setup 18.1 ps below its sign-off at SS, behind 21 fF of wire to input281. Every input port's buffer
+# that stands over reach_um from its pin is moved to the free row nearest the pin and raised to the strong buffer,
+# which then drives the long wire. Returns the number moved.
+proc place_input_buffers_at_pins {reach_um} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set inst [port_buffer $bterm input*]
+    if {$inst ne "NULL"} {
+      incr moved [move_port_buffer $bterm $inst $reach_um "far from its pin"]
+    }
+  }
+  utl::info FLW 149 "$moved input buffers moved to their pins"
+  return $moved
+}
+
 # the one buffer that an input port drives, or NULL
 proc port_buffer {bterm pattern} {
   set net [$bterm getNet]
