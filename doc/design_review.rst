@@ -43,7 +43,7 @@ R6    minor     Port registers balanced to the clusters carry    Port budgets co
                 their insertion delay, which the neighbouring    port registers; the integration notes publish    registers of each interface is published in the
                 blocks see.                                      each interface's insertion delay.                integration notes from the build (``make
                                                                                                                   publish``), 675.9 ps at SS for ``clk``. The
-                                                                                                                  engine's port registers lie within 38.7 ps of
+                                                                                                                  engine's port registers lie within 39.1 ps of
                                                                                                                   their mean at SS, under 50 ps, and every engine
                                                                                                                   port meets its budget at sign-off. In run 015
                                                                                                                   one port register stood 53.8 ps from the mean

@@ -501,27 +501,23 @@ Slacks are in ps, for the views and the top's sign-off:
 The check reads and times the slow and fast pairs only, and the cluster's
 pair is not compared with the cluster's own sign-off.
 
-One row of run 035 lies outside the tolerance, and ``make handoff-check``
-fails on it. For scan input setup, the views read 18.1 ps (SS,
-``scan_in[78]``) and 12.6 ps (FF, ``scan_in[71]``) less slack than the
-sign-off. This side is pessimistic. The 15 scan inputs of ``u_cluster3``
-and four of the others reach their input buffers over long wires, and their
-pins carry 16 to 25 fF in the views, where no ingress or egress input
-carries over 4.5 fF. The model writer times that wire from an ideal source,
-31.4 ps at SS for ``scan_in[78]`` falling, and the check then adds the
-chip's driver into the lumped pin capacitance. The sign-off times the same
-driver into the wire's resistance and capacitance, which gives 13.4 ps more
-driver delay and no separate wire delay. The two differ by 18 ps. Input
-buffers at those pins would shorten the wires; the layout has not been
-changed.
+Every row of run 035 agrees within 3.9 ps. The check found two causes of
+disagreement on the way, and both were mended:
 
-``in_ready``, ``out_valid`` and ``ring_out_valid`` are each launched by two
-registers, the port's own and the reset synchronizer with which it is
-ANDed. The model writer takes each output's clock-to-output arc along its
-latest path, also from the early delays. The early views of run 035 read
-``in_ready`` 204 ps (SS) late for hold before their early arcs were moved
-down by the gap between the latest and the earliest arrival at each such
-port (``flow/lib/early_arcs.py``). The row above is the result.
+* ``in_ready``, ``out_valid`` and ``ring_out_valid`` are each launched by
+  two registers, the port's own and the reset synchronizer with which it
+  is ANDed. The model writer takes each output's clock-to-output arc along
+  its latest path, even when it writes from the early delays, so the early
+  views read ``in_ready`` 204 ps late for hold at SS. The early arcs of
+  such outputs are now moved down by the gap between the latest and the
+  earliest arrival at the port (``flow/lib/early_arcs.py``).
+* The model times the wire from an input port to its buffer from an ideal
+  source, and gives the chip's driver that wire's capacitance lumped on the
+  pin. Scan inputs whose buffers stood over 100 um from their pins read
+  setup 18 ps below the sign-off at SS. The top's fifth ECO round now moves
+  each input buffer that stands over 30 um from its pin to the pin. Two
+  buffers found no free row near their pins and stayed, those of
+  ``scan_in[20]`` and ``scan_in[66]``.
 
 Flat timing
 -----------
@@ -538,9 +534,9 @@ final word on every path between the top and a cluster.
 Open at hand-off
 ----------------
 
-Every miss of the layout's sign-off and of the project's own checks is
-listed in the sign-off's pending list with its figure and cause. One miss
-follows from the design. The cluster's scan budgets miss late in every
+In run 035 neither level's sign-off and none of the project's own checks
+misses, and the sign-off has no pending list. One miss follows from the
+design. The cluster's scan budgets miss late in every
 context (see Cluster budgets in the four contexts), because they stand in
 series with the engine's own scan budgets.
 

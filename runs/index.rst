@@ -92,7 +92,8 @@ rel    both         fa779c4       release run         -23.1    -46.9    +1.8    
 034    dfa_engine   2156313       ECO round 1, stop   n/a      n/a      n/a     0         5      n/a    n/a     n/a
 035    dfa_cluster  5797c99       sign-off, PASS      +107.0   0        +2.45   0         0      24273  3774    59.2%
 035a   dfa_engine   5797c99       sign-off, FAIL      -19.0    -37.3    +5.14   0         0      n/a    n/a     n/a
-035    dfa_engine   6ae34e5       sign-off, PASS      +18.0    0        +5.14   0         0      24120  3376    81.2%
+035b   dfa_engine   6ae34e5       sign-off, PASS      +18.0    0        +5.14   0         0      24120  3376    81.2%
+035    dfa_engine   4852fba       sign-off, PASS      +25.8    0        +5.14   0         0      24121  3378    81.2%
 =====  ===========  ============  ==================  =======  =======  ======  ========  =====  =====  ======  =====
 
 Records:
@@ -129,5 +130,5 @@ Records:
 * ``031-clean-checkout-four-switches.rst``: ``make signoff`` on a clean clone of cd28e46, the four switches of runs 028 to 030 on by default: both levels signed off from one build, their DEFs equal to run 029's cluster and run 030b's top; flat timing meets setup and hold and misses the slew limit on 3 pins, and the hand-off check misses scan input setup by 20.4 ps at SS.
 * ``032-cluster-port-buffers-and-view-checks.rst``: twelve ``scan_out`` drivers 33 to 115 um from their pins; moving the port buffers before placement's repair overflowed global route (032a); a BUFx4 at each far pin in the cluster's ECO (on trial behind ``CLUSTER_PORT_BUFFERS``): the cluster signs off and flat timing of run 030b's top with it passes (032); the cluster views' checks measured with the derates as tables over the pin's slew (on trial behind ``CLUSTER_VIEW_CHECKS``): the top's sign-off reads flat timing's scan input setup within 1 ps, and the hand-off check passes at SS and misses at FF on the engine's own views.
 * ``034-rtl-mends-clean-build.rst``: the RTL mends (lane count from the package, the lane log's look-ahead search, ports gated with their reset) laid out from a clean clone; the cluster's first sign-off failed on one slow ``scan_en`` branch (034a), its ECO now splits the loads of slow nets, and it signs off (034); the top's first ECO round stopped on the scan-shift removal count, and its second start was left unfinished at the end of the session. Run 033, the earlier RTL with the six switches, was stopped.
-* ``035-top-of-mended-rtl.rst``: run 034's build finished: the top's four ECO rounds route clean, its sign-off fails on recovery at SS behind removal buffers that later rounds raised and on one cluster pin's slew (035a); a fifth round takes three removal buffers out and puts two repeaters on ``u_cluster2/scan_en``, and both levels sign off (035); flat timing, routed figures, scan shift and the layout targets pass, and the hand-off check misses on ``in_ready``'s early arc and on scan input setup.
+* ``035-top-of-mended-rtl.rst``: run 034's build finished: the top's four ECO rounds route clean, and its sign-off fails on recovery at SS behind removal buffers that later rounds raised and on one cluster pin's slew (035a); a fifth round takes three removal buffers out and puts two repeaters on ``u_cluster2/scan_en``, and the top signs off, but the hand-off check misses on ``in_ready``'s early arc and on scan input setup (035b); the early arcs of outputs with two launching registers are moved to the earliest path, the fifth round also moves input buffers to their pins, a sixth repairs hold on its extraction, and both levels sign off with every own check passing (035).
 * ``synth-register-names.rst``: the top's synthesis keeps every register's RTL name, and ``rtl`` passes on its netlist.

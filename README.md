@@ -8,10 +8,11 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: run 035 signs off both levels of the current RTL, with the record compared (`dfa_cluster`: SIGNOFF PASS, 30 checks, setup +107.0 ps at SS, hold +2.45 ps at FF; `dfa_engine`: SIGNOFF PASS, 29 checks, with its record written by that run, setup +18.0 ps at SS, hold +5.14 ps at FF). Flat timing across both levels meets setup and hold in all six sessions with no pin over a limit. The throughput in requirement 5's worst case is 10.11 bytes per cycle on both levels' routed netlists. One of the project's own checks misses: the engine's hand-off views read scan input setup up to 18.1 ps below its sign-off, on the pessimistic side (see Open).**
+**Status: run 035 signs off both levels of the current RTL. `dfa_cluster`: SIGNOFF PASS, 30 checks, with the record compared, setup +107.0 ps at SS and hold +2.45 ps at FF. `dfa_engine`: SIGNOFF PASS, 29 checks, with its record written by that run, setup +25.8 ps at SS and hold +5.14 ps at FF. Every one of the project's own checks passes on that build: flat timing across both levels in all six sessions, the throughput in requirement 5's worst case on both levels' routed netlists (10.11 bytes per cycle), scan shift, the layout targets, and the hand-off views' agreement with the sign-off (within 3.9 ps). `make signoff` has not run as one command on this build (see Open).**
 
 
-![dfa_engine routed, after its fifth ECO round (run 035)](runs/dfa_engine-035-eco5.png)
+
+![dfa_engine routed, after its sixth ECO round (run 035)](runs/dfa_engine-035-eco6.png)
 
 ![dfa_cluster routed, after its ECO (runs 034 and 035)](runs/dfa_cluster-034-eco.png)
 
@@ -26,7 +27,7 @@ each run's commit.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +107.0 ps setup at SS, +2.45 ps hold at FF; top: +18.0 ps setup at SS, +5.14 ps hold at FF, recovery from `rst_n` +31.8 ps at SS (both signed off) | run 035 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty, both modes | 1.0 GHz | cluster: +107.0 ps setup at SS, +2.45 ps hold at FF; top: +25.8 ps setup at SS, +5.14 ps hold at FF, recovery from `rst_n` +31.9 ps at SS (both signed off) | run 035 |
 | throughput, back-to-back 1,536-byte packets, every rescan meeting its log at the end of its fourth segment | at least 10 bytes per cycle | 10.11 (152 cycles a packet) on the RTL and on both levels' routed netlists | run 035 (sign-off bench, `make routed-figures`) |
 | lane step | 1 cycle per byte | 1.00 on the RTL and on the routed netlists | run 035 (sign-off bench, `make routed-figures`) |
 | final state to successor's verdict | at most 7 cycles | 6 on the RTL and on the routed netlists | run 035 (sign-off bench, `make routed-figures`) |
@@ -36,32 +37,22 @@ each run's commit.
 | DRC, LVS | no error beyond a stock block's | both levels clean | run 035 |
 | scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops; top 80 chains through the clusters, 24,744 flops; every chain shifts on the routed netlists | run 035 (`make scan-shift-cluster`, `make scan-shift-top`) |
 | unknown control outputs after reset | none | none from the second edge of either reset | `make four-state` at 0412dc8 |
-| cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,987 synthesized, 24,273 routed; top 17,711 synthesized, 24,120 placed | run 035 |
+| cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,987 synthesized, 24,273 routed; top 17,711 synthesized, 24,121 placed | run 035 |
 | die area | cluster 16,871 um2, top 95,555 um2 | cluster 16,870.5 um2, top 95,554.4 um2 | run 035 |
 | SRAMs | 53 | 53 | run 001 |
 | static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.57%, top 1.62% | run 035 |
 | clock pin slew, data slew | 60 ps at TT, Liberty's 320 ps at SS | clock pins at most 44.5 ps (cluster) and 26.3 ps (top), no data pin over its limit on either level or in flat timing | run 035 |
-| timing flat across levels, cluster budgets in the placed contexts, channels, SLVT share | met, or the miss listed | flat timing met in both modes at SS, FF and TT (setup +18.0 ps at SS, hold +3.0 ps at FF, no pin over a limit); layout targets met (`make check-layout-targets`); the cluster's scan budgets miss in every context (see Known weaknesses) | run 035 |
-| skew at port registers | 50 ps | cluster 38.7 ps, top 38.7 ps (`clk`) and 1.7 ps (`ring_clk`) at SS | run 035 |
+| timing flat across levels, cluster budgets in the placed contexts, channels, SLVT share | met, or the miss listed | flat timing met in both modes at SS, FF and TT (setup +25.8 ps at SS, hold +3.0 ps at FF, no pin over a limit); layout targets met (`make check-layout-targets`); the cluster's scan budgets miss in every context (see Known weaknesses) | run 035 |
+| skew at port registers | 50 ps | cluster 38.7 ps, top 39.1 ps (`clk`) and 1.7 ps (`ring_clk`) at SS | run 035 |
 
 ### Open
 
-* `make handoff-check` fails on run 035's views in one row
-  (`signoff/pending`). For scan input setup, the views read 18.1 ps (SS)
-  and 12.6 ps (FF) less than the sign-off, on the pessimistic side. The
-  scan inputs of `u_cluster3` reach their input buffers over long wires
-  (16 to 25 fF), which the timing model and the sign-off time differently.
-  Input buffers at those pins would mend it, and the layout has not been
-  changed. The check also found the early views reading
-  `in_ready` 204 ps late for hold, which was optimistic, because the model
-  writer takes the arc along the later of its two launching registers. The
-  views now move such arcs to the earliest path
-  (`flow/lib/early_arcs.py`), and that row agrees within 2 ps.
 * `make signoff` did not run as one command on run 035's build. Its stages
-  came from two sessions (run 034's cluster and base, run 035's ECO rounds
-  and checks), and the steps were run one by one. The fifth ECO round ran
-  on the fourth round's database. Rounds 1 to 4 were not run again after
-  the script change, whose new steps are off in those rounds.
+  came from two sessions: run 034's cluster and top base, and run 035's
+  ECO rounds, sign-offs and checks. The steps ran one by one. Rounds 5 and
+  6 ran on the fourth round's database, and rounds 1 to 4 were not run
+  again after the ECO scripts changed, since the scripts' new steps are
+  off in those rounds. A clean `make signoff` takes about 4.5 hours.
 
 ## Verification
 
@@ -122,8 +113,9 @@ against a sequential one on random tables, guesses and lengths.
 * `in_ready`, `out_valid` and `ring_out_valid` are each an AND of their
   register with the synchronized reset, so the reset synchronizer's output
   reaches those ports through logic. The top's sign-off times those paths
-  (run 035), and the early hand-off views take their arcs from the earlier
-  of the two launching registers (see Open).
+  (run 035). The hand-off views' early arcs at those ports are moved to
+  the earlier of the two launching registers (`flow/lib/early_arcs.py`),
+  since the model writer takes the later one.
 * The cluster's hold slack is thin: +2.45 ps at sign-off (run 034), after an
   ECO that repairs hold only below 3 ps, since larger ECOs left routing
   violations (runs 021, 021d).
@@ -140,7 +132,12 @@ against a sequential one on random tables, guesses and lengths.
   synchronizers in a session in which the new buffers are not yet legally
   placed, and later rounds raise them. In run 035 this left ten buffers
   where removal needed fewer, and recovery at SS missed until the fifth
-  round took three out. Recovery from `rst_n` is +31.8 ps at SS.
+  round took three out. Recovery from `rst_n` is +31.9 ps at SS.
+* Two input buffers, those of `scan_in[20]` and `scan_in[66]`, found no
+  free row within 20 um of their pins in the fifth ECO round and stayed
+  where they were: their pins carried 14.1 and 19.4 fF in the views before
+  that round. The hand-off check passes, but for those two ports the views
+  time the wire to the buffer differently from the sign-off.
 * The top's main flow leaves data pins over 288 ps of slew at SS, most on
   the report nets from the eastern clusters to the sequencer; the ECO's
   rounds repair them.
@@ -151,11 +148,11 @@ against a sequential one on random tables, guesses and lengths.
 * The cluster's scan ports carry the specification's 40% budget in
   function mode at both levels, in series, so the cluster's budgets on
   those ports cannot both hold in its placed contexts.
-* The CI run (`.ci/run`) took 26.0 minutes on a clean clone of commit
-  0412dc8 with an empty HOME, at a lower priority beside run 034's top flow
-  and a cluster sign-off run, against an aim of 20; it took 19.3 minutes at
-  d02cb96 with nothing else running, before the lint and the bench at
-  other lane counts were added.
+* The CI run (`.ci/run`) took 31.9 minutes on a clean clone of commit
+  5cabf70 with an empty HOME, beside run 035's ECO rounds and a sign-off
+  run, against an aim of 20; it took 19.3 minutes at d02cb96 with nothing
+  else running, before the lint and the bench at other lane counts were
+  added.
 
 
 ## Layout of the repository
@@ -190,7 +187,7 @@ that ends in SIGNOFF PASS counts as signed off.
 | `make bench-lanes` | the bench's `lengths`, `rounds`, `workload`, `latency` and `core_reset` runs at 3, 5 and 6 lanes, each on a copy of the RTL whose package sets that count, with the throughput at each |
 | `make synth-cluster`, `make synth-top` | synthesis |
 | `make place-cluster`, `make place-top` | through global placement |
-| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the fifth of five ECO rounds (flow variant `eco5`) |
+| `make final-cluster`, `make final-top` | to GDS; the cluster's layout ends in its ECO stage, whose database, views and GDS the top and the sign-off run read, and the top's in the sixth of six ECO rounds (flow variant `eco6`) |
 | `make signoff-cluster`, `make signoff-top` | a level to GDS and its whole `signoff run` |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, the hand-off views, flat timing, the project's own checks and the comparison of the published layout figures with the build |
 | `make handoff` | for each level: GDS, LEF abstract, routed netlist, parasitics per corner, constraints per mode, and a late and early Liberty pair per corner with transition limits on the inputs and capacitance limits on the outputs, in `build/handoff` |
