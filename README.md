@@ -36,7 +36,7 @@ each run's commit.
 | routing layers | cluster M1 to M5, top to M7, M8 and M9 supply | cluster routed on M2 to M5, top on M2 to M7, 0 router violations on either | run 035 |
 | DRC, LVS | no error beyond a stock block's | both levels clean | run 035 |
 | scan | 16 chains per level, none over 500 flops | cluster 16 chains, at most 341 flops; top 80 chains through the clusters, 24,744 flops; every chain shifts on the routed netlists | run 035 (`make scan-shift-cluster`, `make scan-shift-top`) |
-| unknown control outputs after reset | none | none from the second edge of either reset | `make four-state` at 0412dc8 |
+| unknown control outputs after reset | none | none from the second edge of either reset | `make four-state` (run 035) |
 | cells | cluster 22,000, top 14,000 (estimates; the limits' ceilings are 44,000 and 28,000) | cluster 19,987 synthesized, 24,273 routed; top 17,711 synthesized, 24,121 placed | run 035 |
 | die area | cluster 16,871 um2, top 95,555 um2 | cluster 16,870.5 um2, top 95,554.4 um2 | run 035 |
 | SRAMs | 53 | 53 | run 001 |
@@ -49,10 +49,10 @@ each run's commit.
 
 * `make signoff` did not run as one command on run 035's build. Its stages
   came from two sessions: run 034's cluster and top base, and run 035's
-  ECO rounds, sign-offs and checks. The steps ran one by one. Rounds 5 and
-  6 ran on the fourth round's database, and rounds 1 to 4 were not run
-  again after the ECO scripts changed, since the scripts' new steps are
-  off in those rounds. A clean `make signoff` takes about 4.5 hours.
+  ECO rounds, sign-offs and checks. The steps ran one by one. Round 5 ran
+  on the fourth round's database and round 6 on the fifth's. Rounds 1 to 4
+  were not run again after the ECO scripts changed, because the scripts'
+  new steps are off in those rounds.
 
 ## Verification
 
