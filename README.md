@@ -148,9 +148,9 @@ against a sequential one on random tables, guesses and lengths.
 * The cluster's scan ports carry the specification's 40% budget in
   function mode at both levels, in series, so the cluster's budgets on
   those ports cannot both hold in its placed contexts.
-* The CI run (`.ci/run`) took 31.9 minutes on a clean clone of commit
-  5cabf70 with an empty HOME, beside run 035's ECO rounds and a sign-off
-  run, against an aim of 20; it took 19.3 minutes at d02cb96 with nothing
+* The CI run (`.ci/run`) took 25.4 minutes on a clean clone of commit
+  1b2e33a with an empty HOME, beside a sign-off run of the top, against an
+  aim of 20; it took 19.3 minutes at d02cb96 with nothing
   else running, before the lint and the bench at other lane counts were
   added.
 
