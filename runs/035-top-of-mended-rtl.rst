@@ -167,7 +167,11 @@ The sign-off of the sixth round ran from the main checkout with
   SIGNOFF PASS dfa_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 A second run on the same database, into ``build/signoff/dfa_engine.compare``,
-compares the record.
+compared the record and passed:
+
+::
+
+  SIGNOFF PASS dfa_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ==========================  ====================  ====================
 figure                      run 031               run 035

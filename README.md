@@ -8,7 +8,7 @@ wrong. It is built in ASAP7 at 1.0 GHz as a top level, `dfa_engine`, with
 four placed instances of one hardened partition, `dfa_cluster`: about
 102,000 cells and 53 SRAMs.
 
-**Status: run 035 signs off both levels of the current RTL. `dfa_cluster`: SIGNOFF PASS, 30 checks, with the record compared, setup +107.0 ps at SS and hold +2.45 ps at FF. `dfa_engine`: SIGNOFF PASS, 29 checks, with its record written by that run, setup +25.8 ps at SS and hold +5.14 ps at FF. Every one of the project's own checks passes on that build: flat timing across both levels in all six sessions, the throughput in requirement 5's worst case on both levels' routed netlists (10.11 bytes per cycle), scan shift, the layout targets, and the hand-off views' agreement with the sign-off (within 3.9 ps). `make signoff` has not run as one command on this build (see Open).**
+**Status: run 035 signs off both levels of the current RTL. `dfa_cluster`: SIGNOFF PASS, 30 checks, with the record compared, setup +107.0 ps at SS and hold +2.45 ps at FF. `dfa_engine`: SIGNOFF PASS, 30 checks, with the record compared, setup +25.8 ps at SS and hold +5.14 ps at FF. Every one of the project's own checks passes on that build: flat timing across both levels in all six sessions, the throughput in requirement 5's worst case on both levels' routed netlists (10.11 bytes per cycle), scan shift, the layout targets, and the hand-off views' agreement with the sign-off (within 3.9 ps). `make signoff` has not run as one command on this build (see Open).**
 
 
 
