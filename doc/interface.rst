@@ -12,8 +12,9 @@ Terms
 ========  ==============================================================
 symbol    meaning
 ========  ==============================================================
-``N``     lanes per cluster, the parameter ``LANES`` (3 to 6, planned 4), whose
-          default ``CLUSTER_LANES`` in ``dfa_pkg`` sets both levels
+``N``     lanes per cluster, the parameter ``LANES`` (3 to 6, planned 4), set only
+          through ``CLUSTER_LANES`` in ``dfa_pkg``; ``LANES`` of ``dfa_engine`` or
+          ``dfa_cluster`` must not be overridden
 ``T``     lanes in the engine, 4 x ``N``
 ``L``     packet length in bytes, 1 to 4096
 ``C``     chunk length in bytes, 16 x ceil(L / (16 x T))

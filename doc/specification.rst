@@ -23,7 +23,8 @@ item                name
 top level           ``dfa_engine``
 partition           ``dfa_cluster``, instances ``u_cluster0`` to ``u_cluster3``
 lane                ``dfa_lane``, ``LANES`` instances per cluster
-sizing parameter    ``LANES``, lanes per cluster: 4, accepted 3 to 6, set for both levels by ``CLUSTER_LANES`` in ``dfa_pkg``
+sizing parameter    ``LANES``, lanes per cluster: 4, accepted 3 to 6, set only through ``CLUSTER_LANES`` in ``dfa_pkg``;
+                    ``LANES`` of ``dfa_engine`` or ``dfa_cluster`` must not be overridden
 clocks              ``clk`` (core, 1.0 GHz), ``ring_clk`` (control ring, 200 MHz, asynchronous)
 resets              ``rst_n`` (core), ``ring_rst_n`` (ring), both active low
 modes               ``func``, and ``shift`` with both clock ports at the 100 MHz shift clock
