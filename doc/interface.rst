@@ -424,9 +424,10 @@ cluster's feed served last, because the feed serves its lanes in turn from
 the lane after that one, across packets too.
 
 A packet is judged only once every word read for it has returned, which can
-delay its result by up to 8 cycles after the last report at N = 4. A lane
-whose rescan converges can leave up to two word reads in flight, and a
-cluster's reads wait their turn with the packet writer at the bank.
+delay its result by up to 4 cycles after the last report at N = 3, 8 at
+N = 4, 11 at N = 5 and 14 at N = 6. A lane whose rescan converges can leave
+up to two word reads in flight, and a cluster's reads wait their turn with
+the packet writer at the bank.
 
 Where requests meet
 -------------------
