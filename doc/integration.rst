@@ -535,8 +535,8 @@ Open at hand-off
 ----------------
 
 In run 035 neither level's sign-off and none of the project's own checks
-misses, and the sign-off has no pending list. One miss follows from the
-design. The cluster's scan budgets miss late in every
+misses. The pending list holds one row: one ``make signoff`` from a clean
+checkout has not yet passed. One miss follows from the design. The cluster's scan budgets miss late in every
 context (see Cluster budgets in the four contexts), because they stand in
 series with the engine's own scan budgets.
 
